@@ -77,6 +77,11 @@ module sfc_channel_ctrl #(
   logic                check;
   logic [31:0]         expected;
   logic                end_delayed;
+  logic                check_q;
+  logic                end_delayed_q;
+  logic [31:0]         expected_q;
+  logic [LANES-1:0][31:0] rdata_a_q;
+  logic [LANES-1:0][31:0] rdata_b_q;
   logic                end_aligned;
   logic [LANES-1:0][3:0] mismatch_a;
   logic [LANES-1:0][3:0] mismatch_b;
@@ -215,30 +220,42 @@ module sfc_channel_ctrl #(
 
   assign march_wdata = background(march_addr[0], march_checker, march_invert);
 
-  // compare both ports with the expected word, in groups of 8 bits so that
-  // little logic follows the bank outputs
+  // compare both ports with the expected word. The bank outputs are first
+  // captured in plain registers, so that the compare starts from a flop and
+  // not from the bank's 6.9 ns clock-to-output at the slow corner (placement
+  // run of the trial netlist: -0.112 ns on the direct compare).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= 1'b0;
+      check_q <= 1'b0;
       end_delayed <= 1'b0;
+      end_delayed_q <= 1'b0;
       end_aligned <= 1'b0;
       mismatch_a <= '0;
       mismatch_b <= '0;
     end else begin
       check <= march_en & march_men & march_re;
+      check_q <= check;
       end_delayed <= march_end;
-      end_aligned <= end_delayed;
+      end_delayed_q <= end_delayed;
+      end_aligned <= end_delayed_q;
       for (int l = 0; l < LANES; l++) begin
         for (int g = 0; g < 4; g++) begin
-          mismatch_a[l][g] <= check && port_a_rdata[l][8*g +: 8] != expected[8*g +: 8];
-          mismatch_b[l][g] <= check && port_b_rdata[l][8*g +: 8] != expected[8*g +: 8];
+          mismatch_a[l][g] <= check_q && rdata_a_q[l][8*g +: 8] != expected_q[8*g +: 8];
+          mismatch_b[l][g] <= check_q && rdata_b_q[l][8*g +: 8] != expected_q[8*g +: 8];
         end
       end
     end
   end
 
+  // the capture registers load only in a compare cycle
   always_ff @(posedge clk) begin
     expected <= march_wdata;
+    if (check) begin
+      rdata_a_q <= port_a_rdata;
+      rdata_b_q <= port_b_rdata;
+      expected_q <= expected;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
