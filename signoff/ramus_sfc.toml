@@ -1,6 +1,9 @@
 include = "signoff/ramus_sfc.limits.toml"
 design = "designs/ramus_sfc.json"
 
+[vars]
+views = "build/sfc_channel"
+
 [files]
 synth = "build/ramus_sfc/1_synth.v"
 odb = "build/ramus_sfc/6_final.odb"
@@ -29,6 +32,6 @@ reason = "scan chains are stitched after placement, and test_mode only opens the
 
 [[macro]]
 name = "sfc_channel"
-lef = "build/sfc_channel/sfc_channel.lef"
+lef = "$views/sfc_channel.lef"
 gds = "build/sfc_channel/6_final.gds"
-lib = { slow = "build/sfc_channel/sfc_channel_slow.lib", typical = "build/sfc_channel/sfc_channel_typ.lib", fast = "build/sfc_channel/sfc_channel_fast.lib" }
+lib = { slow = "$views/sfc_channel_slow.lib", typical = "$views/sfc_channel_typ.lib", fast = "$views/sfc_channel_fast.lib" }

@@ -2,18 +2,31 @@ source flow/lib/common.tcl
 
 # one corner a session, or the fast view takes the slow corner's clock-to-output
 set corner $::env(CORNER)
+set view_dir $build_dir
+if {[info exists ::env(VIEW_STAGE)]} {
+  set abstract_stage $::env(VIEW_STAGE)
+  set view_dir $build_dir/$abstract_stage
+  file mkdir $view_dir
+}
 load_stage $abstract_stage [list $corner]
-read_constraints $sdc_func
-estimate_parasitics -placement
+if {[file exists $build_dir/$abstract_stage.spef]} {
+  # the port budgets follow the built tree, so the parasitics come first
+  read_spef $build_dir/$abstract_stage.spef
+  set ::clock_tree_built 1
+  read_constraints $sdc_func
+} else {
+  read_constraints $sdc_func
+  estimate_parasitics -placement
+}
 
 # the port's driving cell would otherwise count into every arc of the view
 set_drive 0 [delete_from_list [all_inputs] [get_ports clk]]
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 if {![info exists ::env(WRITE_LEF)]} {
   exit
 }
-set lef_file $build_dir/$design.lef
+set lef_file $view_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 # The Metal5 obstruction is opened over the pin straps, so that the top can drop its TopVia1

@@ -34,6 +34,7 @@ set scan_twin {
 }
 
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set site_width 0.48
 set row_height 3.78

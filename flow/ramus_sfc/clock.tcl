@@ -8,3 +8,13 @@ set cts_buffer_distance 150
 # clk and aclk are balanced at the crossing registers of the register interface.
 set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_gate.u_icg}
 set balanced_clocks {clk aclk}
+set bank_clock_pins {}
+set bank_clock_buffer sg13g2_buf_4
+
+# clock nets on the middle layers
+set clock_min_layer Metal3
+set clock_max_layer Metal5
+
+# repair after the tree
+set setup_margin 0.05
+set hold_margin 0.05

@@ -8,3 +8,12 @@ set cts_buffer_distance 100
 # registers take the bank output 6.6 to 6.9 ns after the bank clock, so their clock must not arrive
 # before the bank's.
 set bank_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set bank_clock_buffer sg13g2_buf_4
+
+# clock nets on the middle layers
+set clock_min_layer Metal3
+set clock_max_layer Metal5
+
+# repair after the tree; setup is read about 0.6 ns worse at global route than after the tree
+set setup_margin 0.05
+set hold_margin 0.05

@@ -43,5 +43,5 @@ set place_density 0.72
 set timing_driven 1
 set legalize_displacement {500 100}
 
-# views for the top, until the partition is routed
-set abstract_stage 4_place
+# views for the top
+set abstract_stage 6_final

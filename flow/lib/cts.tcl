@@ -1,0 +1,155 @@
+source flow/lib/common.tcl
+source flow/$block/clock.tcl
+
+load_stage 4_place
+read_constraints $sdc_flow
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
+estimate_parasitics -placement
+
+# Bank clock pins leave their nets during tree building, so that the builder does not put them
+# on a macro tree of their own; each bank is hung on the register tree afterwards.
+set bank_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} {
+    continue
+  }
+  foreach pin $bank_clock_pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend bank_sinks [list $inst $pin [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 80 "[llength $bank_sinks] bank clock pins held off the tree."
+
+set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer -repair_clock_nets]
+clock_tree_synthesis {*}$cts_args
+save_stage 5_1_tree
+
+# Each bank's clock pins hang on one new buffer, a sibling of the tree's leaf buffer nearest the
+# bank on the same clock net, so the bank is clocked with the registers that read it.
+proc leaf_drivers {root_name} {
+  # the leaf buffers of the tree below the net, by walking from its driver down
+  set block [ord::get_db_block]
+  set leaves {}
+  set todo [list [$block findNet $root_name]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {$master in $::cts_buffers} {
+        lappend buffers $inst
+      }
+    }
+    foreach buffer $buffers {
+      set out [[$buffer findITerm X] getNet]
+      # the builder's dummy loads drive nothing
+      if {$out eq "NULL"} {
+        continue
+      }
+      set below 0
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::cts_buffers} {
+          set below 1
+        }
+      }
+      if {$below} {
+        lappend todo $out
+      } else {
+        lappend leaves $buffer
+      }
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set banks {}
+foreach sink $bank_sinks {
+  lassign $sink inst pin net_name
+  dict lappend banks [$inst getName] [list $pin $net_name]
+}
+dict for {bank_name pins} $banks {
+  set inst [$block findInst $bank_name]
+  set nets [lsort -unique [lmap item $pins {lindex $item 1}]]
+  if {[llength $nets] != 1} {
+    utl::error FLW 81 "Bank $bank_name has its clock pins on [llength $nets] nets."
+  }
+  set root_net [lindex $nets 0]
+  # the bank's clock pins on its lower edge, where the buffer goes
+  set box [[$inst findITerm [lindex $pins 0 0]] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_drivers $root_net] {
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > $cts_cluster_size} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent ""
+  if {$best ne ""} {
+    set parent [[$best findITerm A] getNet]
+  } else {
+    # a net without a tree below it: the pins go back on it
+    set parent [$block findNet $root_net]
+    utl::warn FLW 82 "No leaf buffer with room on $root_net, $bank_name stays on the net."
+  }
+  set buffer_name "${bank_name}_clock_buffer"
+  regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] $buffer_name]
+  set net [odb::dbNet_create $block "${buffer_name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $px [expr {$py - [dbu 8.0]}]
+  $buffer setPlacementStatus PLACED
+  foreach item $pins {
+    [$inst findITerm [lindex $item 0]] connect $net
+  }
+  utl::info FLW 83 "$bank_name clocked by $buffer_name from [$parent getName]."
+}
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement $legalize_displacement
+
+# from here the clocks are propagated and port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement -max_displacement $legalize_displacement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+
+save_stage 5_cts
+stage_summary 5_cts

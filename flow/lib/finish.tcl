@@ -1,0 +1,41 @@
+source flow/lib/common.tcl
+source flow/$block/eco.tcl
+
+load_stage 6_2_route
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+
+# ECO scripts on the routed database, in order
+foreach script $eco_scripts {
+  utl::info FLW 95 "ECO $script"
+  source $script
+}
+
+# filler only; decap cells as fill break Metal1 spacing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set failed 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $report_dir/6_final_grid_$net.rpt} message]} {
+    utl::warn FLW 96 "Grid check of $net failed: $message"
+    set failed 1
+  }
+}
+
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+stage_summary 6_final
+
+# parasitics; the platform has one rule set, so every corner reads the same SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+if {$failed} {
+  utl::error FLW 97 "The power grid has unconnected parts, see $report_dir."
+}

@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/$block/clock.tcl
+
+load_stage 6_1_grt
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
+
+if {![grt::have_routes]} {
+  utl::error FLW 90 "6_1_grt.odb holds no global routes."
+}
+
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -droute_end_iter 64 -or_seed 42 -verbose 1
+
+# antenna faults left by the router
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -droute_end_iter 64 -or_seed 42 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $report_dir/6_2_antennas.rpt
+
+save_stage 6_2_route
+stage_summary 6_2_route
