@@ -52,7 +52,8 @@
       "+test=errors",
       "+test=random",
       "+test=mbist_pin",
-      "+test=mbist_reg"
+      "+test=mbist_reg",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/specification.rst",

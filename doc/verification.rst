@@ -58,6 +58,25 @@ Testbench runs
    * - ``mbist_reg``
      - March started by the register, with the refused requests around it.
      - R3, S3
+   * - ``mbist_fault``
+     - Four register-started marches with stuck read bits in the banks. In
+       the first every bank of channel ``c`` has one bit of byte group ``c``
+       stuck on port A, in the second on port B, and every lane must fail.
+       The third has one faulty bank (channel 2, lane 1) and the fourth
+       none. ``mbist_fail``, ``STATUS`` and the lane bits of every ``STATE``
+       are checked after each march.
+     - R3
+
+The faults of ``mbist_fault`` are made by the bank model that the bench
+and sign-off simulate, ``tb/sfc_bank_fault.sv``. It wraps the kit's
+behavioural core of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and can hold single
+bits of ``A_DOUT`` or ``B_DOUT`` at a stuck level, set by the bench through
+the package ``sfc_bank_fault_pkg``. Each bank finds its channel and lane from
+the ``u_channel`` and ``g_lane`` parts of its instance path, which are kept
+in RTL and in the flat netlists, so the run works unchanged at gate level.
+The run fails if any bank does not find its place. With ``+no_fault`` no bit
+is held, and the run then fails at the end of the first march. The bench
+itself does not reach inside the design.
 
 Vector files
 ------------

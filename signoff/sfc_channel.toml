@@ -8,6 +8,8 @@ gds = "build/sfc_channel/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# the kit's behavioural core, behind a wrapper that can hold read bits stuck for the mbist_fault run
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sfc_bank_fault.sv"]
 
 [[mode]]
 name = "func"

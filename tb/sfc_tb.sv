@@ -249,9 +249,17 @@ module sfc_tb;
   // mbist pins stay low until the march ends, then hold
   bit march_watch = 1'b0;
   bit march_done_seen = 1'b0;
+  bit march_fail_expected = 1'b0;
+  bit march_fail_reported = 1'b0;
 
+  // a wrong mbist_fail is reported once for each march
   function automatic void check_march_pins();
-    if (mbist_fail !== 1'b0) fail("mbist_fail is high");
+    logic want_fail;
+    want_fail = march_fail_expected && mbist_done === 1'b1;
+    if (mbist_fail !== want_fail && !march_fail_reported) begin
+      fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, want_fail));
+      march_fail_reported = 1'b1;
+    end
     if (march_done_seen && mbist_done !== 1'b1) fail("mbist_done fell after the march ended");
     if (mbist_done === 1'b1) march_done_seen = 1'b1;
   endfunction
@@ -708,13 +716,18 @@ module sfc_tb;
     $display("march finished in cycle %0d", cycle);
   endtask
 
-  task automatic check_march_result();
+  // lanes expected to miscompare, per channel
+  task automatic check_march_result(input logic [CHANNELS-1:0][3:0] want_fail = '0);
     logic [31:0] lane_mask;
+    logic [3:0] passed;
+    logic any_fail;
     lane_mask = ((32'd1 << lanes) - 1) << 17;
-    if (mbist_fail !== 1'b0) fail("mbist_fail high after the march");
-    expect_read(STATUS_ADDR, 32'h0000_00F2, 32'h0000_00F7, OKAY, "STATUS after the march");
+    for (int c = 0; c < CHANNELS; c++) passed[c] = (32'(want_fail[c]) << 17 & lane_mask) == '0;
+    any_fail = passed != 4'hF;
+    if (mbist_fail !== any_fail) fail($sformatf("mbist_fail is %b after the march, expected %b", mbist_fail, any_fail));
+    expect_read(STATUS_ADDR, {24'h0, passed, 1'b0, any_fail, 2'b10}, 32'h0000_00F7, OKAY, "STATUS after the march");
     for (int c = 0; c < CHANNELS; c++)
-      expect_read(state_addr(c), 32'h0001_0000, 32'h0001_0000 | lane_mask, OKAY,
+      expect_read(state_addr(c), 32'h0001_0000 | 32'(want_fail[c]) << 17, 32'h0001_0000 | lane_mask, OKAY,
                   $sformatf("STATE%0d after the march", c));
   endtask
 
@@ -795,6 +808,73 @@ module sfc_tb;
     expect_read(state_addr(0), 32'h0000_0004, 32'h0000_0007, OKAY, "STATE0 after the march");
     expect_write(cfg_addr(1), 32'h0000_0000, 4'hF, OKAY, "CFG1 disable");
     check_march_background();
+  endtask
+
+  // stuck read bits in the banks. In a faulty march every bank of channel c has one stuck bit in
+  // byte group c of one port, so each lane flag depends on exactly one compare of the channel.
+  task automatic check_fault_hooks();
+    if (sfc_bank_fault_pkg::lost_hooks != 0)
+      fail($sformatf("%0d bank fault hooks found no channel and lane", sfc_bank_fault_pkg::lost_hooks));
+    for (int c = 0; c < CHANNELS; c++)
+      for (int l = 0; l < lanes; l++)
+        if (sfc_bank_fault_pkg::hooks[c][l] != 1)
+          fail($sformatf("channel %0d lane %0d has %0d bank fault hooks", c, l, sfc_bank_fault_pkg::hooks[c][l]));
+  endtask
+
+  task automatic fault_march(input string label, input logic [CHANNELS-1:0][3:0] want_fail);
+    march_watch = 1'b0;
+    expect_write(MBIST_ADDR, 32'h0000_0001, 4'hF, OKAY, {label, ": MBIST start"});
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail({label, ": mbist_done or mbist_fail high while the march runs"});
+    expect_read(STATUS_ADDR, 32'h0000_0001, 32'h0000_0007, OKAY, {label, ": STATUS during the march"});
+    march_done_seen = 1'b0;
+    march_fail_reported = 1'b0;
+    march_fail_expected = want_fail != '0;
+    march_watch = 1'b1;
+    wait_march();
+    idle(4);
+    $display("%s: checking lane flags", label);
+    check_march_result(want_fail);
+  endtask
+
+  task automatic run_mbist_fault();
+    logic [CHANNELS-1:0][3:0] every_lane;
+    logic [CHANNELS-1:0][3:0] one_lane;
+    bit inject;
+
+    // +no_fault leaves every bank whole, so the run must fail
+    inject = !$test$plusargs("no_fault");
+    check_fault_hooks();
+    every_lane = '1;
+    one_lane = '0;
+    one_lane[2][1] = 1'b1;
+
+    // port A
+    sfc_bank_fault_pkg::clear_faults();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int l = 0; l < lanes; l++) begin
+        if (inject) sfc_bank_fault_pkg::stuck_a[c][l] = 32'd1 << (8 * c + l);
+        sfc_bank_fault_pkg::stuck_high[c][l] = l[0];
+      end
+    sfc_bank_fault_pkg::apply_faults();
+    fault_march("stuck bits on port A", every_lane);
+
+    // port B, after a march that failed every lane
+    sfc_bank_fault_pkg::clear_faults();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int l = 0; l < lanes; l++)
+        if (inject) sfc_bank_fault_pkg::stuck_b[c][l] = 32'd1 << (8 * c + l);
+    sfc_bank_fault_pkg::apply_faults();
+    fault_march("stuck bits on port B", every_lane);
+
+    // one bank
+    sfc_bank_fault_pkg::clear_faults();
+    if (inject) sfc_bank_fault_pkg::stuck_b[2][1] = 32'h0000_0040;
+    sfc_bank_fault_pkg::apply_faults();
+    fault_march("stuck bit in channel 2 lane 1", one_lane);
+
+    // whole banks again
+    sfc_bank_fault_pkg::clear_faults();
+    fault_march("no fault", '0);
   endtask
 
   // resets in every cycle of a transfer
@@ -1216,6 +1296,7 @@ module sfc_tb;
         run_mbist_reg();
         run_march_reset();
       end
+      "mbist_fault": run_mbist_fault();
       default: begin
         if (test_name == "lanes3" && lanes != 3)
           fatal($sformatf("lanes3 run on a design with %0d lanes", lanes));
