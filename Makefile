@@ -89,7 +89,8 @@ build/$(1)/6_2_route.odb: BLOCK_NAME := $(1)
 build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 	$$(call run_stage,6_2_route,,flow/lib/route.tcl)
 
-build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/$(1)/eco.tcl \
+build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
+    flow/$(1)/eco.tcl \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
 	$$(digest)
 
@@ -183,7 +184,7 @@ EARLY_VIEWS := $(subst build/sfc_channel/,build/sfc_channel/4_place/,$(CHANNEL_V
 $(eval $(call channel_views,6_final,,$(CHANNEL_VIEWS),))
 $(eval $(call channel_views,4_place,early_,$(EARLY_VIEWS),VIEW_STAGE=4_place))
 
-.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci test-check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci signoff own-checks test-check-floorplan clean FORCE
 synth: $(BLOCK)-synth
 floorplan: $(BLOCK)-floorplan
 pdn: $(BLOCK)-pdn
@@ -215,7 +216,178 @@ check: ci early-views ramus_sfc-synth
 	$(SIGNOFF) signoff/sfc_channel.toml --early build/sfc_channel/4_place.odb
 	$(SIGNOFF) signoff/ramus_sfc.toml -D views=build/sfc_channel/4_place --early build/ramus_sfc/1_synth.v
 
+# every level from RTL to GDS, the sign-off runs and the project's own checks; hours, outside CI
+SIGNOFF_LEVELS := sfc_channel ramus_sfc
+signoff: sfc_channel-gds views ramus_sfc-gds
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee build/signoff/$$level.txt || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/$(BLOCK)
 
 FORCE:
+
+# gate-level simulation, on the final netlists unless told otherwise
+SIM_CHANNEL ?= build/sfc_channel/6_final.v
+SIM_TOP ?= build/ramus_sfc/6_final.v
+SIM_STAGE ?= 4_place
+SIM_TESTS := build/sim/tests
+
+# Netlists of an earlier stage for runs before the final ones. The databases are read as they
+# stand and are never rebuilt from here.
+sim-netlists:
+	@mkdir -p build/sim/dev
+	for block in $(BLOCKS); do \
+	  netlist=build/sim/dev/$${block}_$(SIM_STAGE); \
+	  echo "read_db build/$$block/$(SIM_STAGE).odb; write_verilog $$netlist.v" > $$netlist.tcl; \
+	  openroad -no_init -no_splash -exit -threads 1 $$netlist.tcl || exit 1; \
+	done
+
+.PHONY: sim-netlists scan-shift reset-x test-scan-shift test-reset-x
+scan-shift:
+	@mkdir -p build/sim/sfc_channel build/sim/ramus_sfc
+	python3 scripts/scan_shift.py sfc_channel --channel $(SIM_CHANNEL) \
+	  | tee build/sim/sfc_channel/scan_shift.rpt
+	python3 scripts/scan_shift.py ramus_sfc --channel $(SIM_CHANNEL) --top $(SIM_TOP) \
+	  | tee build/sim/ramus_sfc/scan_shift.rpt
+
+reset-x:
+	@mkdir -p build/sim/sfc_channel build/sim/ramus_sfc
+	python3 scripts/reset_x.py sfc_channel --channel $(SIM_CHANNEL) \
+	  | tee build/sim/sfc_channel/reset_x.rpt
+	python3 scripts/reset_x.py ramus_sfc --channel $(SIM_CHANNEL) --top $(SIM_TOP) \
+	  | tee build/sim/ramus_sfc/reset_x.rpt
+
+# the scan check must fail a channel with a cut link and one with a flop held in reset
+test-scan-shift:
+	python3 tests/cases/break_netlist.py scan-cut $(SIM_CHANNEL) $(SIM_TESTS)/scan_cut.v
+	@if python3 scripts/scan_shift.py sfc_channel --channel $(SIM_TESTS)/scan_cut.v \
+	    --out $(SIM_TESTS)/scan_cut | tee $(SIM_TESTS)/scan_cut.rpt; then \
+	  echo "scan_shift passed a cut chain"; exit 1; fi
+	grep -q "^FAIL trace sfc_channel chain 2:" $(SIM_TESTS)/scan_cut.rpt
+	python3 tests/cases/break_netlist.py scan-stuck $(SIM_CHANNEL) $(SIM_TESTS)/scan_stuck.v
+	@if python3 scripts/scan_shift.py sfc_channel --channel $(SIM_TESTS)/scan_stuck.v \
+	    --out $(SIM_TESTS)/scan_stuck | tee $(SIM_TESTS)/scan_stuck.rpt; then \
+	  echo "scan_shift passed a chain with a flop held in reset"; exit 1; fi
+	grep -q "^FAIL chain 2 " $(SIM_TESTS)/scan_stuck.rpt
+	test $$(grep -c "^PASS chain" $(SIM_TESTS)/scan_stuck.rpt) -eq 3
+
+# the reset check must fail a top whose core reset synchronizer output is open
+test-reset-x:
+	python3 tests/cases/break_netlist.py reset-cut $(SIM_TOP) $(SIM_TESTS)/reset_cut.v
+	@if python3 scripts/reset_x.py ramus_sfc --channel $(SIM_CHANNEL) --top $(SIM_TESTS)/reset_cut.v \
+	    --out $(SIM_TESTS)/reset_cut | tee $(SIM_TESTS)/reset_cut.rpt; then \
+	  echo "reset_x passed an open core reset"; exit 1; fi
+	grep -q "^FAIL s_axi_awready" $(SIM_TESTS)/reset_cut.rpt
+
+# flat timing of the top with the four channels' netlists and parasitics, every mode at slow and fast
+FLAT_JOBS ?= 2
+export FLAT_TOP_SPEF ?= build/ramus_sfc/6_final.spef
+export FLAT_CHANNEL_SPEF ?= build/sfc_channel/6_final.spef
+FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_OUT FLAT_MODE FLAT_CORNER FLAT_NO_SPEF \
+  FLAT_TOP_NETLIST FLAT_CHANNEL_NETLIST FLAT_TOP_SPEF FLAT_CHANNEL_SPEF FLAT_SIGNOFF_REPORT FLAT_PATHS
+
+.PHONY: flat-timing test-flat-timing
+
+# Parasitics are never skipped here, so FLAT_NO_SPEF is cleared from the environment.
+flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh
+	env -u FLAT_NO_SPEF FLAT_JOBS=$(FLAT_JOBS) scripts/flat_timing.sh
+
+# the flat run must fail a top whose u_channel2 has its clock pin open
+test-flat-timing: build/ramus_sfc/1_synth.v build/sfc_channel/1_synth.v
+	env $(addprefix -u ,$(FLAT_SETTINGS)) FLAT_TOP_NETLIST=build/ramus_sfc/1_synth.v \
+	  FLAT_CASE=build/flat/tests/unconnected_channel.v \
+	  sta -no_init -no_splash -exit tests/cases/unconnected_channel.tcl
+	@if env $(addprefix -u ,$(FLAT_SETTINGS)) FLAT_NO_SPEF=1 FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_OUT=build/flat/tests FLAT_TOP_NETLIST=build/flat/tests/unconnected_channel.v \
+	    FLAT_CHANNEL_NETLIST=build/sfc_channel/1_synth.v scripts/flat_timing.sh; then \
+	  echo "flat_timing passed a channel with an open clock pin"; exit 1; fi
+	grep -q "^FAIL channel_pins .*u_channel2/clk (input)" build/flat/tests/func_slow.rpt
+	grep -q "^FAIL clocking" build/flat/tests/func_slow.rpt
+
+# power of the full_load, read and idle workloads on the final netlists, typical corner
+POWER_TOP_NETLIST ?= build/ramus_sfc/6_final.v
+POWER_CHANNEL_NETLIST ?= build/sfc_channel/6_final.v
+POWER_TOP_SPEF ?= build/ramus_sfc/6_final.spef
+POWER_CHANNEL_SPEF ?= build/sfc_channel/6_final.spef
+POWER_JOBS ?= 4
+POWER := python3 scripts/power_workloads.py
+POWER_SCRIPTS := scripts/power_workloads.py scripts/power_report.tcl tb/gate/power_main.cpp
+
+# sign-off runs whose ir and figures are read
+SIGNOFF_TOP_DIR ?= build/signoff/ramus_sfc
+SIGNOFF_CHANNEL_DIR ?= build/signoff/sfc_channel
+
+.PHONY: power ir-map bench-figures test-power test-power-ratio test-power-coverage \
+  test-power-bench test-ir-map test-bench-figures
+
+power: $(POWER_SCRIPTS)
+	@mkdir -p build/power/final
+	$(POWER) run --top-netlist $(POWER_TOP_NETLIST) --channel-netlist $(POWER_CHANNEL_NETLIST) \
+	  --top-spef $(POWER_TOP_SPEF) --channel-spef $(POWER_CHANNEL_SPEF) \
+	  --out build/power/final --jobs $(POWER_JOBS) | tee build/power/final/power.log
+
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_TOP_DIR)/ir/VDD.voltage.csv $(SIGNOFF_TOP_DIR)/ir/VSS.voltage.csv \
+	  --limits signoff/ramus_sfc.limits.toml --out build/power/ir
+	python3 scripts/ir_map.py $(SIGNOFF_CHANNEL_DIR)/ir/VDD.voltage.csv $(SIGNOFF_CHANNEL_DIR)/ir/VSS.voltage.csv \
+	  --limits signoff/sfc_channel.limits.toml --out build/power/ir
+
+bench-figures:
+	python3 scripts/bench_figures.py $(SIGNOFF_TOP_DIR)/report.json
+
+# each check must fail on its bad input, and the good reports must pass
+POWER_GOOD_BENCH := --bench full_load=tests/cases/power_bench_pass.log \
+  --bench read=tests/cases/power_bench_pass.log --bench idle=tests/cases/power_bench_pass.log
+POWER_GOOD_REPORTS := --power full_load=tests/cases/power_full_load.rpt \
+  --power read=tests/cases/power_read.rpt --power idle=tests/cases/power_idle.rpt
+
+test-power: test-power-ratio test-power-coverage test-power-bench
+
+test-power-ratio:
+	@mkdir -p build/power/tests
+	$(POWER) judge $(POWER_GOOD_BENCH) $(POWER_GOOD_REPORTS)
+	@if $(POWER) judge $(POWER_GOOD_BENCH) --power full_load=tests/cases/power_full_load.rpt \
+	    --power read=tests/cases/power_read_high.rpt --power idle=tests/cases/power_idle.rpt \
+	    | tee build/power/tests/read_high.txt; then \
+	  echo "the judge passed a read workload above 35% of full load"; exit 1; fi
+	grep -q "^FAIL read: .* above 35%" build/power/tests/read_high.txt
+
+test-power-coverage:
+	@mkdir -p build/power/tests
+	@if $(POWER) judge $(POWER_GOOD_BENCH) --power full_load=tests/cases/power_full_load.rpt \
+	    --power read=tests/cases/power_read.rpt --power idle=tests/cases/power_idle_unannotated.rpt \
+	    | tee build/power/tests/unannotated.txt; then \
+	  echo "the judge passed activity on 88% of the pins"; exit 1; fi
+	grep -q "^FAIL idle: activity of .* below 95%" build/power/tests/unannotated.txt
+
+test-power-bench:
+	@mkdir -p build/power/tests
+	@if $(POWER) judge --bench full_load=tests/cases/power_bench_fail.log \
+	    --bench read=tests/cases/power_bench_pass.log --bench idle=tests/cases/power_bench_pass.log \
+	    $(POWER_GOOD_REPORTS) | tee build/power/tests/bench_fail.txt; then \
+	  echo "the judge passed a failed bench"; exit 1; fi
+	grep -q "^FAIL full_load: the bench did not pass" build/power/tests/bench_fail.txt
+
+test-ir-map:
+	@mkdir -p build/power/tests
+	@if python3 scripts/ir_map.py tests/cases/ir_unparsed.voltage.csv --limits signoff/ramus_sfc.limits.toml \
+	    --out build/power/tests | tee build/power/tests/ir_unparsed.txt; then \
+	  echo "ir_map drew a voltage file with an unreadable line"; exit 1; fi
+	grep -q "^FAIL .*ir_unparsed.voltage.csv:4: cannot read" build/power/tests/ir_unparsed.txt
+
+test-bench-figures:
+	@mkdir -p build/power/tests
+	python3 scripts/bench_figures.py tests/cases/power_bench_pass.log
+	@if python3 scripts/bench_figures.py tests/cases/bench_figures_missing.json \
+	    | tee build/power/tests/figures_missing.txt; then \
+	  echo "bench_figures passed a report without bench_latency_cycles"; exit 1; fi
+	grep -q "^FAIL .* no figure bench_latency_cycles" build/power/tests/figures_missing.txt
+
+# the project's own checks on the final netlists and sign-off's outputs
+own-checks: scan-shift reset-x flat-timing power ir-map bench-figures sfc_channel-check-floorplan \
+  ramus_sfc-check-floorplan

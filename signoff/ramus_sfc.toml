@@ -9,6 +9,13 @@ synth = "build/ramus_sfc/1_synth.v"
 odb = "build/ramus_sfc/6_final.odb"
 gds = "build/ramus_sfc/6_final.gds"
 
+# the chip grid feeds each rail through five taps on its north-edge bus, at W/10 to 9W/10
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+sources.VDD = [["TopMetal1", 456.912, 2276.56], ["TopMetal1", 1370.736, 2276.56], ["TopMetal1", 2284.56, 2276.56], ["TopMetal1", 3198.384, 2276.56], ["TopMetal1", 4112.208, 2276.56]]
+sources.VSS = [["TopMetal1", 456.912, 2260.56], ["TopMetal1", 1370.736, 2260.56], ["TopMetal1", 2284.56, 2260.56], ["TopMetal1", 3198.384, 2260.56], ["TopMetal1", 4112.208, 2260.56]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the kit's behavioural core, behind a wrapper that can hold read bits stuck for the mbist_fault run

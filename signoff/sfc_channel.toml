@@ -6,6 +6,11 @@ synth = "build/sfc_channel/1_synth.v"
 odb = "build/sfc_channel/6_final.odb"
 gds = "build/sfc_channel/6_final.gds"
 
+# power over the sustained part of the full_load workload
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the kit's behavioural core, behind a wrapper that can hold read bits stuck for the mbist_fault run

@@ -25,6 +25,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 80 "[llength $bank_sinks] bank clock pins held off the tree."
 
+# Enable registers of the root gates sit on an early branch: they leave the tree too, and are
+# clocked from the net of their own gate's clock pin, so the enable gets the whole cycle.
+set early_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach {pattern gate_format} $early_registers {
+    if {[regexp $pattern [$inst getName] -> index]} {
+      set gate [[ord::get_db_block] findInst [format $gate_format $index]]
+      if {$gate eq "NULL"} {
+        utl::error FLW 84 "No root gate [format $gate_format $index] for [$inst getName]."
+      }
+      set iterm [$inst findITerm CLK]
+      lappend early_sinks [list $iterm $gate]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 85 "[llength $early_sinks] enable registers held off the tree."
+
 set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
   -root_buf $cts_root_buffer -repair_clock_nets]
@@ -129,6 +147,10 @@ dict for {bank_name pins} $banks {
     [$inst findITerm [lindex $item 0]] connect $net
   }
   utl::info FLW 83 "$bank_name clocked by $buffer_name from [$parent getName]."
+}
+foreach sink $early_sinks {
+  lassign $sink iterm gate
+  $iterm connect [[$gate findITerm CLK] getNet]
 }
 global_connect
 

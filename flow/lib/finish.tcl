@@ -1,11 +1,18 @@
 source flow/lib/common.tcl
+source flow/$block/clock.tcl
 source flow/$block/eco.tcl
 
 load_stage 6_2_route
 set ::clock_tree_built 1
 read_constraints $sdc_flow
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -clock $clock_min_layer-$clock_max_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 
 # ECO scripts on the routed database, in order
+define_process_corner -ext_model_index 0 X
 foreach script $eco_scripts {
   utl::info FLW 95 "ECO $script"
   source $script
@@ -32,7 +39,6 @@ write_sdc -no_timestamp $build_dir/6_final.sdc
 stage_summary 6_final
 
 # parasitics; the platform has one rule set, so every corner reads the same SPEF
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 

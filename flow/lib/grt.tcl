@@ -27,7 +27,9 @@ global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold is repaired with margin after the tree; here only real misses are mended, in few rounds,
+# since each round routes its nets again. What is left goes to the routed ECO.
+repair_timing -hold -hold_margin 0.0 -max_iterations 20 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_timing.rpt

@@ -12,7 +12,6 @@ if {![grt::have_routes]} {
 }
 
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # antenna faults left by the router
@@ -20,7 +19,6 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter 64 -or_seed 42 -verbose 1
   incr rounds
 }

@@ -18,3 +18,8 @@ set clock_max_layer Metal5
 # repair after the tree
 set setup_margin 0.05
 set hold_margin 0.05
+
+# enable registers of the channel gates, by name pattern and the format of their gate's name
+set early_registers {
+  {^u_clock_reset\.g_channel_gate\\\[(\d)\\\]\.u_gate\.enable} {u_clock_reset.g_channel_gate\[%s\].u_gate.u_icg}
+}

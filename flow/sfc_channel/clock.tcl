@@ -17,3 +17,4 @@ set clock_max_layer Metal5
 # repair after the tree; setup is read about 0.6 ns worse at global route than after the tree
 set setup_margin 0.05
 set hold_margin 0.05
+set early_registers {}
