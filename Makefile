@@ -341,8 +341,8 @@ bench-figures:
 	python3 scripts/bench_figures.py $(SIGNOFF_TOP_DIR)/report.json
 
 # each check must fail on its bad input, and the good reports must pass
-POWER_GOOD_BENCH := --bench full_load=tests/cases/power_bench_pass.log \
-  --bench read=tests/cases/power_bench_pass.log --bench idle=tests/cases/power_bench_pass.log
+POWER_GOOD_BENCH := --bench full_load=tests/cases/power_bench_pass.txt \
+  --bench read=tests/cases/power_bench_pass.txt --bench idle=tests/cases/power_bench_pass.txt
 POWER_GOOD_REPORTS := --power full_load=tests/cases/power_full_load.rpt \
   --power read=tests/cases/power_read.rpt --power idle=tests/cases/power_idle.rpt
 
@@ -367,8 +367,8 @@ test-power-coverage:
 
 test-power-bench:
 	@mkdir -p build/power/tests
-	@if $(POWER) judge --bench full_load=tests/cases/power_bench_fail.log \
-	    --bench read=tests/cases/power_bench_pass.log --bench idle=tests/cases/power_bench_pass.log \
+	@if $(POWER) judge --bench full_load=tests/cases/power_bench_fail.txt \
+	    --bench read=tests/cases/power_bench_pass.txt --bench idle=tests/cases/power_bench_pass.txt \
 	    $(POWER_GOOD_REPORTS) | tee build/power/tests/bench_fail.txt; then \
 	  echo "the judge passed a failed bench"; exit 1; fi
 	grep -q "^FAIL full_load: the bench did not pass" build/power/tests/bench_fail.txt
@@ -382,7 +382,7 @@ test-ir-map:
 
 test-bench-figures:
 	@mkdir -p build/power/tests
-	python3 scripts/bench_figures.py tests/cases/power_bench_pass.log
+	python3 scripts/bench_figures.py tests/cases/power_bench_pass.txt
 	@if python3 scripts/bench_figures.py tests/cases/bench_figures_missing.json \
 	    | tee build/power/tests/figures_missing.txt; then \
 	  echo "bench_figures passed a report without bench_latency_cycles"; exit 1; fi
