@@ -211,8 +211,8 @@ test-check-floorplan: build/sfc_channel/4_place.odb
 # and the early constraint checks of both levels
 SIGNOFF := signoff run -j 8
 check: ci early-views ramus_sfc-synth
-	$(SIGNOFF) signoff/sfc_channel.toml --only lock,design,bench,mutants --out build/signoff/sfc_channel.function
-	$(SIGNOFF) signoff/ramus_sfc.toml --only lock,design,bench,mutants --out build/signoff/ramus_sfc.function
+	$(SIGNOFF) signoff/sfc_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/sfc_channel.function
+	$(SIGNOFF) signoff/ramus_sfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ramus_sfc.function
 	$(SIGNOFF) signoff/sfc_channel.toml --early build/sfc_channel/4_place.odb
 	$(SIGNOFF) signoff/ramus_sfc.toml -D views=build/sfc_channel/4_place --early build/ramus_sfc/1_synth.v
 

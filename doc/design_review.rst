@@ -50,8 +50,8 @@ the status chapter of the README lists it as open.
        with every channel disabled and drained. Enables are low around each
        ``BIST_EN`` change. Each channel reports done and a fail bit per lane.
        ``corr_valid`` stays low during the march.
-     - bench runs ``mbist_pin`` and ``mbist_reg``, and a sign-off fault that
-       corrupts one bank data bit in ``sfc_bank``
+     - bench runs ``mbist_pin``, ``mbist_reg`` and ``mbist_fault`` (stuck
+       read bits in every lane, port and byte group of the compare)
    * - R4
      - At full load both bank ports are busy every cycle, so a readback
        stalls or takes an update's slot, and a table write to a held address
