@@ -103,8 +103,9 @@ build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	  --output $$@ --lef-files $$($(1)_GDS_LEFS) --reference-dir $$(abspath build/$(1)) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
+# the bank LEF also describes its bit-cell kit, which no layout uses and no GDS holds
 build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/klayout.lyt $$($(1)_GDS_INPUTS)
-	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
 	  -rd in_files="$$($(1)_GDS_INPUTS)" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=build/$(1)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/6_gds.log

@@ -42,9 +42,54 @@ dict for {name pins} $after {
   }
   incr touched
 }
+# The router cannot read back some of its own off-grid jogs at macro and port pins (DRT-1010),
+# so every net on a macro pin or a port is routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set redo [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set redo 1
+    }
+  }
+  if {$redo} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
 utl::info FLW 98 "$touched nets routed again after the repair."
 global_route -end_incremental
-detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+# any other net whose wires the router refuses is routed again, a few rounds at most
+for {set round 0} {$round < 5} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 \
+    -or_seed 42 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set names {}
+  foreach {whole name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    utl::error FLW 99 "Detailed routing of the ECO failed: $message"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 100 "[llength $names] nets with wires the router refused are routed again."
+}
+if {$failed} {
+  utl::error FLW 101 "Detailed routing of the ECO failed after $round rounds."
+}
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 3
