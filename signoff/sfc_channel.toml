@@ -50,3 +50,8 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and test_mode only opens the clock gates through their test pins"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_drop"]
+reason = "the dropped-writer field is read only with LANES = 3; the port stays so that the partition's interface does not follow LANES"

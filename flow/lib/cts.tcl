@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
+source flow/lib/fences.tcl
 
 load_stage 4_place
 read_constraints $sdc_flow
@@ -155,6 +156,7 @@ foreach sink $early_sinks {
 global_connect
 
 set_placement_padding -global -left 1 -right 1
+join_fences
 detailed_placement -max_displacement $legalize_displacement
 
 # from here the clocks are propagated and port budgets follow the tree
@@ -164,7 +166,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# With both corners in one session the gated clocks are timed with mixed latencies, and hold reads
+# far worse than at sign-off, so a level can leave hold to a later stage.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+join_fences
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 

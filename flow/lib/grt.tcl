@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
+source flow/lib/fences.tcl
 
 load_stage 5_cts
 set ::clock_tree_built 1
@@ -22,6 +23,7 @@ report_worst_slack -min -digits 3
 # repair on global-route parasitics
 repair_design
 global_route -start_incremental
+join_fences
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_design.rpt
 
@@ -29,8 +31,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # Hold is repaired with margin after the tree; here only real misses are mended, in few rounds,
 # since each round routes its nets again. What is left goes to the routed ECO.
-repair_timing -hold -hold_margin 0.0 -max_iterations 20 -verbose
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin 0.0 -max_iterations 20 -verbose
+}
 global_route -start_incremental
+join_fences
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_timing.rpt
 

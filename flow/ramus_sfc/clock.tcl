@@ -23,3 +23,6 @@ set hold_margin 0.05
 set early_registers {
   {^u_clock_reset\.g_channel_gate\\\[(\d)\\\]\.u_gate\.enable} {u_clock_reset.g_channel_gate\[%s\].u_gate.u_icg}
 }
+
+# hold is judged at sign-off, one corner a session, until the repair runs that way
+set cts_hold_repair 0
