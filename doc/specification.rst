@@ -461,13 +461,30 @@ the north edge above the tracker.
 Utilization is standard-cell area over the core area not covered by macros,
 and for the top over the fenced regions. A channel starts at 53%.
 
-The first synthesis gave the channel 298,800 um2 of standard cells beside
-its four banks (602,600 um2). At 53% that sets the channel at 1,487.04 um
-by 910.98 um. Three channel widths, the 36 um plain channel and the edge
-margins give ``W`` = 4,569.12 um and ``H`` = 2,284.56 um, a bounding box of
-10.44 mm2 of which the L covers 8.70 mm2. Each of the five cells is
-1,523.04 um by 1,142.28 um, and the spine between the channel rows is
-374 um tall. These sizes stand until the RTL is frozen.
+At RTL freeze the channel synthesizes to 17,785 cells with 312,950 um2 of
+standard cells beside its four banks (602,600 um2). With scan flip-flops
+and ties counted, 53% sets the channel at 1,487.04 um by 937.44 um. Three
+channel widths, the 36 um plain channel and the edge margins set the
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ``W``
+     - 4,569.12 um
+   * - ``H``
+     - 2,284.56 um
+   * - 2:1 bounding box
+     - 10.44 mm2, of which the L covers 8.70 mm2
+   * - each of the five cells
+     - 1,523.04 um by 1,142.28 um
+   * - spine between the channel rows
+     - 321.30 um
+   * - top logic in the fences at 58%
+     - 77,224 um2 in the spine and 141,734 um2 in NC, scan, ties and
+       repair counted
 
 Power grid
 ----------
@@ -482,7 +499,30 @@ A channel's grid is Metal1 rails, Metal4 straps in the logic band and Metal5
 straps that also cross the banks' Metal4 supply pins. Its Metal5 straps are
 its supply pins, joined to the top's TopMetal1 straps.
 
+The five taps of each rail are 20 um wide on its TopMetal1 bus. Their
+centres, in um from the die's lower left corner, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bus centre ``y``
+     - Tap centres ``x``
+   * - ``VDD`` (outer bus)
+     - 2,276.56
+     - 456.912, 1,370.736, 2,284.56, 3,198.384, 4,112.208
+   * - ``VSS`` (inner bus)
+     - 2,260.56
+     - 456.912, 1,370.736, 2,284.56, 3,198.384, 4,112.208
+
 The static IR-drop limit of 2% at 1.25 times full-load power is 1.6% at
 full-load power, shared as 1.1% for the top grid and 0.5% inside a channel.
 Signals route on Metal1 to Metal5 in the channels and up to TopMetal1 at the
 top.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS on, at the outline and tap
+positions given above. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and the change names it.
