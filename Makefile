@@ -66,7 +66,7 @@ build/$(1)/4_place.odb: BLOCK_NAME := $(1)
 build/$(1)/4_place.odb: build/$(1)/4_place.sha
 	$$(call run_stage,4_place,,flow/lib/place.tcl)
 
-build/$(1)/5_cts.sha: build/$(1)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/fences.tcl flow/$(1)/setup.tcl \
+build/$(1)/5_cts.sha: build/$(1)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl $$(wildcard constraints/$(1)_*.sdc) FORCE
 	$$(digest)
 
@@ -74,7 +74,7 @@ build/$(1)/5_cts.odb: BLOCK_NAME := $(1)
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 	$$(call run_stage,5_cts,,flow/lib/cts.tcl)
 
-build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/lib/fences.tcl flow/$(1)/setup.tcl \
+build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl FORCE
 	$$(digest)
 

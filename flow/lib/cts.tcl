@@ -1,6 +1,5 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
-source flow/lib/fences.tcl
 
 load_stage 4_place
 read_constraints $sdc_flow
@@ -155,8 +154,11 @@ foreach sink $early_sinks {
 }
 global_connect
 
-set_placement_padding -global -left 1 -right 1
-join_fences
+# the fixed root gates of the top sit against other cells, so the top legalizes without padding
+if {![info exists cts_padding]} {
+  set cts_padding 1
+}
+set_placement_padding -global -left $cts_padding -right $cts_padding
 detailed_placement -max_displacement $legalize_displacement
 
 # from here the clocks are propagated and port budgets follow the tree
@@ -171,7 +173,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 if {![info exists cts_hold_repair] || $cts_hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
-join_fences
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 

@@ -1,6 +1,5 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
-source flow/lib/fences.tcl
 
 load_stage 5_cts
 set ::clock_tree_built 1
@@ -23,7 +22,6 @@ report_worst_slack -min -digits 3
 # repair on global-route parasitics
 repair_design
 global_route -start_incremental
-join_fences
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_design.rpt
 
@@ -35,7 +33,6 @@ if {![info exists cts_hold_repair] || $cts_hold_repair} {
   repair_timing -hold -hold_margin 0.0 -max_iterations 20 -verbose
 }
 global_route -start_incremental
-join_fences
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_timing.rpt
 

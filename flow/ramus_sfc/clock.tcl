@@ -26,3 +26,4 @@ set early_registers {
 
 # hold is judged at sign-off, one corner a session, until the repair runs that way
 set cts_hold_repair 0
+set cts_padding 0
