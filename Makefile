@@ -126,6 +126,12 @@ runs/$(1)_place.png: build/$(1)/4_place.odb flow/lib/image.tcl
 	  -threads $(THREADS) flow/lib/image.tcl 2>&1 | tee build/$(1)/logs/image.log
 	@test -s $$@
 
+runs/$(1)_final.png: BLOCK_NAME := $(1)
+runs/$(1)_final.png: build/$(1)/6_final.odb flow/lib/image.tcl
+	BLOCK=$(1) STAGE=6_final IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui \
+	  -threads $(THREADS) flow/lib/image.tcl 2>&1 | tee build/$(1)/logs/image_final.log
+	@test -s $$@
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-report $(1)-check-floorplan $(1)-image \
   $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
 $(1)-synth: build/$(1)/1_synth.v
@@ -139,7 +145,7 @@ $(1)-pdn: build/$(1)/3_pdn.odb
 $(1)-place: build/$(1)/4_place.odb
 $(1)-report: build/$(1)/reports/4_place_gate.rpt
 $(1)-check-floorplan: build/$(1)/reports/check_floorplan.rpt
-$(1)-image: runs/$(1)_place.png
+$(1)-image: runs/$(1)_place.png runs/$(1)_final.png
 endef
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -185,7 +191,7 @@ EARLY_VIEWS := $(subst build/sfc_channel/,build/sfc_channel/4_place/,$(CHANNEL_V
 $(eval $(call channel_views,6_final,,$(CHANNEL_VIEWS),))
 $(eval $(call channel_views,4_place,early_,$(EARLY_VIEWS),VIEW_STAGE=4_place))
 
-.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci signoff own-checks test-check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci signoff own-checks handoff test-check-floorplan clean FORCE
 synth: $(BLOCK)-synth
 floorplan: $(BLOCK)-floorplan
 pdn: $(BLOCK)-pdn
@@ -217,9 +223,33 @@ check: ci early-views ramus_sfc-synth
 	$(SIGNOFF) signoff/sfc_channel.toml --early build/sfc_channel/4_place.odb
 	$(SIGNOFF) signoff/ramus_sfc.toml -D views=build/sfc_channel/4_place --early build/ramus_sfc/1_synth.v
 
+# hand-off views of each level: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+HANDOFF_FILES = 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+
+build/handoff/sfc_channel/.done: sfc_channel-gds $(CHANNEL_VIEWS)
+	@mkdir -p $(@D)
+	for file in $(HANDOFF_FILES); do cp build/sfc_channel/$$file $(@D)/$${file/6_final/sfc_channel}; done
+	cp $(CHANNEL_VIEWS) $(wildcard constraints/sfc_channel_*.sdc) $(@D)/
+	@touch $@
+
+build/handoff/ramus_sfc/.done: ramus_sfc-gds flow/lib/handoff.tcl
+	@mkdir -p $(@D)
+	for file in $(HANDOFF_FILES); do cp build/ramus_sfc/$$file $(@D)/$${file/6_final/ramus_sfc}; done
+	cp $(wildcard constraints/ramus_sfc_*.sdc) $(@D)/
+	BLOCK=ramus_sfc CORNER=slow OUT_DIR=$(@D) WRITE_LEF=1 $(OPENROAD) flow/lib/handoff.tcl \
+	  > build/ramus_sfc/logs/handoff_slow.log 2>&1
+	BLOCK=ramus_sfc CORNER=typ OUT_DIR=$(@D) $(OPENROAD) flow/lib/handoff.tcl \
+	  > build/ramus_sfc/logs/handoff_typ.log 2>&1
+	BLOCK=ramus_sfc CORNER=fast OUT_DIR=$(@D) $(OPENROAD) flow/lib/handoff.tcl \
+	  > build/ramus_sfc/logs/handoff_fast.log 2>&1
+	@touch $@
+
+handoff: build/handoff/sfc_channel/.done build/handoff/ramus_sfc/.done
+	ls -l build/handoff/*
+
 # every level from RTL to GDS, the sign-off runs and the project's own checks; hours, outside CI
 SIGNOFF_LEVELS := sfc_channel ramus_sfc
-signoff: sfc_channel-gds views ramus_sfc-gds
+signoff: sfc_channel-gds views ramus_sfc-gds handoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee build/signoff/$$level.txt || status=1; \
