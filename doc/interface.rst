@@ -220,7 +220,8 @@ Every input is driven by ``sg13g2_buf_2`` and every output loaded with 20 fF.
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
+Registers are 32 bits wide and word aligned, so the two lowest address bits
+are not decoded. Unlisted bits read 0 and ignore writes.
 Register writes apply ``s_axi_wstrb`` per byte. A write to a read-only
 register is ignored and answered OKAY. An address that is neither a register
 nor in the table window is answered DECERR, for reads and writes.

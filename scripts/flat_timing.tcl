@@ -289,8 +289,29 @@ proc run {} {
       set names [lmap line [split $text "\n"] {
         expr {[regexp {^ (\S+)} $line -> pin] ? $pin : [continue]}
       }]
-      result [expr {$unannotated == 0 && $partial == 0}] annotation \
-        "$unannotated unannotated and $partial partially annotated drivers [first_lines $names 8]"
+      # a driver that reaches no load has no wire and no parasitics to annotate (unread input
+      # ports, the tree builder's dummy loads)
+      set loaded {}
+      foreach name $names {
+        set objects [get_pins -quiet $name]
+        if {[llength $objects] > 0} {
+          set nets [get_nets -quiet -of_objects $objects]
+        } else {
+          set objects [get_ports -quiet $name]
+          set nets [get_nets -quiet $name]
+        }
+        set loads 0
+        foreach net $nets {
+          incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {[llength $objects] == 0 || $loads > 0} {
+          lappend loaded $name
+        }
+      }
+      set open [expr {[llength $names] - [llength $loaded]}]
+      result [expr {[llength $loaded] == 0 && $partial == 0}] annotation \
+        "[llength $loaded] unannotated drivers with loads ($open without loads left out) and $partial partially annotated [first_lines $loaded 8]"
     }
   }
 

@@ -1,6 +1,9 @@
 include = "signoff/ramus_sfc.limits.toml"
 design = "designs/ramus_sfc.json"
 
+# aclk is divided from the core clock outside the block with rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
 [vars]
 views = "build/sfc_channel"
 
@@ -39,8 +42,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and test_mode only opens the clock gates through their test pins"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func", "mbist"]
+reason = "outside pins, asserted asynchronously and released through the two-stage synchronizer of their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and both resets are held steady through the test"
+
 [[macro]]
 name = "sfc_channel"
 lef = "$views/sfc_channel.lef"
 gds = "build/sfc_channel/6_final.gds"
 lib = { slow = "$views/sfc_channel_slow.lib", typical = "$views/sfc_channel_typ.lib", fast = "$views/sfc_channel_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is not decoded"
