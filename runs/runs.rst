@@ -1,10 +1,12 @@
 Runs
 ====
 
-Figures are at the slow corner with ideal clocks, 5% derates and the
-setup uncertainty of 0.26 ns, from the func constraints. Overflow is from
-the global route that the placement report runs. Area is the
-standard-cell area over the die.
+Placement figures are at the slow corner with ideal clocks, 5% derates and
+the setup uncertainty of 0.26 ns, from the func constraints. Figures of the
+clock-tree and global-route stages are the flow's own, on estimated
+parasitics with both corners in one session. Sign-off figures are the worst
+of every mode at each corner, on extracted parasitics, one corner a
+session. Overflow is from global routing. Area is the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +48,94 @@ standard-cell area over the die.
      - not run
      - 226,952 um2 of cells, fences 60.0%, die 4,569.12 x 2,284.56 um
 
+   * - first-pass clock tree
+     - ``sfc_channel``
+     - clock tree
+     - +0.038
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 476,191 um2 of cells, die 1,487.04 x 937.44 um
+   * - first-pass global route
+     - ``sfc_channel``
+     - global route
+     - -0.007
+     - -0.011
+     - +0.003
+     - 0
+     - not run
+     - 478,457 um2 of cells
+   * - first-pass repair round (four tries)
+     - ``sfc_channel``
+     - routed ECO, failed
+     - +0.667
+     - 0
+     - -0.551 (both corners in one session)
+     - 0
+     - 151,447 router markers, 2,382 nets broken
+     - not written
+   * - first-pass sign-off
+     - ``sfc_channel``
+     - GDS, sign-off
+     - +0.093 (slow)
+     - 0
+     - -0.050 (fast), -0.026 (typ)
+     - 0
+     - 1 (M4.d), LVS clean, 0 antenna
+     - 478,495 um2 of cells, 79.6% with banks
+   * - top-tree-early-views
+     - ``ramus_sfc``
+     - clock tree, stopped
+     - -9.270 before repair
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - first-pass tree with hold repair
+     - ``ramus_sfc``
+     - clock tree, legalization failed
+     - not read
+     - not read
+     - -1.428 (both corners in one session)
+     - not run
+     - not run
+     - 679 cells not legalized
+   * - first-pass tree with padding
+     - ``ramus_sfc``
+     - clock tree, legalization failed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - padding check on the 4 fixed root gates
+   * - first-pass global route
+     - ``ramus_sfc``
+     - global route
+     - -0.901
+     - -29.819
+     - -2.858 (both corners, not repaired)
+     - 0
+     - not run
+     - not read
+   * - first-pass sign-off
+     - ``ramus_sfc``
+     - GDS, sign-off
+     - -1.254 (slow)
+     - see record
+     - -2.251 (slow, shift), -1.064 (fast)
+     - 0
+     - TOP_DRC
+     - 377,559 um2 of cells after fill in the count, die 4,569.12 x 2,284.56 um
+
 Records
 -------
 
 .. toctree::
 
    trial_placement
+   sfc_channel_first_pass
+   top_tree_early_views
+   ramus_sfc_first_pass

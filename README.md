@@ -9,82 +9,110 @@ mean squares. The block is built in IHP SG13G2 at 115 MHz as a top level
 (`ramus_sfc`) with four copies of one hardened partition (`sfc_channel`),
 each holding four 512x32 banks.
 
-![sfc_channel after placement](runs/sfc_channel_place.png)
-
-## Targets and results
-
-Figures come from the trial netlist at commit c5f997e, except the top's
-placement figures (WNS, fence utilization), which come from commit d7891f1.
-The run is named in the last column. Placement figures are at the slow corner with
-ideal clocks, scan flip-flops, clock gates, 5% derates and uncertainty in.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | sfc_channel WNS -0.112 ns (open), ramus_sfc WNS +1.022 ns after placement | `make ci`, `make ramus_sfc-report` |
-| Sample rate per channel | one every 8 cycles | 8.0 cycles | bench `full_load` (`bench_sample_cycles`) |
-| Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | bench `full_load` (`bench_latency_cycles`) |
-| Channel size | about 16,000 cells | 17,252 cells and 4 banks at synthesis | `make sfc_channel-synth` |
-| Top's own logic | about 10,000 cells | 5,155 cells at synthesis | `make ramus_sfc-synth` |
-| Channel starting utilization | 53% | 53% floorplan, 56.6% after placement | `make sfc_channel-check-floorplan` |
-| Top fences utilization | 58% | 60.0% after placement | `make ramus_sfc-check-floorplan` |
-| Outline | 2:1 L | W 4569.12 um, H 2284.56 um | `make ramus_sfc-floorplan` |
-| Static IR drop | 2% at 1.25x full load | not run yet | |
-| Idle standard-cell power | at most 15% of full load | not run yet | |
-| Read-workload power with SRAMs | at most 35% of full load | not run yet | |
-| Mutants, ramus_sfc | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff run --only mutants` |
-| Mutants, sfc_channel | 26 of 30, 14 of 20 | 24 of 30 (open), 14 of 20 | `signoff run --only mutants` |
+![ramus_sfc after routing](runs/ramus_sfc_final.png)
 
 ## Status
 
-The design is not signed off. The specification, the reference model, the
-full RTL at its planned size, the testbench, the constraints by mode and the
-flow through placement of both levels are in place. Closed so far:
+The design is not signed off. Both levels have been taken once from RTL to
+GDS, and every sign-off check and every project check has run on the
+result. The RTL is frozen (see the specification's RTL freeze section).
 
-- every testbench run passes on the RTL, at both levels;
-- the sign-off tool's early run passes on the placed channel and on the
-  synthesized top;
-- both levels are placed on the planned floorplan, checked by
-  `scripts/check_floorplan.tcl`.
+Sign-off figures come from the runs `signoff run signoff/sfc_channel.toml
+--record` and `signoff run signoff/ramus_sfc.toml --record` on the layouts
+built by the flow at commit 5e77e03 for the channel and at commit 0ecdcaa
+for the top, with the RTL of commit daac4b7. The project checks ran on the
+same netlists. `runs/signoff.csv` holds the recorded figures.
 
-Open, and listed in `signoff/pending` where the tool judges them:
+Closed:
 
-- `sfc_channel` mutants: 24 of 30 against 26 (see `signoff/pending`);
-- `sfc_channel` setup at placement: -0.112 ns on the bank-to-BIST-compare
-  paths, within this stage's allowance of -0.43 ns but to be fixed in the
-  RTL (`runs/trial_placement.rst`);
-- the top's own placement gate: the flow SDC leaves the reset
-  synchronizers' first stages unconstrained and misses its bound from
-  `test_mode` into the partitions by 1.58 ns (sign-off's early run on the
-  mode SDCs passes);
-- clock trees, routing, GDS, the hand-off views, the full sign-off run, the
-  power of the three workloads, the IR map, the scan shift simulation, the
-  four-state reset simulation and flat timing have not been run.
+- every testbench run, including the new faulty-bank run `mbist_fault`,
+  passes on the RTL at both levels, and line and branch coverage pass;
+- mutants: the channel now catches 27 of 30 (bar 26), the top 27 of 30;
+- the channel passes sign-off's lock, design, size, structure, bench,
+  coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros,
+  grid, routing, antenna, power, parasitics, corners, clocks, sdc,
+  constrained, exceptions and LVS;
+- the top passes lock, design, size, bench, coverage, mutants, placement,
+  macros, grid, routing, antenna, power, parasitics, corners, sdc,
+  constrained and exceptions; structure and crossings failed on the
+  configuration in the recorded run and pass with the configuration as it
+  now stands (`signoff run signoff/ramus_sfc.toml --only
+  structure,crossings`);
+- the scan shift simulation passes through all 4 channel chains and all 16
+  top chains, and no control output of either level is unknown after reset
+  in the four-state simulation;
+- the read and idle power ratios are within their limits.
 
-The forwarding comparators of the held words at stages 6 to 12 are reached
-by no write at strobe spacings of 8 cycles or more, so they cost area
-without function. They are kept until a change of the lane is reviewed.
+Open, each in `signoff/pending` with its figure:
+
+- channel: hold at the fast corner (-0.050 ns, bank inputs), 48 slew and
+  12 capacitance misses, VDD drop 1.10% against 0.5%, one Metal4 minimum
+  area fault on a port pin;
+- top: setup -1.254 ns and hold -2.251 ns (no hold repair yet), slews up to
+  3.6 ns on the port and scan nets, VDD drop 2.25% and VSS drop 2.13%
+  against 1.1%, one port register 0.045 ns over the port skew limit, the
+  gate-level runs (a channel streams samples after reset from some starting
+  states), LVS of the partitions (the channel is not yet clean), and the
+  levels check;
+- equivalence and RTL comparison of the top list the 16 channel `scan_in`
+  pins, which scan stitching joins behind the top's own segments; sign-off
+  takes inserted ports of the level only, so this row is marked `tool:` and
+  the scan shift simulation stands in;
+- flat timing of the whole block fails (setup -0.939 ns, hold -2.181 ns at
+  the slow corner);
+- the top's own placement gate (unconstrained first stages of the reset
+  synchronizers in the flow SDC).
+
+The run records in `runs/` give the causes and the next fixes: hold repair
+in a session with the fast corner alone, `repair_design` after the antenna
+diodes, a denser Metal4 pitch in the channel's logic band and a heavier top
+grid toward the south arm.
+
+## Targets and results
+
+| Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
+|---|---|---|---|---|
+| Core clock | 115 MHz (8.695 ns) | setup +0.093 ns, hold -0.050 ns | setup -1.254 ns, hold -2.251 ns | `signoff run` |
+| Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
+| Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
+| Size | 16,000 and 10,000 cells | 17,781 cells at synthesis | see `runs/runs.rst` | `signoff run` (size) |
+| Utilization | 53% start, 58% fences | 79.6% with banks, 63% of the free core | 58% fences at floorplan | `signoff run`, `make ramus_sfc-check-floorplan` |
+| Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-floorplan` |
+| Static IR drop at full load | 0.5% channel, 1.1% top | VDD 1.10% | VDD 2.25%, VSS 2.13% | `signoff run` (ir) |
+| Full-load power | reference | 92.07 mW a channel | 389.95 mW (own script) | `signoff run`, `make power` |
+| Read-workload power with SRAMs | at most 35% of full load | | 14.0% | `make power` |
+| Idle standard-cell power | at most 15% of full load | | 2.4% | `make power` |
+| DRC, LVS, antenna | none | 1, clean, 0 | see `runs/runs.rst` | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ## Using the repository
 
-The tools needed are the sign-off command `signoff`, OpenROAD, Yosys (with
-`read_slang`), Verilator 5, Python 3 and KLayout, with the IHP SG13G2 kit in
-`$PDK_ROOT`. `build/` holds every generated file.
+The tools needed are the sign-off command `signoff`, OpenROAD and OpenSTA
+(`sta`), Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout and
+Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT` and the
+OpenROAD flow's IHP platform in `$FLOW_HOME`. `build/` holds every generated
+file.
 
 | Command | Does |
 |---|---|
-| `make check` | The test command, run by CI (`.ci/run`): sign-off's lock, design, bench and mutant checks at both levels, the channel through global placement with its gate checks and the floorplan check, and sign-off's early run on both levels. |
+| `make check` | The test command, run by CI (`.ci/run`): sign-off's lock, design, bench, coverage and mutant checks at both levels, the channel through global placement with its gate checks and the floorplan check, and sign-off's early run on both levels. |
+| `make signoff` | Every level from RTL to GDS, the hand-off views, `signoff run` on both levels and the project's own checks. It takes hours. |
 | `make BLOCK=sfc_channel place` | Synthesis, scan swap, floorplan, power grid and placement of one level (`BLOCK=ramus_sfc` for the top). |
+| `make sfc_channel-gds` | The channel through clock tree, routing, fill and GDS (`ramus_sfc-gds` for the top). |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`. |
+| `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR map, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
 | `python3 model/gen_cases.py` | Regenerates the vector files in `tests/cases/`. |
 
 | Folder | Contains |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | The self-checking testbench |
+| `tb/` | The self-checking testbench, the bank model with its fault hook, and the gate-level benches in `tb/gate/` |
 | `model/` | The reference model and the vector generator |
-| `tests/cases/` | Generated vectors and the floorplan check's bad input |
+| `scripts/` | The project's own checks |
+| `tests/cases/` | Generated vectors and the bad inputs of the own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | The Tcl flow: `lib/` stages, per-level setup and floorplan, `synth/`, `scan/` |
+| `flow/` | The Tcl flow: `lib/` stages, per-level setup, floorplan, clock and ECO settings, `synth/`, `scan/` |
 | `signoff/` | Sign-off configuration, limits and pending items |
 | `designs/` | Design descriptions for sign-off |
-| `doc/` | Specification, interface, design review, verification |
-| `runs/` | Run table, run records and layout pictures |
+| `doc/` | Specification, interface, design review, verification, integration |
+| `runs/` | Run table, run records, recorded sign-off figures and layout pictures |
