@@ -4,7 +4,7 @@ Integration notes
 ``ramus_sfc`` is delivered as one hard block with an L-shaped outline of
 4,569.12 um by 2,284.56 um, whose southeast cell (a third of the width, half
 the height) is left to the servo demodulator. The outline is set by three
-channel widths and will be frozen with the RTL.
+channel widths and is frozen with the RTL.
 
 Clocks and resets
 -----------------
@@ -29,7 +29,8 @@ Test
 
 ``test_mode`` and ``scan_en`` are static in functional use and must be tied
 low. In scan shift both clock pins are driven together at 25 MHz. The 16
-scan chains are at most 1,025 flip-flops long in the trial placement.
+scan chains are 1,088 to 1,090 flip-flops long in the first routed layout,
+145 or 146 of the top's own followed by one channel chain of 943 or 944.
 ``mbist_mode`` starts the march after ``rst_n`` is released; ``mbist_done``
 and ``mbist_fail`` report the result.
 
@@ -39,4 +40,17 @@ Power
 The block takes ``VDD`` and ``VSS`` from the chip grid on TopMetal2 through
 five taps a rail along the north edge, at one tenth, three tenths, half,
 seven tenths and nine tenths of the width. Its own grid stops at TopMetal1.
-The IR-drop figures are not measured yet.
+The tap positions are given in the specification's power grid section. In
+the first routed layout the static drop at full load is 2.25% on ``VDD``
+and 2.13% on ``VSS``, against the 1.1% share of the top, so the grid is
+still to be strengthened toward the south arm.
+
+Views
+-----
+
+``make handoff`` writes the views of each level to ``build/handoff/``: the
+GDS, an abstract LEF, Liberty at the slow, typical and fast corners, each
+written in a session of its own, the routed netlist, the extracted SPEF,
+the flow's written SDC and the SDC of each mode. The channel's views are
+the ones that the top was built with. The views of the first routed
+layout carry the open items listed in the README.
