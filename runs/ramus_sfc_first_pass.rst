@@ -89,10 +89,20 @@ sign-off shows the same with ``+verilator+rand+reset+2 +verilator+seed+1``
 and with all ones. Arming both assertions on the first reset was tried: it
 passes the RTL bench, but it renames wires of the synthesized channel, so it
 waits for the next rebuild of the channel and is not in this pass. From
-seed 3 and from all ones, the table and BIST runs of the top's synthesized
-netlist also see channel 1 send a sample in every cycle after reset. The
-RTL bench from seeds 1 to 6 does not, so the cause lies in a register of the
-top's netlist that is left without reset, and it is open.
+seed 3 every run of the top's synthesized netlist also sees channel 1 send
+a sample in every cycle after reset. A traced rerun showed the cause: the
+synchronizer and delay flops of the core reset start at 0, so the core
+reset is low from time 0 and never falls, and the channel gates, whose
+enable registers reset to 0, keep every channel clock stopped through the
+reset. No flop of the RTL channels is cleared in the simulation, and
+channel 1's ``corr_valid`` starts at 1 and stays. In silicon the clear is a
+level and the channel flops are held at 0, so this is a simulation
+artefact, but sign-off's check is right to ask for it. Opening the channel
+gates while the core reset is held (enable registers reset to 1) and
+qualifying both assertions by reset passed every run from seeds 1 to 3 in a
+patched copy of the netlist; all ones still stops on the channel's
+assertion before the reset arrives. The change needs both levels rebuilt
+and is the first RTL change after freeze, with this run as its reason.
 
 The first run also failed structure and crossings on its configuration. The
 AXI address bits 1 and 0 are not decoded and are now allowed as unread
