@@ -170,6 +170,9 @@ ramus_sfc_VIEWS := $(CHANNEL_VIEWS)
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+# the top's chain check adds the channel's chain lengths, which the channel's check writes
+build/ramus_sfc/reports/check_floorplan.rpt: build/sfc_channel/reports/check_floorplan.rpt
+
 # the routed partition's views for the top, one corner a session, or the fast view takes the
 # slow corner's clock-to-output
 define channel_views
