@@ -194,7 +194,7 @@ EARLY_VIEWS := $(subst build/sfc_channel/,build/sfc_channel/4_place/,$(CHANNEL_V
 $(eval $(call channel_views,6_final,,$(CHANNEL_VIEWS),))
 $(eval $(call channel_views,4_place,early_,$(EARLY_VIEWS),VIEW_STAGE=4_place))
 
-.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci signoff own-checks handoff test-check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place report check-floorplan image views early-views ci signoff own-checks handoff signoff-figures test-check-floorplan clean FORCE
 synth: $(BLOCK)-synth
 floorplan: $(BLOCK)-floorplan
 pdn: $(BLOCK)-pdn
@@ -258,7 +258,13 @@ signoff: sfc_channel-gds views ramus_sfc-gds handoff
 	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee build/signoff/$$level.txt || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-figures || status=1; \
 	exit $$status
+
+# the sign-off figures of both levels as tables in runs/
+signoff-figures:
+	python3 scripts/signoff_table.py $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json) \
+	  --out runs/signoff_figures.rst
 
 clean:
 	rm -rf build/$(BLOCK)
