@@ -139,3 +139,4 @@ Records
    sfc_channel_first_pass
    top_tree_early_views
    ramus_sfc_first_pass
+   own_checks_first_pass
