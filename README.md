@@ -68,6 +68,23 @@ in a session with the fast corner alone, `repair_design` after the antenna
 diodes, a denser Metal4 pitch in the channel's logic band and a heavier top
 grid toward the south arm.
 
+Known weaknesses, found by the runs and reviews of this pass:
+
+- the forwarding comparators of the held words at stages 6 to 12 are
+  reached by no write at strobe spacings of 8 cycles or more, so they cost
+  area without function;
+- surviving mutants: at the channel two forwarding compares at held stages
+  and a step-shift load at a slot where the configuration cannot change; at
+  the top the channel gates' enable registers without reset, an AXI
+  write-fail term and a clock-gate enable term;
+- two RTL assertions (table access in the lane, write spacing in the
+  channel) are not held off until a reset has acted;
+- the flow's repair round on the routed database is off, because its
+  detailed route broke the routed channel;
+- flat timing and workload power use the flow's single extraction at every
+  corner, where sign-off extracts at each corner's RC;
+- the IR map is drawn over the extent of the supply terminals, not the die.
+
 ## Targets and results
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
