@@ -381,7 +381,8 @@ synchronizers and the AXI side are not gated.
   captured at the edge that ends cycle 1.
 - A channel's gate is open while the channel is enabled in effect and not
   drained, and during a table access of the channel or a march. It has its
-  enable register beside it.
+  enable register beside it, which holds the gate open while the core reset
+  is held, so that the channel sees clock edges through the reset.
 - Inside a channel each lane and the update logic have their own gates. A
   lane's gate is open while any of its writers is unexpired in the current
   snapshot or either of the two before it, so the updates of its last

@@ -295,10 +295,20 @@ module sfc_channel #(
     end
   end
 
+  // checked once a reset has acted, since the core reset reaches the channel a few edges after
+  // power-up
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < 7; i++) begin
-        if (write_valid[l] && history_valid[l][i]) begin
+        if (checks_armed && rst_n && write_valid[l] && history_valid[l][i]) begin
           assert (write_addr[l] != history_addr[l][i]);
         end
       end

@@ -47,10 +47,11 @@ module sfc_clock_reset (
   assign core_rst_n = test_mode ? rst_n : core_delay[1];
   assign axi_rst_n = test_mode ? aresetn : axi_sync;
 
-  // channel gate enables, beside the gates
+  // channel gate enables, beside the gates. The gates stay open while the core reset is held, so
+  // the channels see clock edges through the reset.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      channel_enable_q <= '0;
+      channel_enable_q <= '1;
     end else begin
       channel_enable_q <= channel_enable;
     end

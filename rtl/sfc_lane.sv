@@ -240,9 +240,18 @@ module sfc_lane (
     end
   end
 
-  // updates are never pending while the table is open
+  // updates are never pending while the table is open; checked once a reset has acted, since
+  // the core reset reaches the channels a few edges after power-up
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (table_select) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && table_select) begin
       assert (!(read_update || read_update_q || (|held_update) || update_we));
     end
   end
