@@ -524,6 +524,8 @@ top.
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass to GDS on, at the outline and tap
-positions given above. A later change to ``rtl/`` needs a reason from a
-report, a review or a failing test, and the change names it.
+The RTL is frozen after the first full pass to GDS, at the outline and tap
+positions given above. The last change before the freeze opened the channel
+gates during the core reset, for the gate-level runs of that pass. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and the change names it.

@@ -15,13 +15,20 @@ each holding four 512x32 banks.
 
 The design is not signed off. Both levels have been taken once from RTL to
 GDS, and every sign-off check and every project check has run on the
-result. The RTL is frozen (see the specification's RTL freeze section).
+result. The RTL is frozen at commit 3aba4e6 (see the specification's RTL
+freeze section), with the outline W = 4,569.12 um and H = 2,284.56 um and
+five supply taps a rail on the north edge.
 
 Sign-off figures come from the runs `signoff run signoff/sfc_channel.toml
 --record` and `signoff run signoff/ramus_sfc.toml --record` on the layouts
 built by the flow at commit 5e77e03 for the channel and at commit 0ecdcaa
 for the top, with the RTL of commit daac4b7. The project checks ran on the
-same netlists. `runs/signoff.csv` holds the recorded figures.
+same netlists. `runs/signoff.csv` holds the recorded figures. Commit 3aba4e6
+then changed the RTL for a failing gate-level run (the channel gates now
+stay open while the core reset is held, and two assertions wait for the
+first reset). Bench, coverage and mutants pass on it at both levels, but the
+layouts have not been rebuilt from it, so the next `make signoff` rebuilds
+both levels.
 
 Closed:
 
