@@ -101,8 +101,9 @@ artefact, but sign-off's check is right to ask for it. Opening the channel
 gates while the core reset is held (enable registers reset to 1) and
 qualifying both assertions by reset passed every run from seeds 1 to 3 in a
 patched copy of the netlist; all ones still stops on the channel's
-assertion before the reset arrives. The change needs both levels rebuilt
-and is the first RTL change after freeze, with this run as its reason.
+assertion before the reset arrives. The change, with assertions armed by
+the first reset so that all ones passes too, is in the RTL from commit
+3aba4e6, and both levels are still to be rebuilt from it.
 
 The first run also failed structure and crossings on its configuration. The
 AXI address bits 1 and 0 are not decoded and are now allowed as unread
