@@ -127,8 +127,8 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - see record
      - -2.251 (slow, shift), -1.064 (fast)
      - 0
-     - TOP_DRC
-     - 377,559 um2 of cells after fill in the count, die 4,569.12 x 2,284.56 um
+     - DRC not finished when this landed (over 2 h in the extra rules), LVS needs a clean channel, 0 antenna
+     - fences 60.6% at placement, die 4,569.12 x 2,284.56 um
 
 Records
 -------

@@ -23,7 +23,10 @@ Sign-off figures come from the runs `signoff run signoff/sfc_channel.toml
 --record` and `signoff run signoff/ramus_sfc.toml --record` on the layouts
 built by the flow at commit 5e77e03 for the channel and at commit 0ecdcaa
 for the top, with the RTL of commit daac4b7. The project checks ran on the
-same netlists. `runs/signoff.csv` holds the recorded figures. Commit 3aba4e6
+same netlists. `runs/signoff.csv` holds the channel's recorded figures. The
+top's run had finished every check but DRC when this landed; its DRC had
+been running for over two hours in the kit's extra rules, so the top's DRC
+count and its recorded figures are still to come. Commit 3aba4e6
 then changed the RTL for a failing gate-level run (the channel gates now
 stay open while the core reset is held, and two assertions wait for the
 first reset). Bench, coverage and mutants pass on it at both levels, but the
@@ -99,14 +102,14 @@ Known weaknesses, found by the runs and reviews of this pass:
 | Core clock | 115 MHz (8.695 ns) | setup +0.093 ns, hold -0.050 ns | setup -1.254 ns, hold -2.251 ns | `signoff run` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
-| Size | 16,000 and 10,000 cells | 17,781 cells at synthesis | see `runs/runs.rst` | `signoff run` (size) |
+| Size | 16,000 and 10,000 cells | 17,781 cells at synthesis | 5,155 of the top's own at the trial synthesis | `signoff run` (size) |
 | Utilization | 53% start, 58% fences | 79.6% with banks, 63% of the free core | 58% fences at floorplan | `signoff run`, `make ramus_sfc-check-floorplan` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-floorplan` |
 | Static IR drop at full load | 0.5% channel, 1.1% top | VDD 1.10% | VDD 2.25%, VSS 2.13% | `signoff run` (ir) |
 | Full-load power | reference | 92.07 mW a channel | 389.95 mW (own script) | `signoff run`, `make power` |
 | Read-workload power with SRAMs | at most 35% of full load | | 14.0% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.4% | `make power` |
-| DRC, LVS, antenna | none | 1, clean, 0 | see `runs/runs.rst` | `signoff run` |
+| DRC, LVS, antenna | none | 1, clean, 0 | DRC not finished, LVS waits for a clean channel, 0 antenna | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ## Using the repository
