@@ -102,7 +102,7 @@ Known weaknesses, found by the runs and reviews of this pass:
 | Core clock | 115 MHz (8.695 ns) | setup +0.093 ns, hold -0.050 ns | setup -1.254 ns, hold -2.251 ns | `signoff run` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
-| Size | 16,000 and 10,000 cells | 17,781 cells at synthesis | 5,155 of the top's own at the trial synthesis | `signoff run` (size) |
+| Size | 16,000 and 10,000 cells | 17,781 cells at synthesis | 5,188 of the top's own at synthesis | `signoff run` (size) |
 | Utilization | 53% start, 58% fences | 79.6% with banks, 63% of the free core | 58% fences at floorplan | `signoff run`, `make ramus_sfc-check-floorplan` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-floorplan` |
 | Static IR drop at full load | 0.5% channel, 1.1% top | VDD 1.10% | VDD 2.25%, VSS 2.13% | `signoff run` (ir) |
