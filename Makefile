@@ -235,16 +235,15 @@ build/handoff/sfc_channel/.done: sfc_channel-gds $(CHANNEL_VIEWS)
 	cp $(CHANNEL_VIEWS) $(wildcard constraints/sfc_channel_*.sdc) $(@D)/
 	@touch $@
 
-build/handoff/ramus_sfc/.done: ramus_sfc-gds flow/lib/handoff.tcl
+build/handoff/ramus_sfc/.done: ramus_sfc-gds flow/lib/abstract.tcl
 	@mkdir -p $(@D)
 	for file in $(HANDOFF_FILES); do cp build/ramus_sfc/$$file $(@D)/$${file/6_final/ramus_sfc}; done
 	cp $(wildcard constraints/ramus_sfc_*.sdc) $(@D)/
-	BLOCK=ramus_sfc CORNER=slow OUT_DIR=$(@D) WRITE_LEF=1 $(OPENROAD) flow/lib/handoff.tcl \
-	  > build/ramus_sfc/logs/handoff_slow.log 2>&1
-	BLOCK=ramus_sfc CORNER=typ OUT_DIR=$(@D) $(OPENROAD) flow/lib/handoff.tcl \
-	  > build/ramus_sfc/logs/handoff_typ.log 2>&1
-	BLOCK=ramus_sfc CORNER=fast OUT_DIR=$(@D) $(OPENROAD) flow/lib/handoff.tcl \
-	  > build/ramus_sfc/logs/handoff_fast.log 2>&1
+	for corner in slow typ fast; do \
+	  env BLOCK=ramus_sfc CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(@D) \
+	    $$([ $$corner = slow ] && echo WRITE_LEF=1) $(OPENROAD) flow/lib/abstract.tcl \
+	    > build/ramus_sfc/logs/handoff_$$corner.log 2>&1 || exit 1; \
+	done
 	@touch $@
 
 handoff: build/handoff/sfc_channel/.done build/handoff/ramus_sfc/.done

@@ -6,8 +6,11 @@ set view_dir $build_dir
 if {[info exists ::env(VIEW_STAGE)]} {
   set abstract_stage $::env(VIEW_STAGE)
   set view_dir $build_dir/$abstract_stage
-  file mkdir $view_dir
 }
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+file mkdir $view_dir
 load_stage $abstract_stage [list $corner]
 if {[file exists $build_dir/$abstract_stage.spef]} {
   # the port budgets follow the built tree, so the parasitics come first
@@ -20,7 +23,7 @@ if {[file exists $build_dir/$abstract_stage.spef]} {
 }
 
 # the port's driving cell would otherwise count into every arc of the view
-set_drive 0 [delete_from_list [all_inputs] [get_ports clk]]
+set_drive 0 [all_inputs -no_clocks]
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 if {![info exists ::env(WRITE_LEF)]} {
@@ -28,6 +31,9 @@ if {![info exists ::env(WRITE_LEF)]} {
 }
 set lef_file $view_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
+if {![info exists pin_strap_layer]} {
+  exit
+}
 
 # The Metal5 obstruction is opened over the pin straps, so that the top can drop its TopVia1
 # arrays on them without a supply shape inside an obstruction.

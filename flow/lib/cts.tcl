@@ -154,10 +154,6 @@ foreach sink $early_sinks {
 }
 global_connect
 
-# the fixed root gates of the top sit against other cells, so the top legalizes without padding
-if {![info exists cts_padding]} {
-  set cts_padding 1
-}
 set_placement_padding -global -left $cts_padding -right $cts_padding
 detailed_placement -max_displacement $legalize_displacement
 
@@ -170,7 +166,7 @@ report_clock_skew -digits 3
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # With both corners in one session the gated clocks are timed with mixed latencies, and hold reads
 # far worse than at sign-off, so a level can leave hold to a later stage.
-if {![info exists cts_hold_repair] || $cts_hold_repair} {
+if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 detailed_placement -max_displacement $legalize_displacement

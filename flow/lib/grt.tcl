@@ -28,8 +28,8 @@ global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # Hold is repaired with margin after the tree; here only real misses are mended, in few rounds,
-# since each round routes its nets again. What is left goes to the routed ECO.
-if {![info exists cts_hold_repair] || $cts_hold_repair} {
+# since each round routes its nets again.
+if {$repair_hold} {
   repair_timing -hold -hold_margin 0.0 -max_iterations 20 -verbose
 }
 global_route -start_incremental

@@ -25,5 +25,7 @@ set early_registers {
 }
 
 # hold is judged at sign-off, one corner a session, until the repair runs that way
-set cts_hold_repair 0
+set repair_hold 0
+
+# the fixed root gates sit against other cells, so the tree is legalized without padding
 set cts_padding 0

@@ -18,3 +18,5 @@ set clock_max_layer Metal5
 set setup_margin 0.05
 set hold_margin 0.05
 set early_registers {}
+set repair_hold 1
+set cts_padding 1
