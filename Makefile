@@ -66,21 +66,29 @@ build/$(1)/4_place.odb: BLOCK_NAME := $(1)
 build/$(1)/4_place.odb: build/$(1)/4_place.sha
 	$$(call run_stage,4_place,,flow/lib/place.tcl)
 
-build/$(1)/5_cts.sha: build/$(1)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/clock.tcl $$(wildcard constraints/$(1)_*.sdc) FORCE
+# the tree and setup repair with both corners, then hold one corner a session
+build/$(1)/5_cts.sha: build/$(1)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/hold.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1)_*.sdc) FORCE
 	$$(digest)
 
 build/$(1)/5_cts.odb: BLOCK_NAME := $(1)
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
-	$$(call run_stage,5_cts,,flow/lib/cts.tcl)
+	$$(call run_stage,5_1_cts,,flow/lib/cts.tcl)
+	$$(call run_stage,5_3_hold_slow,HOLD_CORNER=slow HOLD_IN=5_2_setup HOLD_OUT=5_3_hold,flow/lib/hold.tcl)
+	$$(call run_stage,5_4_hold_fast,HOLD_CORNER=fast HOLD_IN=5_3_hold HOLD_OUT=5_cts,flow/lib/hold.tcl)
 
-build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/$(1)/setup.tcl \
-    flow/$(1)/clock.tcl FORCE
+# global route with electrical and setup repair and antennas, hold one corner a session, then the
+# last electrical repair
+build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/lib/hold.tcl \
+    flow/lib/electrical.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(digest)
 
 build/$(1)/6_1_grt.odb: BLOCK_NAME := $(1)
 build/$(1)/6_1_grt.odb: build/$(1)/6_1_grt.sha
-	$$(call run_stage,6_1_grt,,flow/lib/grt.tcl)
+	$$(call run_stage,6_1_1_grt,,flow/lib/grt.tcl)
+	$$(call run_stage,6_1_2_hold_slow,HOLD_CORNER=slow HOLD_IN=6_1_1_grt HOLD_OUT=6_1_2_hold,flow/lib/hold.tcl)
+	$$(call run_stage,6_1_3_hold_fast,HOLD_CORNER=fast HOLD_IN=6_1_2_hold HOLD_OUT=6_1_3_hold,flow/lib/hold.tcl)
+	$$(call run_stage,6_1_4_electrical,,flow/lib/electrical.tcl)
 
 build/$(1)/6_2_route.sha: build/$(1)/6_1_grt.odb $(LIB_TCL) flow/lib/route.tcl flow/$(1)/setup.tcl FORCE
 	$$(digest)

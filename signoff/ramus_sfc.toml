@@ -37,10 +37,10 @@ name = "mbist"
 sdc = ["constraints/ramus_sfc_mbist.sdc"]
 
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0 }
+hold = { test_mode = 0, scan_en = 0, "u_channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and test_mode only opens the clock gates through their test pins"
+reason = "scan chains are stitched after placement, and test_mode only opens the clock gates through their test pins; the channels' scan inputs, tied low in the RTL, are driven by the top's chain segments"
 
 [[crossing]]
 scheme = "reset"

@@ -22,8 +22,9 @@ if {[file exists $build_dir/$abstract_stage.spef]} {
   estimate_parasitics -placement
 }
 
-# the port's driving cell would otherwise count into every arc of the view
-set_drive 0 [all_inputs -no_clocks]
+# The ports' driving cells would otherwise count into every arc of the view, the clock port's too
+# (about 25 ps on the clock-to-output arcs, which hides as much hold at the top).
+set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 if {![info exists ::env(WRITE_LEF)]} {

@@ -55,6 +55,8 @@ if {[file exists flow/scan/stitch.tcl]} {
   set scan_stitch_script flow/scan/stitch.tcl
 }
 
+# global-route capacity held back on Metal2, for pin escapes; a level may set its own
+set metal2_adjustment 0.65
 set extra_lefs {}
 set extra_libs(slow) {}
 set extra_libs(fast) {}
@@ -178,4 +180,61 @@ proc stage_summary {stage} {
   puts $out "macros $macros"
   puts $out [format "standard_cell_area_um2 %.1f" [standard_cell_area]]
   close $out
+}
+
+# routing layers and global-route capacity of the level
+proc route_setup {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  set_routing_layers -clock $::clock_min_layer-$::clock_max_layer
+  make_cell_tracks
+  # Metal2 carries the pin escapes, so it is kept emptier than the layers above
+  set_global_routing_layer_adjustment Metal2 $::metal2_adjustment
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$::max_signal_layer 0.15
+}
+
+# A database keeps the guides of its last global route, and a new route in a later session left
+# some pins without a route (EST-0026, then EST-0104), so each session routes from no guides.
+proc run_global_route {report_name args} {
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $::report_dir/$report_name -verbose {*}$args
+  estimate_parasitics -global_routing
+}
+
+# legal placement, with the nets it moves routed again where a global route exists
+proc legalize {routed} {
+  if {$routed} {
+    global_route -start_incremental
+  }
+  detailed_placement -max_displacement $::legalize_displacement
+  if {$routed} {
+    global_route -end_incremental
+  }
+}
+
+# A buffer corridor is blocked during global placement, so that only repair buffers and the tree
+# take it. The floorplan records its box on the block.
+proc open_buffer_corridors {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block buffer_corridors]
+  if {$property eq "NULL"} {
+    return
+  }
+  set boxes [$property getValue]
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+  if {$opened != [llength $boxes]} {
+    utl::error FLW 86 "Opened $opened of [llength $boxes] buffer corridors."
+  }
+  $property setValue {}
+  utl::info FLW 87 "Opened $opened buffer corridors."
 }

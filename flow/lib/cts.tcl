@@ -46,6 +46,9 @@ utl::info FLW 85 "[llength $early_sinks] enable registers held off the tree."
 set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
   -root_buf $cts_root_buffer -repair_clock_nets]
+if {[info exists cts_extra_args]} {
+  lappend cts_args {*}$cts_extra_args
+}
 clock_tree_synthesis {*}$cts_args
 save_stage 5_1_tree
 
@@ -163,19 +166,24 @@ read_constraints $sdc_flow
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-# With both corners in one session the gated clocks are timed with mixed latencies, and hold reads
-# far worse than at sign-off, so a level can leave hold to a later stage.
-if {$repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+# clocks that the plan balances at their crossing registers
+if {[info exists balanced_clocks] && [llength $balanced_clocks] == 2} {
+  source flow/lib/balance.tcl
+  set skip_patterns [lmap {pattern gate_format} $early_registers {set pattern}]
+  balance_clocks {*}$balanced_clocks $skip_patterns $balance_cell
+  detailed_placement -max_displacement $legalize_displacement
+  estimate_parasitics -placement
+  report_clock_skew -digits 3
 }
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 report_tns -max -digits 3
 
-save_stage 5_cts
-stage_summary 5_cts
+# hold follows in a session for each corner (hold.tcl)
+save_stage 5_2_setup
+stage_summary 5_2_setup

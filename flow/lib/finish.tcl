@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_routing_layers -clock $clock_min_layer-$clock_max_layer
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 

@@ -8,9 +8,10 @@ add_pdn_stripe -grid core -layer $pin_strap_layer -width $pin_strap_width \
 add_pdn_connect -grid core -layers [list Metal1 $logic_strap_layer]
 add_pdn_connect -grid core -layers [list $logic_strap_layer $pin_strap_layer]
 
-# bank supply pins on Metal4 meet the pin straps
+# Bank supply pins on Metal4 meet the pin straps. The core grid stops closer to a bank than the
+# placement halo, so that the band straps reach the rails of the row next to the bank.
 define_pdn_grid -name bank -macro -cells $bank_master -grid_over_boundary \
-  -halo [list $bank_halo_x $bank_halo_y $bank_halo_x $bank_halo_y]
+  -halo [list $bank_halo_x $bank_grid_halo_y $bank_halo_x $bank_grid_halo_y]
 add_pdn_connect -grid bank -layers [list Metal4 $pin_strap_layer]
 
 pdngen

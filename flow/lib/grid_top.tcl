@@ -1,15 +1,60 @@
-# rails and straps over the whole L
+# Rails and straps over the whole L. The rails meet the straps on narrow via stacks, which leave
+# the Metal2 to Metal5 tracks under the straps to the logic. The partitions join at their Metal5
+# pin straps.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 4}]
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
-
-# partitions join at their Metal5 pin straps
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $strap_via_columns
 define_pdn_grid -name partition -macro -cells $channel_master -grid_over_boundary
 add_pdn_connect -grid partition -layers [list Metal5 $strap_layer]
-
 pdngen
+
+# The register-interface and test nets climb from the south edge to the spine, over a millimetre
+# between and over the south partitions. Over the south arm a window around the plain channel
+# between them keeps TopMetal1 free for those nets: the straps there start at the top of the
+# partitions, and their vias below it go.
+proc via_top_layer {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [[$via getTopLayer] getName]
+}
+set south_west [[ord::get_db_block] findInst $window_west]
+set south_east [[ord::get_db_block] findInst $window_east]
+set middle [expr {([[$south_west getBBox] xMax] + [[$south_east getBBox] xMin]) / 2}]
+set south_top [expr {max([[$south_west getBBox] yMax], [[$south_east getBBox] yMax]) + [dbu $channel_halo]}]
+set wx0 [expr {$middle - [dbu $strap_window_half]}]
+set wx1 [expr {$middle + [dbu $strap_window_half]}]
+set cut 0
+set vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] <= $wx0 || [$sbox xMin] >= $wx1 || [$sbox yMin] >= $south_top} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        if {[via_top_layer $sbox] eq $strap_layer} {
+          odb::dbSBox_destroy $sbox
+          incr vias
+        }
+        continue
+      }
+      if {[[$sbox getTechLayer] getName] ne $strap_layer} {
+        continue
+      }
+      if {[$sbox yMax] > $south_top} {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $south_top [$sbox xMax] [$sbox yMax] STRIPE
+      }
+      odb::dbSBox_destroy $sbox
+      incr cut
+    }
+  }
+}
+utl::info FLW 63 [format "TopMetal1 window over the south arm at x %.2f to %.2f: %d straps cut, %d vias removed." \
+  [um $wx0] [um $wx1] $cut $vias]
 
 set block_db [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -98,4 +143,31 @@ foreach net [list $vdd $vss] bus [list $outer_bus $inner_bus] {
       [dbu [expr {$middle + $tap_width / 2}]] [dbu [lindex $bus 1]]
     $bpin setPlacementStatus FIRM
   }
+}
+
+# North of the south arm the straps carry the current of both channel rows, so there they are
+# widened on both sides. They keep the vias of their drawn width, which is enough for the rails of
+# the top's cells and the partitions' Metal5 straps. Over the south arm the drawn width leaves
+# TopMetal1 tracks for the nets of the south-edge ports.
+if {$strap_north_width > $strap_width} {
+  set grow [dbu [expr {($strap_north_width - $strap_width) / 2}]]
+  set widened 0
+  foreach net [list $vdd $vss] {
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $strap && [$sbox getDY] > [$sbox getDX]
+            && [$sbox yMax] > $south_top && [$sbox getDX] == [dbu $strap_width]} {
+          lappend boxes [list $swire [$sbox xMin] [expr {max([$sbox yMin], $south_top)}] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    foreach item $boxes {
+      lassign $item swire x0 y0 x1 y1
+      odb::dbSBox_create $swire $strap [expr {$x0 - $grow}] $y0 $x0 $y1 STRIPE
+      odb::dbSBox_create $swire $strap $x1 $y0 [expr {$x1 + $grow}] $y1 STRIPE
+      incr widened
+    }
+  }
+  utl::info FLW 64 [format "Widened %d straps to %.1f um north of y %.2f." $widened $strap_north_width [um $south_top]]
 }

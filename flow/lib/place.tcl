@@ -22,7 +22,8 @@ if {$scan_stitch_script ne ""} {
   utl::warn FLW 40 "No scan stitch script, the chains stay open."
 }
 
-# electrical repair and legal placement
+# electrical repair and legal placement; the repair's buffers may use the buffer corridors
+open_buffer_corridors
 estimate_parasitics -placement
 repair_design
 

@@ -69,7 +69,7 @@ report_checks -path_delay max -format end -group_path_count 300 -endpoint_path_c
 
 # congestion estimate, with the adjustments that routing will use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 utl::teeStringBegin

@@ -8,6 +8,8 @@ set cts_buffer_distance 150
 # clk and aclk are balanced at the crossing registers of the register interface.
 set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_gate.u_icg}
 set balanced_clocks {clk aclk}
+# aclk's registers are brought to clk's by a chain of buffers at aclk's root (balance.tcl)
+set balance_cell sg13g2_buf_2
 set bank_clock_pins {}
 set bank_clock_buffer sg13g2_buf_4
 
@@ -17,15 +19,18 @@ set clock_max_layer Metal5
 
 # repair after the tree
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin_tree 0.05
+set hold_margin_route 0.05
 
 # enable registers of the channel gates, by name pattern and the format of their gate's name
 set early_registers {
   {^u_clock_reset\.g_channel_gate\\\[(\d)\\\]\.u_gate\.enable} {u_clock_reset.g_channel_gate\[%s\].u_gate.u_icg}
 }
 
-# hold is judged at sign-off, one corner a session, until the repair runs that way
-set repair_hold 0
+# hold is repaired one corner a session, after the tree and after global routing (hold.tcl)
+set repair_hold 1
+set slew_margin 20
+set cap_margin 30
 
 # the fixed root gates sit against other cells, so the tree is legalized without padding
 set cts_padding 0

@@ -50,12 +50,24 @@ set pin_layers_horizontal {Metal3 Metal5}
 # grid
 set rail_width 0.44
 set strap_layer TopMetal1
-set strap_width 10.0
+# The first pass's 10 um straps dropped 2.25% on VDD and 2.13% on VSS against 1.1% at the south arm.
+# North of the south arm they carry both channel rows' current and are 28 um wide (74% of TopMetal1
+# there, about 50% over the die against the kit's 70%). Over the south arm they keep 14 um, for the
+# TopMetal1 tracks of the south-edge nets: a trial with 24 um straps everywhere and rows for repair
+# buffers between the south partitions overflowed at global route (7,577 edges).
+set strap_width 14.0
+set strap_north_width 28.0
 set strap_pitch 75.6
+set strap_via_columns 8
+# the TopMetal1 window over the south arm, around the plain channel between these partitions
+set window_west u_channel1
+set window_east u_channel2
+set strap_window_half 150.0
 set tap_width 20.0
 
 # placement
 set place_density 0.70
 set timing_driven 1
-# the placer leaves some cells on the blocked core outside the fences, far from any row
-set legalize_displacement {4000 300}
+# The placer leaves some cells on the blocked core outside the fences, far from any row, and the
+# hold buffers of the event ports fill the top of the NC column, so cells may move far.
+set legalize_displacement {4000 1100}

@@ -16,7 +16,16 @@ set clock_max_layer Metal5
 
 # repair after the tree; setup is read about 0.6 ns worse at global route than after the tree
 set setup_margin 0.05
-set hold_margin 0.05
+# Hold after the tree takes 0.05 ns more than the routes need, since the estimates read hold
+# about 0.05 ns better than global routing does; 257 buffers added after global routing instead
+# left 245 overflowing edges in the port corridor.
+set hold_margin_tree 0.1
+set hold_margin_route 0.05
 set early_registers {}
+# hold is repaired one corner a session, after the tree and after global routing (hold.tcl)
 set repair_hold 1
+# Electrical repair at global route leaves room for the extracted wires: the first pass left bank
+# outputs at up to 87 fF against 64 fF after routing.
+set slew_margin 20
+set cap_margin 30
 set cts_padding 1

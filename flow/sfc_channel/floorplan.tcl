@@ -79,8 +79,9 @@ create_blockage -region [list $corridor_left $core_bottom $corridor_right $band_
 # every port leaves through the corridor between the lower banks
 set pin_margin 4.0
 set middle [snap [expr {($corridor_left + $corridor_right) / 2}] $site_width]
+# 0.2 um2, above the 0.144 um2 least area of Metal4 (M4.d)
 place_pin -pin_name clk -layer Metal4 -location [list $middle 0] \
-  -pin_size {0.2 0.6} -force_to_die_boundary
+  -pin_size {0.2 1.0} -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports -filter "name != clk" *] \
   -region bottom:[expr {$corridor_left + $pin_margin}]-[expr {$corridor_right - $pin_margin}]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \

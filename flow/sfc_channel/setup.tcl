@@ -23,7 +23,9 @@ set bank_position {
   3 {east south MX}
 }
 
-# routing
+# routing; every port net climbs the corridor between the lower banks, where the hold buffers of
+# the input ports sit too, and one Metal2 edge there overflowed with 0.65 held back
+set metal2_adjustment 0.55
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set pin_layers_vertical {Metal2 Metal4}
@@ -37,6 +39,9 @@ set logic_strap_pitch 40.32
 set pin_strap_layer Metal5
 set pin_strap_width 2.5
 set pin_strap_pitch 40.32
+# The first pass stopped the band straps at the 7.56 um halo, short of the rails of the row next to
+# the upper banks: that row read 1.10% of drop against 0.5%.
+set bank_grid_halo_y 2.0
 
 # placement
 set place_density 0.72

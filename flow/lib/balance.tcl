@@ -1,0 +1,118 @@
+# Balance a second clock to a first one at their registers. The tree builder balances each clock
+# on its own, and the first pass left aclk's registers at about 1.5 ns and clk's at about 5.8 ns
+# at the slow corner, since clk's registers are balanced to the partitions' inner registers. A
+# chain of buffers at the second clock's root makes up the difference, so that the register
+# interface's crossings are timed as the plan has them, between balanced trees.
+
+# mean clock arrival at the clock pins of a clock's registers, partitions and early registers aside
+proc mean_clock_arrival_at {clock_name skip_patterns} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $skip_patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 120 "No register of clock $clock_name to balance."
+  }
+  return [expr {$sum / $count}]
+}
+
+# a chain of cells between a clock port and everything its net drove
+proc insert_clock_chain {port_name master_name stages prefix} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set master [[ord::get_db] findMaster $master_name]
+  set previous $port_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set cell [odb::dbInst_create $block $master ${prefix}_$stage]
+    set net [odb::dbNet_create $block ${prefix}_${stage}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set previous $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+# the chain's cells and nets out again, the loads back on the port's net
+proc remove_clock_chain {port_name prefix} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set stage 0
+  set last ""
+  while {[set cell [$block findInst ${prefix}_$stage]] ne "NULL"} {
+    set last $cell
+    incr stage
+  }
+  if {$last eq ""} {
+    return
+  }
+  set out [[$last findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  for {set index 0} {$index < $stage} {incr index} {
+    set cell [$block findInst ${prefix}_$index]
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+proc balance_clocks {reference follower skip_patterns master_name} {
+  set prefix ${follower}_balance
+  set before [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
+  utl::info FLW 121 [format "Mean arrival of %s is %.3f ns after %s's." $reference $before $follower]
+  if {$before <= 0.05} {
+    return
+  }
+  # a trial chain gives the delay of one stage, then the chain is built to length
+  set trial 8
+  insert_clock_chain $follower $master_name $trial $prefix
+  estimate_parasitics -placement
+  set after [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
+  set stage_delay [expr {($before - $after) / $trial}]
+  remove_clock_chain $follower $prefix
+  if {$stage_delay <= 0.0} {
+    utl::error FLW 122 "A stage of $master_name on $follower adds no delay."
+  }
+  set stages [expr {int(round($before / $stage_delay))}]
+  insert_clock_chain $follower $master_name $stages $prefix
+  estimate_parasitics -placement
+  set left [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
+  utl::info FLW 123 [format "%d stages of %s on %s (%.3f ns each); %s now %.3f ns after %s." \
+    $stages $master_name $follower $stage_delay $reference $left $follower]
+}

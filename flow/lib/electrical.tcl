@@ -1,0 +1,32 @@
+# The last electrical repair before detailed routing, on the nets that the diodes and the hold
+# buffers load: the first pass left 48 slew misses on scan links and diodes placed after its last
+# repair. Every step routes the whole level from no guides, with no incremental route: after the
+# hold buffers a route can keep an overflowing edge, on which incremental routes stop (GRT-0232).
+# Edges that still overflow are left to detailed routing; their count is in the congestion reports.
+source flow/lib/common.tcl
+source flow/$block/clock.tcl
+
+load_stage 6_1_3_hold
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+route_setup
+
+# a second round mends the nets that the first one's fanout buffers left with a slow edge
+foreach round {1 2} {
+  run_global_route 6_1_congestion_electrical_$round.rpt -allow_congestion
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement -max_displacement $legalize_displacement
+}
+check_placement -verbose
+
+run_global_route 6_1_congestion_final.rpt -allow_congestion
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+write_guides $build_dir/6_1_grt.guide
+save_stage 6_1_grt
+stage_summary 6_1_grt
