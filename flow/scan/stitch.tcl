@@ -3,6 +3,7 @@
 # already drives scan_out[4c+j].
 set block [ord::get_db_block]
 set max_length 2000
+set scan_port_buffer sg13g2_buf_2
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -178,15 +179,43 @@ if {[llength $ends]} {
     set segments $placed
 }
 
-# every scan flop on exactly one chain, from its scan_in to its end
+# a buffer from a net, on a new net, placed at the given point; returns the new net
+proc port_buffer {net name location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
+# the middle of a port's first pin, moved inside the core
+proc port_location {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+
+# every scan flop on exactly one chain, from its scan_in to its end, through the port buffers
 proc trace {net tail} {
     set seen {}
     while {1} {
         set next ""
+        set through ""
         foreach iterm [loads_of $net] {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 set next [$iterm getInst]
+            } elseif {[string match *_buffer_* [[$iterm getInst] getName]]} {
+                set through [[[$iterm getInst] findITerm X] getNet]
             }
+        }
+        if {$next eq "" && $through ne ""} {
+            set net $through
+            continue
         }
         if {$next eq ""} {
             break
@@ -226,11 +255,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $previous
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $port_net
     }
+    # every port that switches meets a buffer first
+    set previous [port_buffer $port_net scan_in_buffer_$chain [port_location $port]]
     foreach inst $members {
         foreach {pin net} [list SCD $previous SCE $scan_enable] {
             set iterm [$inst findITerm $pin]
@@ -242,9 +273,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # the last flop drives the channel pin, or on a leaf the scan output, in place of their tie
+    # the last flop drives the channel pin, or on a leaf the scan output through a buffer, in place
+    # of their tie
     set tied [$tail getNet]
     $tail disconnect
+    if {[llength $ends] == 0} {
+        set previous [port_buffer $previous scan_out_buffer_$chain [port_location $tail]]
+    }
     $tail connect $previous
     prune $tied
 

@@ -25,7 +25,8 @@ set early_registers {}
 # hold is repaired one corner a session, after the tree and after global routing (hold.tcl)
 set repair_hold 1
 # Electrical repair at global route leaves room for the extracted wires: the first pass left bank
-# outputs at up to 87 fF against 64 fF after routing.
-set slew_margin 20
-set cap_margin 30
+# outputs at up to 87 fF against 64 fF after routing, and with margins of 20% and 30% the second
+# left 16 pins at 1.091 ns against 1 ns and one bank output at 66.18 fF against 64 fF.
+set slew_margin 30
+set cap_margin 40
 set cts_padding 1
