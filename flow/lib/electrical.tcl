@@ -25,6 +25,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# Diodes for the routes as they now stand: on the top the diodes of the first route no longer
+# matched these, and detailed routing left 224 nets over the ratio, whose diodes then found no
+# room. Nothing reads the parasitics after this (EST-0104).
+if {$final_antenna_repair} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 
 write_guides $build_dir/6_1_grt.guide

@@ -145,29 +145,36 @@ foreach net [list $vdd $vss] bus [list $outer_bus $inner_bus] {
   }
 }
 
-# North of the south arm the straps carry the current of both channel rows, so there they are
-# widened on both sides. They keep the vias of their drawn width, which is enough for the rails of
-# the top's cells and the partitions' Metal5 straps. Over the south arm the drawn width leaves
-# TopMetal1 tracks for the nets of the south-edge ports.
-if {$strap_north_width > $strap_width} {
-  set grow [dbu [expr {($strap_north_width - $strap_width) / 2}]]
+# Over the north partitions, and from them up to the buses, the straps carry the current of both
+# channel rows, so there they are widened on both sides. They keep the vias of their drawn width,
+# which is enough for the partitions' Metal5 straps. Elsewhere the drawn width leaves TopMetal1
+# tracks to the top's own nets and to the south-edge ports: with the straps widened over the spine
+# and the gaps too, global routing overflowed 6,871 edges, mostly TopMetal1 over the south arm.
+if {$strap_wide_width > $strap_width} {
+  set grow [dbu [expr {($strap_wide_width - $strap_width) / 2}]]
   set widened 0
-  foreach net [list $vdd $vss] {
-    set boxes {}
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $strap && [$sbox getDY] > [$sbox getDX]
-            && [$sbox yMax] > $south_top && [$sbox getDX] == [dbu $strap_width]} {
-          lappend boxes [list $swire [$sbox xMin] [expr {max([$sbox yMin], $south_top)}] [$sbox xMax] [$sbox yMax]]
+  foreach name $strap_wide_over {
+    set area [[[ord::get_db_block] findInst $name] getBBox]
+    foreach net [list $vdd $vss] {
+      set boxes {}
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [$sbox getTechLayer] eq $strap && [$sbox getDY] > [$sbox getDX]
+              && [$sbox getDX] == [dbu $strap_width] && [$sbox xMin] >= [$area xMin]
+              && [$sbox xMax] <= [$area xMax] && [$sbox yMax] > [$area yMin]} {
+            lappend boxes [list $swire [$sbox xMin] [expr {max([$sbox yMin], [$area yMin])}] \
+              [$sbox xMax] [$sbox yMax]]
+          }
         }
       }
-    }
-    foreach item $boxes {
-      lassign $item swire x0 y0 x1 y1
-      odb::dbSBox_create $swire $strap [expr {$x0 - $grow}] $y0 $x0 $y1 STRIPE
-      odb::dbSBox_create $swire $strap $x1 $y0 [expr {$x1 + $grow}] $y1 STRIPE
-      incr widened
+      foreach item $boxes {
+        lassign $item swire x0 y0 x1 y1
+        odb::dbSBox_create $swire $strap [expr {$x0 - $grow}] $y0 $x0 $y1 STRIPE
+        odb::dbSBox_create $swire $strap $x1 $y0 [expr {$x1 + $grow}] $y1 STRIPE
+        incr widened
+      }
     }
   }
-  utl::info FLW 64 [format "Widened %d straps to %.1f um north of y %.2f." $widened $strap_north_width [um $south_top]]
+  utl::info FLW 64 [format "Widened %d straps to %.1f um over and north of %s." $widened \
+    $strap_wide_width [join $strap_wide_over {, }]]
 }

@@ -27,10 +27,17 @@ set early_registers {
   {^u_clock_reset\.g_channel_gate\\\[(\d)\\\]\.u_gate\.enable} {u_clock_reset.g_channel_gate\[%s\].u_gate.u_icg}
 }
 
-# hold is repaired one corner a session, after the tree and after global routing (hold.tcl)
-set repair_hold 1
+# Hold repair, one corner a session, added about 2,250 buffers here (the event ports and the
+# early-branch scan links at the slow corner, the spread of the top's tree at the fast one). They
+# crowd the top of the NC column, and the first global route then did not converge (6,871
+# overflowing edges after five rounds, about 50 s a round), so the top leaves hold to sign-off
+# until the tree's spread is reduced.
+set repair_hold 0
 set slew_margin 20
 set cap_margin 30
 
 # the fixed root gates sit against other cells, so the tree is legalized without padding
 set cts_padding 0
+
+# antenna diodes again after the last electrical repair at global route (electrical.tcl)
+set final_antenna_repair 1

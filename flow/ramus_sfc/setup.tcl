@@ -51,12 +51,11 @@ set pin_layers_horizontal {Metal3 Metal5}
 set rail_width 0.44
 set strap_layer TopMetal1
 # The first pass's 10 um straps dropped 2.25% on VDD and 2.13% on VSS against 1.1% at the south arm.
-# North of the south arm they carry both channel rows' current and are 28 um wide (74% of TopMetal1
-# there, about 50% over the die against the kit's 70%). Over the south arm they keep 14 um, for the
-# TopMetal1 tracks of the south-edge nets: a trial with 24 um straps everywhere and rows for repair
-# buffers between the south partitions overflowed at global route (7,577 edges).
+# Over the north partitions and up to the buses they carry both channel rows' current and are
+# 28 um wide; elsewhere they are 14 um, for the TopMetal1 tracks of the top's nets.
 set strap_width 14.0
-set strap_north_width 28.0
+set strap_wide_width 28.0
+set strap_wide_over {u_channel0 u_channel3}
 set strap_pitch 75.6
 set strap_via_columns 8
 # the TopMetal1 window over the south arm, around the plain channel between these partitions

@@ -30,3 +30,6 @@ set repair_hold 1
 set slew_margin 30
 set cap_margin 40
 set cts_padding 1
+
+# antenna diodes again after the last electrical repair at global route (electrical.tcl)
+set final_antenna_repair 0
