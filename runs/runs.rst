@@ -130,6 +130,61 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - DRC not finished when this landed (over 2 h in the extra rules), LVS needs a clean channel, 0 antenna
      - fences 60.6% at placement, die 4,569.12 x 2,284.56 um
 
+   * - second-pass global route
+     - ``sfc_channel``
+     - global route
+     - -0.031
+     - -0.048
+     - +0.100 (fast, on estimates)
+     - 0
+     - not run
+     - not read
+   * - second-pass sign-off
+     - ``sfc_channel``
+     - GDS, sign-off
+     - +0.058 (slow)
+     - 0
+     - +0.003 (fast)
+     - 0
+     - 0, LVS clean, 0 antenna, 0 router markers
+     - 481,030 um2 of cells, 79.8% with banks
+   * - second-pass repair on the routed database
+     - ``sfc_channel``
+     - routed ECO, not applied
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - 4 bank BIST address pins at up to 1.516 ns
+   * - second-pass trial with rows between the south partitions
+     - ``ramus_sfc``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 7,577
+     - not run
+     - not read
+   * - second-pass trial with hold repair
+     - ``ramus_sfc``
+     - global route, stopped
+     - not read
+     - not read
+     - -3.286 (slow) before 2,254 buffers
+     - 6,871 after 5 rounds
+     - not run
+     - not read
+   * - second-pass sign-off
+     - ``ramus_sfc``
+     - GDS, sign-off
+     - -1.093 (slow)
+     - see record
+     - -3.306 (slow, not repaired)
+     - 0
+     - 2,252 (north-edge grid), LVS clean, 0 antenna, 0 router markers
+     - fences 59.6% at placement, die 4,569.12 x 2,284.56 um
+
 Records
 -------
 
@@ -140,3 +195,5 @@ Records
    top_tree_early_views
    ramus_sfc_first_pass
    own_checks_first_pass
+   second_pass
+   signoff_figures

@@ -1,17 +1,34 @@
 name,figure,value
+ramus_sfc,bench_latency_cycles,17
+ramus_sfc,bench_load_end_ns,37505.9
+ramus_sfc,bench_load_start_ns,19698.5
+ramus_sfc,bench_sample_cycles,8
+ramus_sfc,cell_area_um2,270837
+ramus_sfc,core_area_um2,1.02074e+07
+ramus_sfc,die_area_um2,1.04384e+07
+ramus_sfc,excepted_endpoints,758
+ramus_sfc,exceptions,11
+ramus_sfc,hold_slack_ns,-3.30616
+ramus_sfc,max_delays_ns,24.3475
+ramus_sfc,period_ns,8.695
+ramus_sfc,power_mw,389.897
+ramus_sfc,setup_slack_ns,-1.09335
+ramus_sfc,synth_cells,5189
+ramus_sfc,timed_endpoints,17058
+ramus_sfc,wire_length_um,2.3467e+06
 sfc_channel,bench_latency_cycles,17
 sfc_channel,bench_load_end_ns,37505.9
 sfc_channel,bench_load_start_ns,19698.5
 sfc_channel,bench_sample_cycles,8
-sfc_channel,cell_area_um2,478495
+sfc_channel,cell_area_um2,481030
 sfc_channel,core_area_um2,1.35736e+06
 sfc_channel,die_area_um2,1.39401e+06
 sfc_channel,excepted_endpoints,0
 sfc_channel,exceptions,6
-sfc_channel,hold_slack_ns,-0.049997
+sfc_channel,hold_slack_ns,0.003127
 sfc_channel,period_ns,8.695
-sfc_channel,power_mw,92.0647
-sfc_channel,setup_slack_ns,0.09285
-sfc_channel,synth_cells,17781
+sfc_channel,power_mw,91.1634
+sfc_channel,setup_slack_ns,0.058185
+sfc_channel,synth_cells,17780
 sfc_channel,timed_endpoints,24948
-sfc_channel,wire_length_um,1.25502e+06
+sfc_channel,wire_length_um,1.22728e+06
