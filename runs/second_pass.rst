@@ -282,3 +282,9 @@ after placement, top fences 59.6%). Flat timing (``make flat-timing``) reads
 setup -0.371 ns and hold -3.238 ns at the slow corner in func, and hold
 -1.468 ns at the fast corner; the boundary paths between the top and the
 channels read setup +0.956 ns and hold -0.342 ns at the slow corner.
+
+Workload power (``make power``, typical corner, on the final netlists and
+the flow's extraction): full_load 387.133 mW (240.521 mW in cells, 146.612
+mW in banks), read 54.851 mW, idle 6.139 mW; read over full load with banks
+14.2% (limit 35%), idle over full load in standard cells 2.6% (limit 15%).
+Sign-off's power check reads 389.9 mW at full load.

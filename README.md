@@ -117,9 +117,9 @@ Figures from the second pass (flow commit 4bc7d0b, RTL commit 3aba4e6).
 | Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 59.6% fences after placement | `make *-check-floorplan`, `signoff run` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-check-floorplan` |
 | Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.784%, VSS 1.676% | `signoff run` (ir) |
-| Full-load power | reference | 91.16 mW a channel | POWER_FULL | `signoff run`, `make power` |
-| Read-workload power with SRAMs | at most 35% of full load | | POWER_READ | `make power` |
-| Idle standard-cell power | at most 15% of full load | | POWER_IDLE | `make power` |
+| Full-load power | reference | 91.16 mW a channel | 387.13 mW (own script; sign-off 389.9 mW) | `signoff run`, `make power` |
+| Read-workload power with SRAMs | at most 35% of full load | | 14.2% | `make power` |
+| Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 2,252 (north-edge grid), LVS clean, antenna 0 | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
