@@ -348,7 +348,7 @@ proc check_macros {macros halo_x halo_y} {
   return [list $errors $intruders]
 }
 
-# rows that no placement blockage covers, merged across rows of equal extent, corridors aside
+# rows that no placement blockage covers, merged across rows of equal extent
 proc fence_boxes {} {
   set db_block [ord::get_db_block]
   set blockages {}
@@ -357,10 +357,6 @@ proc fence_boxes {} {
   }
   set pieces {}
   foreach row [$db_block getRows] {
-    # the rows of a buffer corridor hold repair buffers only, and belong to no fence
-    if {[string match corridor_row_* [$row getName]]} {
-      continue
-    }
     lassign [box_of [$row getBBox]] rx0 ry0 rx1 ry1
     set intervals [list [list $rx0 $rx1]]
     foreach blocked $blockages {

@@ -214,27 +214,3 @@ proc legalize {routed} {
     global_route -end_incremental
   }
 }
-
-# A buffer corridor is blocked during global placement, so that only repair buffers and the tree
-# take it. The floorplan records its box on the block.
-proc open_buffer_corridors {} {
-  set block [ord::get_db_block]
-  set property [odb::dbStringProperty_find $block buffer_corridors]
-  if {$property eq "NULL"} {
-    return
-  }
-  set boxes [$property getValue]
-  set opened 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
-      odb::dbBlockage_destroy $blockage
-      incr opened
-    }
-  }
-  if {$opened != [llength $boxes]} {
-    utl::error FLW 86 "Opened $opened of [llength $boxes] buffer corridors."
-  }
-  $property setValue {}
-  utl::info FLW 87 "Opened $opened buffer corridors."
-}

@@ -46,9 +46,6 @@ utl::info FLW 85 "[llength $early_sinks] enable registers held off the tree."
 set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
   -root_buf $cts_root_buffer -repair_clock_nets]
-if {[info exists cts_extra_args]} {
-  lappend cts_args {*}$cts_extra_args
-}
 clock_tree_synthesis {*}$cts_args
 save_stage 5_1_tree
 

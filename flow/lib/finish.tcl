@@ -5,11 +5,7 @@ source flow/$block/eco.tcl
 load_stage 6_2_route
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_routing_layers -clock $clock_min_layer-$clock_max_layer
-set_global_routing_layer_adjustment Metal2 $metal2_adjustment
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+route_setup
 
 # ECO scripts on the routed database, in order
 define_process_corner -ext_model_index 0 X

@@ -12,7 +12,6 @@ set out_stage $::env(HOLD_OUT)
 load_stage $in_stage [list $corner]
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-route_setup
 
 # The repair works on placement estimates, before and after global routing: on global-route
 # parasitics every inserted buffer routes its nets again, and 92 endpoints of the channel took over

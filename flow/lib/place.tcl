@@ -22,8 +22,7 @@ if {$scan_stitch_script ne ""} {
   utl::warn FLW 40 "No scan stitch script, the chains stay open."
 }
 
-# electrical repair and legal placement; the repair's buffers may use the buffer corridors
-open_buffer_corridors
+# electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
 

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/$block/clock.tcl
 
 set stage 4_place
 if {[info exists ::env(STAGE)]} {
@@ -68,10 +69,7 @@ report_checks -path_delay max -format end -group_path_count 300 -endpoint_path_c
   -slack_max 0 > $report_dir/${stage}_violators.rpt
 
 # congestion estimate, with the adjustments that routing will use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_global_routing_layer_adjustment Metal2 $metal2_adjustment
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+route_setup
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/${stage}_congestion.rpt
 set route_log [utl::teeStringEnd]

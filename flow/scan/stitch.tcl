@@ -209,7 +209,7 @@ proc trace {net tail} {
         foreach iterm [loads_of $net] {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 set next [$iterm getInst]
-            } elseif {[string match *_buffer_* [[$iterm getInst] getName]]} {
+            } elseif {[string match scan_*_buffer_* [[$iterm getInst] getName]]} {
                 set through [[[$iterm getInst] findITerm X] getNet]
             }
         }
