@@ -438,3 +438,75 @@ test-bench-figures:
 # the project's own checks on the final netlists and sign-off's outputs
 own-checks: scan-shift reset-x flat-timing power ir-map bench-figures sfc_channel-check-floorplan \
   ramus_sfc-check-floorplan
+
+# scan chain table and stuck-at coverage of the capture model, on the final netlists unless told
+# otherwise
+ATPG_CHANNEL ?= build/sfc_channel/6_final.v
+ATPG_TOP ?= build/ramus_sfc/6_final.v
+ATPG_MIN_COVERAGE ?= 95
+ATPG_TESTS := build/atpg/tests
+ATPG_PYTHON := build/atpg/venv/bin/python
+ATPG := $(ATPG_PYTHON) scripts/atpg.py --min-coverage $(ATPG_MIN_COVERAGE)
+SCAN_TABLE := python3 scripts/scan_table.py
+
+.PHONY: scan-table atpg test-scan-table test-atpg
+
+build/atpg/fault_sim: tools/atpg/fault_sim.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -Wall -o $@ $<
+
+# python-sat publishes development versions only
+build/atpg/venv/.done:
+	python3 -m venv build/atpg/venv
+	$(ATPG_PYTHON) -m pip install -q python-sat==1.9.dev24
+	@touch $@
+
+scan-table:
+	@mkdir -p build/atpg
+	$(SCAN_TABLE) sfc_channel ramus_sfc --channel $(ATPG_CHANNEL) --top $(ATPG_TOP) \
+	  --rst build/atpg/scan_table.rst | tee build/atpg/scan_table.rpt
+
+atpg: build/atpg/fault_sim build/atpg/venv/.done
+	@mkdir -p build/atpg/sfc_channel build/atpg/ramus_sfc
+	@status=0; \
+	$(ATPG) sfc_channel --channel $(ATPG_CHANNEL) | tee build/atpg/sfc_channel/atpg.rpt || status=1; \
+	$(ATPG) ramus_sfc --channel $(ATPG_CHANNEL) --top $(ATPG_TOP) \
+	  | tee build/atpg/ramus_sfc/atpg.rpt || status=1; \
+	exit $$status
+
+# the table must fail a channel whose chain is cut after its first flop
+test-scan-table:
+	@mkdir -p $(ATPG_TESTS)
+	$(SCAN_TABLE) sfc_channel --channel tests/cases/atpg_small.v --out $(ATPG_TESTS)/scan_small
+	@if $(SCAN_TABLE) sfc_channel --channel tests/cases/scan_table_cut.v --out $(ATPG_TESTS)/scan_cut \
+	    | tee $(ATPG_TESTS)/scan_cut.rpt; then \
+	  echo "scan_table passed a flop cut from its chain"; exit 1; fi
+	grep -q "^FAIL sfc_channel r1 (sg13g2_sdfrbpq_1) is on no chain" $(ATPG_TESTS)/scan_cut.rpt
+
+# The small case must find its consensus term redundant, with random patterns first and with SAT
+# alone. The coverage check must fail a cone seen only through a bank output, a cell type that the
+# kit does not have, and a run whose SAT stage times out.
+test-atpg: build/atpg/fault_sim build/atpg/venv/.done
+	@mkdir -p $(ATPG_TESTS)
+	$(ATPG) sfc_channel --channel tests/cases/atpg_small.v --out $(ATPG_TESTS)/small \
+	  | tee $(ATPG_TESTS)/small.rpt
+	grep -q "^redundant u_both/X stuck-at-0" $(ATPG_TESTS)/small/faults.txt
+	grep -q " detected 50 .* redundant 8 (held 5) blocked 0 aborted 0 " $(ATPG_TESTS)/small.rpt
+	$(ATPG) sfc_channel --channel tests/cases/atpg_small.v --out $(ATPG_TESTS)/small_sat \
+	  --random-words 0 | tee $(ATPG_TESTS)/small_sat.rpt
+	grep -q " detected 50 (random 0, deterministic 34, .* redundant 8 (held 5) blocked 0 aborted 0 " \
+	  $(ATPG_TESTS)/small_sat.rpt
+	@if $(ATPG) sfc_channel --channel tests/cases/atpg_small.v --out $(ATPG_TESTS)/time_out \
+	    --random-words 0 --time-limit 0 | tee $(ATPG_TESTS)/time_out.rpt; then \
+	  echo "atpg passed a run whose SAT stage timed out"; exit 1; fi
+	grep -q " detected 16 .* aborted 42 " $(ATPG_TESTS)/time_out.rpt
+	@if $(ATPG) sfc_channel --channel tests/cases/atpg_blocked.v --out $(ATPG_TESTS)/blocked \
+	    | tee $(ATPG_TESTS)/blocked.rpt; then \
+	  echo "atpg passed a cone seen only through a bank output"; exit 1; fi
+	grep -q "^FAIL sfc_channel coverage .* below" $(ATPG_TESTS)/blocked.rpt
+	grep -q "^blocked u_pick/S stuck-at-0" $(ATPG_TESTS)/blocked/faults.txt
+	@if $(ATPG) sfc_channel --channel tests/cases/atpg_unknown_cell.v --out $(ATPG_TESTS)/unknown_cell \
+	    | tee $(ATPG_TESTS)/unknown_cell.rpt; then \
+	  echo "atpg passed a netlist with an unknown cell type"; exit 1; fi
+	grep -q "^FAIL sfc_channel model: cell types not in the Liberty: sg13g2_and2_7" \
+	  $(ATPG_TESTS)/unknown_cell.rpt
