@@ -165,3 +165,40 @@ the status chapter of the README lists it as open.
        next strobe), and its phase counts from that strobe.
      - bench runs ``full_load`` and ``random`` (events in each of the eight
        cycles of a period), compared with the model
+
+   * - L1
+     - The top's clock tree is left to the builder's defaults. The
+       partitions' clock pins arrive at about 2.3 ns, the top's registers
+       spread from 3.5 to 5.4 ns, and hold misses on 942 endpoints.
+     - high
+     - Open: a planned tree with target latencies for each group of sinks.
+     - the top's sign-off run (slack, clocks); not yet closed
+   * - L2
+     - The register-interface and test nets cross a millimetre of the south
+       arm with no buffer site near their pins (336 slew and 31 capacitance
+       misses).
+     - high
+     - A strip of rows for the port buffers under the plain channel between
+       SW and SC.
+     - the top's sign-off run (electrical); the top has not been rebuilt
+       with the strip
+   * - L3
+     - The 12 um supply buses are too narrow for five taps a rail: their
+       spreading takes most of the top's drop of 1.78%.
+     - high
+     - Buses of 50 um, the north row moved south by what they grow.
+     - the top's sign-off run (ir); the top has not been rebuilt with them
+   * - L4
+     - The repair on the routed database was not applied, so the channel's
+       last slew and capacitance misses stayed.
+     - medium
+     - A targeted ECO stage that sizes or buffers only the named drivers and
+       routes only what changed.
+     - the channel's sign-off run (electrical), running at this commit
+   * - L5
+     - A scan link from an enable register on the early branch (about
+       0.8 ns) into a register on a late branch (about 4.8 ns) misses hold
+       in every mode, shift included.
+     - medium
+     - Open: hold repair with delay cells on those links, or a lockup latch.
+     - the top's sign-off run (slack); not yet closed

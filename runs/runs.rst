@@ -197,3 +197,4 @@ Records
    own_checks_first_pass
    second_pass
    signoff_figures
+   closure_first_steps

@@ -725,8 +725,10 @@ proc check_ramus_sfc {} {
   set nc [list $cell_w $cell_h [expr {2 * $cell_w}] $height]
   set spine_low [lindex $placed(u_channel1) 3]
   set spine_high [lindex $placed(u_channel0) 1]
+  set strip_high [expr {min([lindex $placed(u_channel1) 1], [lindex $placed(u_channel2) 1])}]
   set in_nc 0
   set in_spine 0
+  set in_strip 0
   set stray 0
   set fence_area 0.0
   foreach fence $fences {
@@ -740,12 +742,18 @@ proc check_ramus_sfc {} {
     if {$inside_spine && $x0 <= $cell_w / 2} {
       set in_spine 1
     }
-    if {!$inside_nc && !$inside_spine} {
+    # the port strip under the south row, for the south-edge pins
+    set inside_strip [expr {$y1 <= $strip_high + 1e-3 && $x1 <= 2 * $cell_w + 1e-3}]
+    if {$inside_strip} {
+      set in_strip 1
+    }
+    if {!$inside_nc && !$inside_spine && !$inside_strip} {
       incr stray
     }
   }
   rule fences [expr {$in_nc && $in_spine && $stray == 0}] \
-    "[llength $fences] fence boxes, NC [expr {$in_nc ? "yes" : "no"}], spine [expr {$in_spine ? "yes" : "no"}], $stray elsewhere"
+    "[llength $fences] fence boxes, NC [expr {$in_nc ? "yes" : "no"}], spine [expr {$in_spine ? "yes" : "no"}],\
+    south strip [expr {$in_strip ? "yes" : "no"}], $stray elsewhere"
   if {$fence_area > 0} {
     lassign [cell_area $fences] fenced outside
     check_utilization $target(utilization) $fenced $fence_area

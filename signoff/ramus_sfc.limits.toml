@@ -81,3 +81,7 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 10438500

@@ -16,8 +16,8 @@ gds = "build/ramus_sfc/6_final.gds"
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-sources.VDD = [["TopMetal1", 456.912, 2276.56], ["TopMetal1", 1370.736, 2276.56], ["TopMetal1", 2284.56, 2276.56], ["TopMetal1", 3198.384, 2276.56], ["TopMetal1", 4112.208, 2276.56]]
-sources.VSS = [["TopMetal1", 456.912, 2260.56], ["TopMetal1", 1370.736, 2260.56], ["TopMetal1", 2284.56, 2260.56], ["TopMetal1", 3198.384, 2260.56], ["TopMetal1", 4112.208, 2260.56]]
+sources.VDD = [["TopMetal1", 456.912, 2257.56], ["TopMetal1", 1370.736, 2257.56], ["TopMetal1", 2284.56, 2257.56], ["TopMetal1", 3198.384, 2257.56], ["TopMetal1", 4112.208, 2257.56]]
+sources.VSS = [["TopMetal1", 456.912, 2203.56], ["TopMetal1", 1370.736, 2203.56], ["TopMetal1", 2284.56, 2203.56], ["TopMetal1", 3198.384, 2203.56], ["TopMetal1", 4112.208, 2203.56]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -10,52 +10,6 @@ define_pdn_grid -name partition -macro -cells $channel_master -grid_over_boundar
 add_pdn_connect -grid partition -layers [list Metal5 $strap_layer]
 pdngen
 
-# The register-interface and test nets climb from the south edge to the spine, over a millimetre
-# between and over the south partitions. Over the south arm a window around the plain channel
-# between them keeps TopMetal1 free for those nets: the straps there start at the top of the
-# partitions, and their vias below it go.
-proc via_top_layer {sbox} {
-  set via [$sbox getTechVia]
-  if {$via eq "NULL"} {
-    set via [$sbox getBlockVia]
-  }
-  return [[$via getTopLayer] getName]
-}
-set south_west [[ord::get_db_block] findInst $window_west]
-set south_east [[ord::get_db_block] findInst $window_east]
-set middle [expr {([[$south_west getBBox] xMax] + [[$south_east getBBox] xMin]) / 2}]
-set south_top [expr {max([[$south_west getBBox] yMax], [[$south_east getBBox] yMax]) + [dbu $channel_halo]}]
-set wx0 [expr {$middle - [dbu $strap_window_half]}]
-set wx1 [expr {$middle + [dbu $strap_window_half]}]
-set cut 0
-set vias 0
-foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox xMax] <= $wx0 || [$sbox xMin] >= $wx1 || [$sbox yMin] >= $south_top} {
-        continue
-      }
-      if {[$sbox isVia]} {
-        if {[via_top_layer $sbox] eq $strap_layer} {
-          odb::dbSBox_destroy $sbox
-          incr vias
-        }
-        continue
-      }
-      if {[[$sbox getTechLayer] getName] ne $strap_layer} {
-        continue
-      }
-      if {[$sbox yMax] > $south_top} {
-        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] $south_top [$sbox xMax] [$sbox yMax] STRIPE
-      }
-      odb::dbSBox_destroy $sbox
-      incr cut
-    }
-  }
-}
-utl::info FLW 63 [format "TopMetal1 window over the south arm at x %.2f to %.2f: %d straps cut, %d vias removed." \
-  [um $wx0] [um $wx1] $cut $vias]
-
 set block_db [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set strap [$tech findLayer $strap_layer]
@@ -69,8 +23,8 @@ set width [um [$die xMax]]
 set core_top [um [[$block_db getCoreArea] yMax]]
 
 # north edge buses, VDD outside
-set outer_bus [list [expr {$height - $bus_edge_gap - $bus_width}] [expr {$height - $bus_edge_gap}]]
-set inner_bus [list [expr {[lindex $outer_bus 0] - $bus_gap - $bus_width}] [expr {[lindex $outer_bus 0] - $bus_gap}]]
+set outer_bus [list [expr {$height - $bus_edge_gap - $outer_bus_width}] [expr {$height - $bus_edge_gap}]]
+set inner_bus [list [expr {[lindex $outer_bus 0] - $bus_gap - $inner_bus_width}] [expr {[lindex $outer_bus 0] - $bus_gap}]]
 set vdd [$block_db findNet VDD]
 set vss [$block_db findNet VSS]
 set vdd_wire [odb::dbSWire_create $vdd ROUTED]
@@ -92,8 +46,10 @@ proc via_array {wire via box pitch margin} {
   }
 }
 
-# The inner bus meets its straps on TopMetal1. Each outer strap stops short of the inner bus and
-# crosses under it on stacked Metal5 and Metal4 jumpers, with via arrays at both ends.
+# The inner bus meets its straps on TopMetal1. Each outer strap runs on up to just short of the
+# inner bus and crosses under it on stacked Metal5 and Metal4 jumpers, with via arrays at both ends.
+# The jumpers start above the top row's rail, whose via stacks under the strap would otherwise
+# meet the jumpers' vias (TV1.b, V4.b) and leave notches in Metal4 (M4.b, M4.e).
 set straps {}
 foreach net [list $vdd $vss] {
   foreach swire [$net getSWires] {
@@ -113,7 +69,9 @@ foreach item $straps {
       [dbu $x1] [dbu [lindex $inner_bus 1]] STRIPE
     continue
   }
-  set south_end [list $x0 [expr {$end - $jumper_overlap}] $x1 $end]
+  set reach [snap [expr {[lindex $inner_bus 0] - $strap_bus_space}] 0.005 down]
+  odb::dbSBox_create $vdd_wire $strap [dbu $x0] [dbu [expr {$end - 1}]] [dbu $x1] [dbu $reach] STRIPE
+  set south_end [list $x0 [expr {$end + $jumper_rail_space}] $x1 $reach]
   set north_end [list $x0 [lindex $outer_bus 0] $x1 [expr {[lindex $outer_bus 1] - 1}]]
   foreach layer [list $metal5 $metal4] {
     odb::dbSBox_create $vdd_wire $layer [dbu $x0] [dbu [lindex $south_end 1]] \
@@ -139,8 +97,9 @@ foreach net [list $vdd $vss] bus [list $outer_bus $inner_bus] {
   foreach fraction {1 3 5 7 9} {
     set middle [expr {$fraction * $width / 10}]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $strap [dbu [expr {$middle - $tap_width / 2}]] [dbu [lindex $bus 0]] \
-      [dbu [expr {$middle + $tap_width / 2}]] [dbu [lindex $bus 1]]
+    # the layout grid is 5 nm
+    odb::dbBox_create $bpin $strap [dbu [snap [expr {$middle - $tap_width / 2}] 0.005 down]] \
+      [dbu [lindex $bus 0]] [dbu [snap [expr {$middle + $tap_width / 2}] 0.005 up]] [dbu [lindex $bus 1]]
     $bpin setPlacementStatus FIRM
   }
 }

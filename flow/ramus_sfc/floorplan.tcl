@@ -12,8 +12,8 @@ set notch_x [expr {2 * $cell_width}]
 set notch_y $cell_height
 
 # north edge: buses, then the partitions below the jumpers
-set outer_bus [list [expr {$height - $bus_edge_gap - $bus_width}] [expr {$height - $bus_edge_gap}]]
-set inner_bus [list [expr {[lindex $outer_bus 0] - $bus_gap - $bus_width}] [expr {[lindex $outer_bus 0] - $bus_gap}]]
+set outer_bus [list [expr {$height - $bus_edge_gap - $outer_bus_width}] [expr {$height - $bus_edge_gap}]]
+set inner_bus [list [expr {[lindex $outer_bus 0] - $bus_gap - $inner_bus_width}] [expr {[lindex $outer_bus 0] - $bus_gap}]]
 set core_left $edge_margin_x
 set core_bottom $edge_margin_y
 set core_right [expr {$core_left + [snap [expr {$width - 2 * $edge_margin_x}] $site_width down]}]
@@ -29,9 +29,9 @@ initialize_floorplan -site CoreSite \
     $core_right $core_notch_y $core_right $core_top $core_left $core_top]
 make_cell_tracks
 
-# partitions, the north row 40 um below the inner bus and the south row on the south edge
+# partitions, the north row 40 um below the inner bus and the south row above the port strip
 set north_y [expr {$core_bottom + [snap [expr {[lindex $inner_bus 0] - $bus_clearance - $channel_height - $core_bottom}] $row_height down]}]
-set south_y [expr {$core_bottom + 2 * $row_height}]
+set south_y [expr {$core_bottom + $south_strip_rows * $row_height}]
 if {$south_y + $channel_height > $notch_y || $north_y < $notch_y} {
   utl::error FLW 51 "The partitions do not fit the arms of the L."
 }
@@ -106,8 +106,19 @@ set fences [dict create \
 dict for {name box} $fences {
   utl::info FLW 55 [format "Fence %s (%.2f, %.2f) (%.2f, %.2f)." $name {*}$box]
 }
+# The port strip along the south edge, below the plain channel between SW and SC, takes the port
+# buffers and first registers of the register interface and test pins, which otherwise find no
+# row within a millimetre of their pins.
+set gap_middle [expr {([lindex $position(u_channel1) 0] + $channel_width + [lindex $position(u_channel2) 0]) / 2}]
+set strip_left [expr {$core_left + [snap [expr {$gap_middle - $south_strip_half - $core_left}] $site_width]}]
+set strip_right [expr {$core_left + [snap [expr {$gap_middle + $south_strip_half - $core_left}] $site_width]}]
+set strip_top [expr {$core_bottom + [snap [expr {$south_y - $channel_halo - $core_bottom}] $row_height down]}]
+dict set fences strip [list $strip_left $core_bottom $strip_right $strip_top]
+utl::info FLW 59 [format "Fence strip (%.2f, %.2f) (%.2f, %.2f)." {*}[dict get $fences strip]]
 set blocked [list \
-  [list $core_left $core_bottom $core_notch_x $spine_bottom] \
+  [list $core_left $core_bottom $strip_left $spine_bottom] \
+  [list $strip_right $core_bottom $core_notch_x $spine_bottom] \
+  [list $strip_left $strip_top $strip_right $spine_bottom] \
   [list $spine_right $spine_bottom $core_right $spine_top] \
   [list $core_left $spine_top $control_left $core_top] \
   [list $control_right $spine_top $core_right $core_top]]
@@ -188,7 +199,6 @@ place_pin_row [port_names adc_*] west $spine_bottom 0.42 $pin_layers_horizontal
 
 # register interface and test on the south edge, around the plain channel between SW and SC
 set south [port_names {s_axi_* test_mode scan_en scan_in* scan_out* mbist_*}]
-set gap_middle [expr {([lindex $position(u_channel1) 0] + $channel_width + [lindex $position(u_channel2) 0]) / 2}]
 place_pin_row $south south [snap [expr {$gap_middle - $site_width * [llength $south] / 2}] $site_width] \
   $site_width $pin_layers_vertical
 

@@ -33,13 +33,22 @@ set channel_halo 4.8
 set root_gate_master sg13g2_slgcp_1
 set root_gate_pattern {u_clock_reset.*u_icg}
 
-# north edge, from the die edge inward: outer VDD bus, inner VSS bus, partitions
-set bus_width 12.0
+# North edge, from the die edge inward: outer VDD bus, inner VSS bus, partitions. Each tap feeds
+# its bus over W/10 to either side, and at 12 um the buses' spreading took most of the first
+# passes' 1.7% drop. The north row moves south by what they grow. The VDD straps cross the VSS bus
+# on jumpers, whose length is the VSS bus's height.
+set outer_bus_width 50.0
+set inner_bus_width 50.0
 set bus_edge_gap 2.0
 set bus_gap 4.0
-set jumper_gap 3.0
-set jumper_overlap 8.0
+set jumper_gap 6.0
+set strap_bus_space 1.8
+set jumper_rail_space 0.5
 set bus_clearance 40.0
+
+# the port strip, in rows below the south partitions and half its width about the SW-SC channel
+set south_strip_rows 10
+set south_strip_half 250.0
 
 # routing
 set min_signal_layer Metal2
@@ -58,10 +67,6 @@ set strap_wide_width 28.0
 set strap_wide_over {u_channel0 u_channel3}
 set strap_pitch 75.6
 set strap_via_columns 8
-# the TopMetal1 window over the south arm, around the plain channel between these partitions
-set window_west u_channel1
-set window_east u_channel2
-set strap_window_half 150.0
 set tap_width 20.0
 
 # placement

@@ -1,7 +1,8 @@
 # ECO scripts, applied in order to the routed database
-# flow/lib/eco_repair.tcl is not applied: its repair on the channel's routed database split nets
-# for a fanout limit that counts antenna diodes, and routing the whole channel again after it left
-# four bank BIST address pins at up to 1.516 ns (see the second-pass run record).
-set eco_scripts {}
+set eco_scripts {flow/lib/eco_repair.tcl}
+
+# Sign-off's extraction at the slow corner reads about 11% more slew and capacitance than the
+# flow's, so the ECO takes what is within 20% of its limit.
 set eco_slew_margin 20
 set eco_cap_margin 20
+set eco_buffer_cell sg13g2_buf_4

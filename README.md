@@ -41,6 +41,25 @@ What changed in the flow, each for a reported fault:
   up to the buses, with a 300 um window over the south arm for the
   south-edge nets.
 
+Since the second pass, on the flow of this commit (record
+`runs/closure_first_steps.rst`):
+
+- the channel has an ECO stage on its routed database
+  (`flow/lib/eco_repair.tcl`). On the second pass's routed channel it sized two
+  drivers and buffered three, after which no pin was within 20% of its slew or
+  capacitance limit and detailed routing left no violation. The rebuilt
+  channel with this stage had not finished sign-off when this landed, so its
+  figures below are still the second pass's;
+- the top's floorplan and grid were changed for the drop, the north-edge DRC
+  and the south-edge nets: 50 um buses, jumpers clear of the rail vias, taps on
+  the 5 nm grid, a port strip under the plain channel between SW and SC, and no
+  TopMetal1 window. The top has not been rebuilt with them. A trial run reached
+  global routing and read setup -4.536 ns after the tree, whose paths have not
+  been read yet;
+- every flop of both levels is on a scan chain, and the stuck-at coverage of
+  the scan capture model is 97.36% for the channel and 98.25% for the top on
+  the second-pass netlists (`doc/test.rst`, `make scan-table atpg`).
+
 Closed:
 
 - the channel: every sign-off check passes but electrical (SIGNOFF OPEN,
@@ -62,10 +81,10 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - channel electrical: 7 pins at up to 1.012 ns against 1 ns and one bank
-  output at 70.26 fF against 64 fF, which global routing reads lighter than
-  the extraction; the repair on the routed database split nets for a fanout
-  limit that counts antenna diodes and made a bank address net slower, so it
-  is not applied;
+  output at 70.26 fF against 64 fF in the second pass, which global routing
+  reads lighter than the extraction. The ECO stage now mends them on the
+  routed database, and the sign-off run of the channel rebuilt with it was not
+  finished at this commit;
 - top (SIGNOFF FAIL, 22 checks passed): setup -1.093 ns and hold -3.306 ns
   at the slow corner, 336 slew and
   31 capacitance misses, all but the hold on the south-edge nets, whose
@@ -98,8 +117,13 @@ Known weaknesses, found by the runs and reviews:
   and a step-shift load at a slot where the configuration cannot change; at
   the top the channel gates' enable registers without reset, an AXI
   write-fail term and a clock-gate enable term;
-- the repair on the routed database (`flow/lib/eco_repair.tcl`) is not
-  applied;
+- the ECO stage shows that no other cell moved, but not that the other
+  nets' wires are unchanged: the router writes back every net, and the
+  comparison by wire length counts them all;
+- the top's floorplan and grid of this commit have not been through sign-off
+  (see the status above);
+- the stuck-at coverage figure counts the chain test as detecting the shift
+  path, and its patterns have not been simulated on the gate-level netlists;
 - flat timing and workload power use the flow's single extraction at every
   corner, where sign-off extracts at each corner's RC;
 - the IR map is drawn over the extent of the supply terminals, not the die.
@@ -138,6 +162,7 @@ file.
 | `make BLOCK=sfc_channel place` | Synthesis, scan swap, floorplan, power grid and placement of one level (`BLOCK=ramus_sfc` for the top). |
 | `make sfc_channel-gds` | The channel through clock tree, routing, fill and GDS (`ramus_sfc-gds` for the top). |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`. |
+| `make scan-table atpg` | The scan chain table and the stuck-at coverage of both levels (`doc/test.rst`); `test-scan-table` and `test-atpg` show them failing on bad inputs. |
 | `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR map, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
 | `python3 model/gen_cases.py` | Regenerates the vector files in `tests/cases/`. |
 
