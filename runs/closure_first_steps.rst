@@ -41,8 +41,16 @@ wire check does not yet show that the other nets are unchanged. The router write
 net's wire: of the nets compared in DEF, net ``_00005_`` keeps its path but loses a patch shape
 and is encoded differently. A comparison of the wire geometry is open.
 
-The rebuilt channel with this stage was being signed off when this was written. The README gives
-the result once the run finishes.
+The channel was rebuilt with this stage, and the ECO made the same five changes there. Sign-off's
+electrical check on it then passed:
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 67 s
+           fail pending/*: nothing fails under the pending row sfc_channel:electrical:*: remove the row
+
+The row was removed. The full sign-off run of the rebuilt channel had not finished when this was
+written.
 
 The top's floorplan and grid, not yet through sign-off
 ------------------------------------------------------

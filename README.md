@@ -47,9 +47,12 @@ Since the second pass, on the flow of this commit (record
 - the channel has an ECO stage on its routed database
   (`flow/lib/eco_repair.tcl`). On the second pass's routed channel it sized two
   drivers and buffered three, after which no pin was within 20% of its slew or
-  capacitance limit and detailed routing left no violation. The rebuilt
-  channel with this stage had not finished sign-off when this landed, so its
-  figures below are still the second pass's;
+  capacitance limit and detailed routing left no violation. The channel was
+  rebuilt with this stage, and `signoff run signoff/sfc_channel.toml --only
+  electrical` now passes every slew, capacitance and fanout item at every
+  corner and mode, so the pending row is gone. The full sign-off run of the
+  rebuilt channel had not finished when this landed, so the other figures
+  below are still the second pass's;
 - the top's floorplan and grid were changed for the drop, the north-edge DRC
   and the south-edge nets: 50 um buses, jumpers clear of the rail vias, taps on
   the 5 nm grid, a port strip under the plain channel between SW and SC, and no
@@ -80,11 +83,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- channel electrical: 7 pins at up to 1.012 ns against 1 ns and one bank
-  output at 70.26 fF against 64 fF in the second pass, which global routing
-  reads lighter than the extraction. The ECO stage now mends them on the
-  routed database, and the sign-off run of the channel rebuilt with it was not
-  finished at this commit;
+- the channel's full sign-off run after its ECO (electrical alone passes);
 - top (SIGNOFF FAIL, 22 checks passed): setup -1.093 ns and hold -3.306 ns
   at the slow corner, 336 slew and
   31 capacitance misses, all but the hold on the south-edge nets, whose
