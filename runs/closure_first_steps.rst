@@ -42,15 +42,24 @@ net's wire: of the nets compared in DEF, net ``_00005_`` keeps its path but lose
 and is encoded differently. A comparison of the wire geometry is open.
 
 The channel was rebuilt with this stage, and the ECO made the same five changes there. Sign-off's
-electrical check on it then passed:
+electrical check then passed, but the full run failed routing, parasitics and LVS:
 
 .. code-block:: text
 
-   FAIL  electrical   28 of 29 items passed, 67 s
-           fail pending/*: nothing fails under the pending row sfc_channel:electrical:*: remove the row
+   FAIL  routing      4 of 9 items passed, 219 s
+           fail opens: 3 of 27409 signal nets open: eco_net13497 (_23739_/A1 on Metal1 at 594.730 497.348 um does not reach _22393_/A1), ...
+           fail rules/Min_Area/Metal2: 8550 in .../routing/violations.txt: _00000_ at 55.200 263.760 um, _00005_ at 221.760 265.440 um, ...
+           fail rules/Min_Area/Metal3: 879 ...
+           fail rules/Min_Area/Metal4: 368 ...
+   FAIL  lvs          9 of 10 items passed, 337 s
+           fail opens: 3 opens: eco_net13499 is in 2 pieces, ...
 
-The row was removed. The full sign-off run of the rebuilt channel had not finished when this was
-written.
+The router, started on a database read back from disk, writes back every net and drops the area
+patches that the first detailed route had added (``_00005_`` above is the net whose patch was seen
+missing in DEF). The three new nets were routed in the first, failed attempt and not completed in
+the second. The stage is not applied until both are understood, and the channel stays at the
+second pass's layout. Its own checks did not catch either fault: the wire comparison counts every
+net as changed, and the stage has no open-net check.
 
 The top's floorplan and grid, not yet through sign-off
 ------------------------------------------------------
@@ -76,7 +85,7 @@ The spine band must sit above the notch line, so the buses could not grow to 60 
    [ERROR FLW-0054] The spine band of 37.8 um does not fit below the north partitions.
 
 A trial run of the top with 50 um buses and hold repair on, using the views of the rebuilt
-channel before its ECO, reached global routing:
+channel before its ECO, reached global routing and stopped there:
 
 .. code-block:: text
 
@@ -96,3 +105,9 @@ clock arrivals of the second pass's top show why hold needs so many buffers. The
 ``clk`` pins arrive at 2.25 to 2.43 ns. The distribution and tracker registers arrive at 3.5 to
 4.4 ns, the crossing registers at 4.6 ns, and the ``aclk`` registers at 5.4 ns, 1 ns after the
 ``clk`` registers they were balanced to.
+
+The trial's first global route ended with 4,963 overflowing edges (Metal3 2,453, Metal5 1,159),
+most of them at x 3,000 to 4,000 um and y 500 to 1,750 um, over the notch and the spine's east end.
+With the north row 80 um lower, the spine under ``u_channel3`` is 48 um tall, and the nets to its
+ports and to the ``corr_*`` pins on the notch have no room left there. The north row cannot move
+south by that much at NE. The trial was stopped there.

@@ -44,15 +44,14 @@ What changed in the flow, each for a reported fault:
 Since the second pass, on the flow of this commit (record
 `runs/closure_first_steps.rst`):
 
-- the channel has an ECO stage on its routed database
-  (`flow/lib/eco_repair.tcl`). On the second pass's routed channel it sized two
-  drivers and buffered three, after which no pin was within 20% of its slew or
-  capacitance limit and detailed routing left no violation. The channel was
-  rebuilt with this stage, and `signoff run signoff/sfc_channel.toml --only
-  electrical` now passes every slew, capacitance and fanout item at every
-  corner and mode, so the pending row is gone. The full sign-off run of the
-  rebuilt channel had not finished when this landed, so the other figures
-  below are still the second pass's;
+- an ECO stage for the routed database (`flow/lib/eco_repair.tcl`) sizes
+  or buffers only the drivers within 20% of a slew or capacitance limit. On
+  the rebuilt channel it made five changes, and sign-off's electrical check
+  then passed at every corner and mode. The same sign-off run found its three
+  new nets open and 8,550 Min_Area faults on Metal2 (879 on Metal3, 368 on
+  Metal4): the router wrote back every net of the channel without its area
+  patches. The stage is therefore not applied (`flow/sfc_channel/eco.tcl`),
+  and the channel's figures below are the second pass's;
 - the top's floorplan and grid were changed for the drop, the north-edge DRC
   and the south-edge nets: 50 um buses, jumpers clear of the rail vias, taps on
   the 5 nm grid, a port strip under the plain channel between SW and SC, and no
@@ -83,7 +82,9 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- the channel's full sign-off run after its ECO (electrical alone passes);
+- channel electrical: 7 pins at up to 1.012 ns against 1 ns and one bank
+  output at 70.26 fF against 64 fF (second pass); the routed ECO clears them
+  but breaks the routing (see above);
 - top (SIGNOFF FAIL, 22 checks passed): setup -1.093 ns and hold -3.306 ns
   at the slow corner, 336 slew and
   31 capacitance misses, all but the hold on the south-edge nets, whose
@@ -116,9 +117,9 @@ Known weaknesses, found by the runs and reviews:
   and a step-shift load at a slot where the configuration cannot change; at
   the top the channel gates' enable registers without reset, an AXI
   write-fail term and a clock-gate enable term;
-- the ECO stage shows that no other cell moved, but not that the other
-  nets' wires are unchanged: the router writes back every net, and the
-  comparison by wire length counts them all;
+- the ECO stage shows that no other cell moved, but its wire comparison
+  counts every net as changed, and it missed both faults that sign-off found
+  (open new nets, lost area patches);
 - the top's floorplan and grid of this commit have not been through sign-off
   (see the status above);
 - the stuck-at coverage figure counts the chain test as detecting the shift
