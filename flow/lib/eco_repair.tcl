@@ -185,6 +185,7 @@ dict for {name driver} $to_buffer {
   lappend changed_nets {*}[net_names_of $buffer]
 }
 set changed_nets [lsort -unique $changed_nets]
+set unreadable {}
 
 if {[llength $changed_insts] == 0} {
   utl::info FLW 141 "No change on the routed database."
@@ -216,7 +217,6 @@ if {[llength $changed_insts] == 0} {
 
   # Some wires read back from the database hold short diagonal jogs at the bank pins, which the
   # router refuses (DRT-1010) although it drew them. Those nets are routed again too.
-  set unreadable {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 \
@@ -264,9 +264,6 @@ foreach inst [$block getInsts] {
       && [dict get $before_place $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
     lappend moved_cells $name
   }
-}
-if {![info exists unreadable]} {
-  set unreadable {}
 }
 set rewired {}
 foreach net [$block getNets] {
