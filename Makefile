@@ -97,14 +97,20 @@ build/$(1)/6_2_route.odb: BLOCK_NAME := $(1)
 build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 	$$(call run_stage,6_2_route,,flow/lib/route.tcl)
 
-build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
+build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_extract.tcl \
+    scripts/eco_wire_check.py \
+    flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
 	$$(digest)
 
 build/$(1)/6_final.odb: BLOCK_NAME := $(1)
+# the routed database's extraction in a session of its own, then the ECO scripts, fill and the views
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
+	$$(call run_stage,6_3_eco_extract,,flow/lib/eco_extract.tcl)
 	$$(call run_stage,6_final,,flow/lib/finish.tcl)
+	eco=build/$(1)/reports/6_3_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/6_2_route.def \
+	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --out build/$(1)/reports/6_3_eco_wires.rpt
 
 build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
@@ -510,3 +516,90 @@ test-atpg: build/atpg/fault_sim build/atpg/venv/.done
 	  echo "atpg passed a netlist with an unknown cell type"; exit 1; fi
 	grep -q "^FAIL sfc_channel model: cell types not in the Liberty: sg13g2_and2_7" \
 	  $(ATPG_TESTS)/unknown_cell.rpt
+
+# memory bist runs of the bench on the gate-level netlists, one build for all three
+MBIST_TOP ?= build/ramus_sfc/6_final.v
+MBIST_CHANNEL ?= build/sfc_channel/6_final.v
+MBIST_JOBS ?= 4
+MBIST_TESTS := build/mbist/tests
+MBIST := python3 scripts/mbist_gate.py --jobs $(MBIST_JOBS)
+
+.PHONY: mbist-gate test-mbist-gate power-breakdown test-power-breakdown corners-table test-corners-table
+
+mbist-gate:
+	@mkdir -p build/mbist
+	$(MBIST) --top $(MBIST_TOP) --channel $(MBIST_CHANNEL) --out build/mbist/gate | tee build/mbist/mbist_gate.rpt
+
+# the fault run must fail with the fault hook off, and with the flags of lanes 1 and 2 of
+# u_channel0 crossed, which only the marches with one faulty bank can see
+test-mbist-gate:
+	@mkdir -p $(MBIST_TESTS)
+	@if $(MBIST) --top $(MBIST_TOP) --channel $(MBIST_CHANNEL) --out $(MBIST_TESTS)/no_fault \
+	    --tests mbist_fault --plusarg no_fault | tee $(MBIST_TESTS)/no_fault.rpt; then \
+	  echo "mbist_gate passed a fault run with the fault hook off"; exit 1; fi
+	grep -q "^FAIL mbist_fault: ERROR .*mbist_fail is 0 after the march, expected 1" $(MBIST_TESTS)/no_fault.rpt
+	python3 tests/cases/mbist_swap_flags.py $(MBIST_TOP) $(MBIST_TESTS)/swap_flags.v
+	@if $(MBIST) --top $(MBIST_TESTS)/swap_flags.v --channel $(MBIST_CHANNEL) --out $(MBIST_TESTS)/swap_flags \
+	    --bench $(MBIST_TESTS)/swap_flags/bench --tests mbist_fault | tee $(MBIST_TESTS)/swap_flags.rpt; then \
+	  echo "mbist_gate passed crossed lane flags"; exit 1; fi
+	grep -q "^FAIL mbist_fault: fault in channel 0 lane 1: mbist_fail 1, lane flags 0100" $(MBIST_TESTS)/swap_flags.rpt
+	grep -q "^FAIL mbist_fault: fault in channel 0 lane 2: mbist_fail 1, lane flags 0010" $(MBIST_TESTS)/swap_flags.rpt
+	test $$(grep -c "^FAIL mbist_fault: fault in channel" $(MBIST_TESTS)/swap_flags.rpt) -eq 2
+
+# workload power by level, block and class, and what each kind of clock gate and the bank enables save
+power-breakdown: $(POWER_SCRIPTS)
+	@mkdir -p build/power/breakdown
+	$(POWER) run --top-netlist $(POWER_TOP_NETLIST) --channel-netlist $(POWER_CHANNEL_NETLIST) \
+	  --top-spef $(POWER_TOP_SPEF) --channel-spef $(POWER_CHANNEL_SPEF) --out build/power/breakdown \
+	  --jobs $(POWER_JOBS) --breakdown --rst build/power/breakdown/power_breakdown.rst \
+	  | tee build/power/breakdown/power.log
+
+# The breakdown must fail when the cells of a workload do not add up to the analysis's classes. The
+# bad input is the breakdown run's idle instance list cut short.
+POWER_BREAKDOWN_TEST := build/power/breakdown/tests
+test-power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN_TEST)
+	cp build/power/breakdown/power.json build/power/breakdown/*.rpt build/power/breakdown/*.bench.log \
+	  build/power/breakdown/*.cells.tsv $(POWER_BREAKDOWN_TEST)/
+	head -n 100000 build/power/breakdown/idle.cells.tsv > $(POWER_BREAKDOWN_TEST)/idle.cells.tsv
+	@if $(POWER) breakdown --top-netlist $(POWER_TOP_NETLIST) --channel-netlist $(POWER_CHANNEL_NETLIST) \
+	    --out $(POWER_BREAKDOWN_TEST) | tee $(POWER_BREAKDOWN_TEST)/breakdown.txt; then \
+	  echo "the breakdown passed an idle instance list cut short"; exit 1; fi
+	grep -q "^FAIL idle: .* cells add up to .* mW, the analysis reports" $(POWER_BREAKDOWN_TEST)/breakdown.txt
+
+# worst slack of both levels and the flat run at every mode and corner, as one table
+CORNERS_CHANNEL ?= build/signoff/sfc_channel/report.json
+CORNERS_TOP ?= build/signoff/ramus_sfc/report.json
+CORNERS_FLAT ?= build/flat
+CORNERS := python3 scripts/corners_table.py
+
+corners-table:
+	@mkdir -p build/corners
+	$(CORNERS) --channel $(CORNERS_CHANNEL) --top $(CORNERS_TOP) --flat $(CORNERS_FLAT) \
+	  --rst build/corners/corners.rst | tee build/corners/corners.txt
+
+# the table must fail a channel report with one hold figure left out and one setup figure unreadable,
+# and show a top whose slack check was not run as such
+test-corners-table:
+	@mkdir -p build/corners/tests
+	@if $(CORNERS) --channel tests/cases/corners_channel_report.json \
+	    --channel-timing $(dir $(CORNERS_CHANNEL))timing --top tests/cases/corners_not_run_report.json \
+	    --flat $(CORNERS_FLAT) --rst build/corners/tests/bad.rst | tee build/corners/tests/bad.txt; then \
+	  echo "corners_table passed a report with a missing and an unreadable figure"; exit 1; fi
+	grep -q "^FAIL sfc_channel shift fast hold: .* no hold slack for shift at the fast corner" build/corners/tests/bad.txt
+	grep -q "^FAIL sfc_channel mbist typical setup: .* is 'n/a'" build/corners/tests/bad.txt
+	test $$(grep -c "^FAIL sfc_channel" build/corners/tests/bad.txt) -eq 2
+	test $$(grep -c "^NOT RUN ramus_sfc" build/corners/tests/bad.txt) -eq 18
+
+# the ECO stage's wire check must fail a cell moved outside the ECO and a net rewritten by it
+.PHONY: test-eco-wire-check
+ECO_CASES := tests/cases
+test-eco-wire-check:
+	python3 scripts/eco_wire_check.py $(ECO_CASES)/eco_before.def $(ECO_CASES)/eco_after.def \
+	  --eco $(ECO_CASES)/eco_report.rpt
+	@if python3 scripts/eco_wire_check.py $(ECO_CASES)/eco_before.def $(ECO_CASES)/eco_after_moved.def \
+	    --eco $(ECO_CASES)/eco_report.rpt; then echo "eco_wire_check passed a moved cell"; exit 1; fi
+	@if python3 scripts/eco_wire_check.py $(ECO_CASES)/eco_before.def $(ECO_CASES)/eco_after_rewired.def \
+	    --eco $(ECO_CASES)/eco_report.rpt; then echo "eco_wire_check passed a rewritten net"; exit 1; fi
+	@if python3 scripts/eco_wire_check.py $(ECO_CASES)/eco_before.def $(ECO_CASES)/eco_after.def; then \
+	  echo "eco_wire_check passed a change with no ECO report"; exit 1; fi

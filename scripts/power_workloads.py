@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = ROOT / "designs" / "ramus_sfc.json"
 TOP = "ramus_sfc"
+CHANNEL = "sfc_channel"
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SCOPE = "sfc_tb/dut"
 SIM_SCOPE = ("TOP", "sfc_tb", "dut")
@@ -418,6 +419,7 @@ class Module:
         self.name = name
         self.ranges = {}
         self.ports = []
+        self.directions = {}
         self.instances = []
 
 
@@ -447,6 +449,7 @@ def read_netlists(paths):
                 names = declaration_range(module, words[1:], path)
                 if words[0] != "wire":
                     module.ports += names
+                    module.directions.update((name, words[0]) for name in names)
             elif words[0] == "assign" or words[0].startswith("`"):
                 continue
             else:
@@ -639,8 +642,9 @@ def saif_name(name):
 
 # power analysis
 
-def analyse(workload, saif, work, args):
-    report = work / f"{workload}.power.rpt"
+def analyse(workload, saif, work, args, scenario="", instances=None):
+    stem = f"{workload}.{scenario}" if scenario else workload
+    report = work / f"{stem}.power.rpt"
     report.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
@@ -655,15 +659,17 @@ def analyse(workload, saif, work, args):
         "POWER_SCOPE": SCOPE,
         "POWER_WORKLOAD": workload,
         "POWER_REPORT": str(report),
+        "POWER_SCENARIO": scenario,
+        "POWER_INSTANCES": str(instances) if instances else "",
     })
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1",
                str(ROOT / "scripts" / "power_report.tcl")]
-    log = work / f"{workload}.sta.log"
+    log = work / f"{stem}.sta.log"
     with open(log, "w") as stream:
         result = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream,
                                 stderr=subprocess.STDOUT, timeout=3600)
-    if result.returncode != 0 or not report.is_file():
-        raise PowerError(f"power analysis of {workload} failed, see {log}")
+    if result.returncode != 0 or not report.is_file() or (instances and not Path(instances).is_file()):
+        raise PowerError(f"power analysis of {stem} failed, see {log}")
     return report
 
 
@@ -754,6 +760,457 @@ def judge(benches, reports, development=False):
     return not failures, results, ratios
 
 
+# breakdown by level, hierarchy and class
+
+SCENARIOS = [
+    ("channel_gates", "Channel gates",
+     "The clock below each of the four channel gates follows the gate's input clock."),
+    ("top_gates", "Top logic gate",
+     "The clock below the top's own root gate follows the gate's input clock."),
+    ("lane_gates", "Lane gates",
+     "The clock below each of the 16 lane gates follows its channel's clock as simulated."),
+    ("update_gates", "Update gates",
+     "The clock below each channel's update gate follows its channel's clock as simulated."),
+    ("register_gates", "Register-bank gates",
+     "The clock below the gates that synthesis inserts for enabled register banks follows each "
+     "gate's input clock."),
+    ("all_gates", "Every clock gate",
+     "Every clock pin below any gate runs on every edge of clk."),
+    ("enables_held", "Bank port enables",
+     "A_MEN, B_MEN and B_REN of every bank are held high, so that port B reads on every edge of "
+     "the bank's clock as simulated."),
+]
+CLASSES = ["clock", "sequential", "combinational", "banks"]
+REPORT_CLASSES = {"clock": "clock_mw", "sequential": "sequential_mw",
+                  "combinational": "combinational_mw", "banks": "macro_mw"}
+
+# hierarchy groups by instance name at each level
+CHANNEL_GROUPS = {"g_lane": "lanes", "u_lane": "lanes", "u_replica": "replica", "u_lms": "update (LMS)",
+                  "u_ctrl": "channel control"}
+TOP_GROUPS = {"g_channel": "distribution", "u_distribution": "distribution", "u_tracker": "tracker",
+              "u_regs": "registers", "u_axi_slave": "AXI slave", "u_mbist": "memory BIST",
+              "u_clock_reset": "clock and reset", "u_sample_in": "sample input"}
+CHANNEL_OWN = "channel input registers"
+TOP_OWN = "top own registers"
+PORTS = "output ports"
+INPUTS = "input ports"
+UNATTRIBUTED = "unattributed"
+
+
+def strip_comments(text):
+    return re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.DOTALL)
+
+
+def rtl_outputs(module):
+    text = strip_comments(need(ROOT / "rtl" / f"{module}.sv", "RTL").read_text())
+    return set(re.findall(r"\boutput\s+logic\b\s*(?:signed\s*)?(?:\[[^\]]*\]\s*)*(\w+)", text))
+
+
+def rtl_drivers(parent, groups):
+    # The flat netlists name a register after the wire it drives, which is the parent's wire
+    # where a submodule's output is connected. Each such wire is charged to that submodule.
+    text = strip_comments(need(ROOT / "rtl" / f"{parent}.sv", "RTL").read_text())
+    drivers = {}
+    pattern = re.compile(r"\b(sfc_\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(u_\w+)\s*\(")
+    for match in pattern.finditer(text):
+        module, instance = match.groups()
+        if module == CHANNEL:
+            continue
+        if instance not in groups:
+            raise PowerError(f"rtl/{parent}.sv: no hierarchy group for {instance}")
+        body = text[match.end():text.index(");", match.end())]
+        outputs = rtl_outputs(module)
+        for port, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
+            if port in outputs:
+                for name in re.findall(r"[A-Za-z_]\w*", expression):
+                    drivers.setdefault(name, groups[instance])
+    return drivers
+
+
+def liberty_directions(paths):
+    directions = {}
+    sequential = set()
+    gates = set()
+    for path in paths:
+        for name, cell in read_liberty(path).items():
+            if "clock_gating_integrated_cell" in cell["attrs"]:
+                gates.add(name)
+            pins = directions.setdefault(name, {})
+            for group in cell["children"]:
+                if group["type"] in ("pin", "bus") and "direction" in group["attrs"]:
+                    pins.setdefault(group["args"].split("[")[0], group["attrs"]["direction"])
+                if group["type"] in ("ff", "latch", "statetable"):
+                    sequential.add(name)
+    return directions, sequential, gates
+
+
+class Hierarchy:
+    def __init__(self, netlists, directions, gates):
+        self.modules = read_netlists(netlists)
+        self.gates = gates
+        self.masters = {}
+        if TOP not in self.modules:
+            raise PowerError(f"no module {TOP} in the netlists")
+        top = self.modules[TOP]
+        self.parent = {}
+        self.outputs = {}
+        self.inputs = {}
+        self.loads = {}
+        self.drivers = {}
+        self.groups = {"": (TOP_GROUPS, rtl_drivers(TOP, TOP_GROUPS), TOP_OWN)}
+
+        # channel ports are the top's nets under another name
+        channel_drivers = rtl_drivers(CHANNEL, CHANNEL_GROUPS)
+        for master, name, pins in top.instances:
+            if master not in self.modules:
+                continue
+            if master != CHANNEL:
+                raise PowerError(f"{name}: hierarchy {master} below the top")
+            self.groups[name] = (CHANNEL_GROUPS, channel_drivers, CHANNEL_OWN)
+            inner = self.modules[master]
+            for pin, words in pins.items():
+                outer_bits = expression_bits(top, words, TOP)
+                inner_bits = expression_bits(inner, [pin], master)
+                if len(outer_bits) != len(inner_bits):
+                    raise PowerError(f"{name}.{pin}: {len(outer_bits)} bits on a {len(inner_bits)}-bit port")
+                for (kind, outer), (_, inner_bit) in zip(outer_bits, inner_bits):
+                    if kind == "net":
+                        self.join(("", outer), (name, inner_bit))
+
+        for master, name, pins in top.instances:
+            if master in self.modules:
+                for inner_master, inner_name, inner_pins in self.modules[master].instances:
+                    self.add_cell(name, self.modules[master], inner_master, inner_name, inner_pins, directions)
+            else:
+                self.add_cell("", top, master, name, pins, directions)
+        self.port_nets = {self.find(("", bit)) for port in top.ports if top.directions[port] == "output"
+                          for _, bit in expression_bits(top, [port], TOP)}
+        self.input_nets = {self.find(("", bit)) for port in top.ports if top.directions[port] == "input"
+                           for _, bit in expression_bits(top, [port], TOP)}
+        self.memo = {}
+        self.source_memo = {}
+        self.visiting = set()
+        self.trees = set()
+
+    def find(self, net):
+        root = net
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while net != root:
+            net, self.parent[net] = self.parent.get(net, net), root
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            self.parent[first] = second
+
+    def add_cell(self, scope, module, master, name, pins, directions):
+        if master not in directions:
+            raise PowerError(f"{master} has no Liberty")
+        full = f"{scope}/{name}" if scope else name
+        self.masters[full] = master
+        self.outputs[full] = []
+        self.inputs[full] = []
+        for pin, words in pins.items():
+            direction = directions[master].get(pin)
+            if direction is None:
+                raise PowerError(f"{full}: {master} has no pin {pin} in its Liberty")
+            for kind, bit in expression_bits(module, words, module.name):
+                if kind != "net":
+                    continue
+                net = self.find((scope, bit))
+                if direction == "output":
+                    self.outputs[full].append(net)
+                    self.drivers.setdefault(net, []).append(full)
+                else:
+                    self.inputs[full].append(net)
+                    self.loads.setdefault(net, []).append(full)
+
+    # clock gates pass their clock on to what they drive, whatever block they are written in
+    def named(self, full):
+        if self.masters.get(full) in self.gates:
+            return None
+        scope, _, name = full.rpartition("/")
+        prefixes, drivers, own = self.groups[scope]
+
+        # the tree's buffers carry the names of the clock nets they drive, dots and all
+        head = re.sub(r"\[\d+\]$", "", name.split(".")[0])
+        if "." in name and head in prefixes:
+            lane = re.match(r"g_lane\[\d+\]\.u_lane\.([A-Za-z_]\w*)", name)
+            return f"{prefixes[head]}/{lane.group(1)}" if lane else prefixes[head]
+        if "$_" in name:
+            return drivers.get(re.match(r"[A-Za-z_]\w*", name).group(0), own)
+        return None
+
+    # Cells without a hierarchical name share the groups of the cells they drive, one share a load.
+    # In the clock tree each load weighs as many registers and banks as it clocks.
+    def share(self, cell):
+        if cell in self.memo:
+            return self.memo[cell]
+        if cell in self.visiting:
+            return {}, 0.0
+        self.visiting.add(cell)
+        shares = {}
+        total = 0.0
+        size = 0.0
+        for net in self.outputs.get(cell, []):
+            parts = [({PORTS: 1.0}, 1.0)] if net in self.port_nets else []
+            for load in self.loads.get(net, []):
+                group = self.named(load)
+                parts.append(({group: 1.0}, 1.0) if group else self.share(load))
+            for part, weight in parts:
+                if not part:
+                    continue
+                weight = weight if cell in self.trees else 1.0
+                total += weight
+                size += weight
+                for name, fraction in part.items():
+                    shares[name] = shares.get(name, 0.0) + fraction * weight
+        self.visiting.discard(cell)
+        result = ({name: value / total for name, value in shares.items()} if total else {}, size)
+        self.memo[cell] = result
+        return result
+
+    # the other way round, logic shared by the cells that feed it
+    def source_share(self, cell):
+        if cell in self.source_memo:
+            return self.source_memo[cell]
+        self.source_memo[cell] = {}
+        shares = {}
+        count = 0
+        for net in self.inputs.get(cell, []):
+            parts = [{INPUTS: 1.0}] if net in self.input_nets else []
+            for driver in self.drivers.get(net, []):
+                group = self.named(driver)
+                parts.append({group: 1.0} if group else self.source_share(driver))
+            for part in parts:
+                if part:
+                    count += 1
+                    for name, fraction in part.items():
+                        shares[name] = shares.get(name, 0.0) + fraction
+        result = {name: value / count for name, value in shares.items()} if count else {}
+        self.source_memo[cell] = result
+        return result
+
+    def split_by_sources(self, cell):
+        if self.named(cell) or cell in self.trees:
+            return self.split(cell)
+        return self.source_share(cell) or self.split(cell)
+
+    def split(self, cell):
+        group = self.named(cell)
+        if group:
+            return {group: 1.0}
+        result = self.share(cell)[0]
+        if result:
+            return result
+
+        # cells that drive nothing (dummy clock loads, antenna diodes, tie cells left open) go with
+        # the driver of their inputs
+        shares = {}
+        for net in self.inputs.get(cell, []):
+            for driver in self.drivers.get(net, []):
+                part = {self.named(driver): 1.0} if self.named(driver) else self.share(driver)[0]
+                for group, weight in part.items():
+                    shares[group] = shares.get(group, 0.0) + weight
+        total = sum(shares.values())
+        return {group: weight / total for group, weight in shares.items()} if total else {UNATTRIBUTED: 1.0}
+
+
+def read_cells(path):
+    cells = []
+    for number, line in enumerate(need(path, "instance power").read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise PowerError(f"{path}:{number}: cannot read '{line[:80]}'")
+        try:
+            cells.append((fields[0], fields[1], fields[2] == "1",
+                          float(fields[3]) * 1e3, float(fields[4]) * 1e3, float(fields[5]) * 1e3))
+        except ValueError:
+            raise PowerError(f"{path}:{number}: cannot read '{line[:80]}'")
+    if not cells:
+        raise PowerError(f"{path}: no cells")
+    return cells
+
+
+def empty_row():
+    return {name: 0.0 for name in CLASSES + ["leakage"]}
+
+
+def breakdown(args, work, netlists, reports, benches, spef, analysed=False):
+    sessions = [(workload, scenario) for workload in args.workloads for scenario, _, _ in SCENARIOS]
+    if analysed:
+        scenario_reports = {(workload, scenario): work / f"{workload}.{scenario}.power.rpt"
+                            for workload, scenario in sessions}
+    else:
+        started = time.time()
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = {session: pool.submit(analyse, session[0], work / f"{session[0]}.saif", work, args,
+                                            session[1]) for session in sessions}
+            scenario_reports = {session: future.result() for session, future in futures.items()}
+        print(f"{len(sessions)} power sessions with one saving taken out, {time.time() - started:.0f} s")
+
+    paths = kit_paths()
+    directions, sequential, gates = liberty_directions([paths["cell_lib"], paths["bank_lib"]])
+    hierarchy = Hierarchy(netlists, directions, gates)
+    hierarchy.trees = {cell[0] for cell in read_cells(work / f"{args.workloads[0]}.cells.tsv") if cell[2]}
+    result = {"netlists": [str(path) for path in netlists], "spef": spef, "workloads": {}}
+    for workload in args.workloads:
+        base = read_power_report(reports[workload])
+        levels = {}
+        groups = {}
+        lane_parts = {}
+        by_sources = {}
+        totals = {kind: 0.0 for kind in CLASSES}
+        for name, master, clock, internal, switching, leakage in read_cells(work / f"{workload}.cells.tsv"):
+            if master == BANK:
+                kind = "banks"
+            elif clock:
+                kind = "clock"
+            elif master in sequential:
+                kind = "sequential"
+            else:
+                kind = "combinational"
+            totals[kind] += internal + switching + leakage
+            level = name.split("/")[0] if "/" in name else "top"
+            for row in (levels.setdefault(level, empty_row()), levels.setdefault("block", empty_row())):
+                row[kind] += internal + switching
+                row["leakage"] += leakage
+            for label, weight in hierarchy.split(name).items():
+                group, _, part = label.partition("/")
+                for row in [groups.setdefault(group, empty_row())] + (
+                        [lane_parts.setdefault(part, empty_row())] if part else []):
+                    row[kind] += (internal + switching) * weight
+                    row["leakage"] += leakage * weight
+            for label, weight in hierarchy.split_by_sources(name).items():
+                group = label.partition("/")[0]
+                by_sources[group] = by_sources.get(group, 0.0) + (internal + switching + leakage) * weight
+
+        # the cells must add up to the analysis's own groups, or a cell was put in the wrong class
+        for kind, key in REPORT_CLASSES.items():
+            if abs(totals[kind] - base[key]) > max(1e-3, 1e-4 * base["total_mw"]):
+                raise PowerError(f"{workload}: {kind} cells add up to {totals[kind]:.4f} mW, the analysis "
+                                 f"reports {base[key]:.4f} mW")
+
+        savings = {}
+        for scenario, _, _ in SCENARIOS:
+            report = read_power_report(scenario_reports[(workload, scenario)])
+            savings[scenario] = {"total_mw": report["total_mw"],
+                                 "saved_mw": report["total_mw"] - base["total_mw"]}
+        _, figures = read_bench_log(benches[workload])
+        result["workloads"][workload] = {
+            "total_mw": base["total_mw"], "window_ns": [figures.get("load_start_ns"), figures.get("load_end_ns")],
+            "levels": levels, "groups": groups, "lane_parts": lane_parts, "groups_by_sources": by_sources,
+            "savings": savings}
+    (work / "breakdown.json").write_text(json.dumps(result, indent=2) + "\n")
+    if args.rst:
+        write_breakdown_rst(args.rst, result, args)
+        print(f"breakdown written to {args.rst}")
+
+
+def mw(value):
+    return f"{value:.2f}" if abs(value) >= 0.005 else "0.00"
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def write_breakdown_rst(path, result, args):
+    workloads = list(result["workloads"])
+    full = result["workloads"].get("full_load")
+    lines = [f".. generated by scripts/power_workloads.py run --breakdown from {', '.join(result['netlists'])}"
+             + (f" and {', '.join(result['spef'])}" if result["spef"] else ", without parasitics"),
+             "", "Workload power by level and hierarchy", "=====================================", ""]
+    lines += ["The power of ``ramus_sfc`` is analysed at the typical corner (1.2 V, 25 C) on the routed "
+              "netlists of both levels, with each channel's extracted parasitics read for every copy. The "
+              "activity of every net comes from the gate-level run of the workload in the bench, over its "
+              "load window. Powers are in mW. The clock network holds the clock buffers, the clock gates "
+              "and the tree's dummy loads. The internal power of a flip-flop's clock pin counts as "
+              "sequential. Leakage is shown apart from the four classes of dynamic power.", ""]
+
+    lines += ["By level", "--------", ""]
+    rows = []
+    for workload in workloads:
+        levels = result["workloads"][workload]["levels"]
+        for level in ["top"] + sorted(name for name in levels if name.startswith("u_channel")) + ["block"]:
+            row = levels[level]
+            label = {"top": "top logic", "block": "block"}.get(level, level)
+            rows.append([workload, label] + [mw(row[kind]) for kind in CLASSES + ["leakage"]]
+                        + [mw(sum(row.values()))])
+    lines += table(["Workload", "Level", "Clock network", "Sequential", "Combinational", "Banks",
+                    "Leakage", "Total"], rows)
+
+    if full:
+        groups = full["groups"]
+        order = sorted(groups, key=lambda group: -sum(groups[group].values()))
+        lines += ["Full load by hierarchy", "----------------------", ""]
+        lines += ["Each cell is charged to the block of the design that holds it, and the four channels "
+                  "are added together. Synthesis keeps the names of registers, banks and clock gates "
+                  "only. A register named after a wire of its level is charged to the submodule that "
+                  "drives that wire in the RTL. A cell without a hierarchical name (logic, buffers, the "
+                  "clock tree) is charged to the named cells that it drives, through further unnamed "
+                  "cells, in equal shares over its loads. In the clock tree each load weighs as many "
+                  "registers and banks as it clocks. Logic on the way from one block to another is so "
+                  "charged to the block that captures its result. The last column charges the logic "
+                  "outside the clock tree to the named cells that feed it instead, and the two columns "
+                  "bound where the logic of a block with combinational outputs (``u_lms`` computes the "
+                  "deltas that the lanes register) belongs.", ""]
+        sources = full["groups_by_sources"]
+        rows = []
+        for group in order:
+            row = groups[group]
+            rows.append([group] + [mw(row[kind]) for kind in CLASSES + ["leakage"]]
+                        + [mw(sum(row.values())), f"{sum(row.values()) / full['total_mw']:.1%}",
+                           mw(sources.get(group, 0.0))])
+        for group in sorted(set(sources) - set(groups)):
+            rows.append([group] + ["0.00"] * 6 + ["0.0%", mw(sources[group])])
+        lines += table(["Block", "Clock network", "Sequential", "Combinational", "Banks", "Leakage",
+                        "Total", "Share", "Total, logic charged to its sources"], rows)
+        parts = full["lane_parts"]
+        lane_order = sorted(parts, key=lambda part: -sum(parts[part].values()))
+        lines += ["The lanes by register of ``sfc_lane``, with the logic and clock tree charged to them "
+                  "in the same way (the bank is ``u_bank``):", ""]
+        rows = [[f"``{part}``"] + [mw(parts[part][kind]) for kind in CLASSES + ["leakage"]]
+                + [mw(sum(parts[part].values()))] for part in lane_order if sum(parts[part].values()) >= 0.5]
+        rest = [part for part in lane_order if sum(parts[part].values()) < 0.5]
+        if rest:
+            rows.append([f"{len(rest)} others"] + [mw(sum(parts[part][kind] for part in rest))
+                                                  for kind in CLASSES + ["leakage"]]
+                        + [mw(sum(sum(parts[part].values()) for part in rest))])
+        lines += table(["Register", "Clock network", "Sequential", "Combinational", "Banks", "Leakage",
+                        "Total"], rows)
+        rows = [[group] + [mw(sum(result["workloads"][workload]["groups"].get(group, empty_row()).values()))
+                           for workload in workloads] for group in order]
+        lines += ["The same blocks in every workload:", ""]
+        lines += table(["Block"] + workloads, rows)
+
+    lines += ["What the gates and enables save", "-------------------------------", ""]
+    lines += ["Each saving is taken out of the activities of the workload alone, and the design is "
+              "analysed again with everything else as simulated. The figure is the power added, so it "
+              "is what the mechanism saves in that workload. The gates are nested, so the savings of "
+              "separate kinds do not add up to that of every gate together.", ""]
+    rows = []
+    for scenario, label, _ in SCENARIOS:
+        rows.append([label] + [mw(result["workloads"][workload]["savings"][scenario]["saved_mw"])
+                               for workload in workloads])
+    lines += table(["Taken out"] + [f"{workload} saves" for workload in workloads], rows)
+    lines += ["How each saving is taken out:", ""]
+    lines += [f"- {label}: {text}" for _, label, text in SCENARIOS]
+    lines += ["", "A gated clock that follows its input has the gate's clock pin's activity on every pin "
+              "of the tree below the gate, down to the clock pins of its registers, banks and further "
+              "gates. Further gates keep their simulated output, so only one kind of gate opens at a time. "
+              "The bank's Liberty gives no clock energy to a port that is enabled but neither reads nor "
+              "writes, so holding the enables high costs only port B's reads on every edge.", ""]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines))
+
+
 # whole run
 
 def run(args):
@@ -802,17 +1259,36 @@ def run(args):
             missing_list.write_text("\n".join(missing) + "\n")
         for mark in marks:
             (work / f"{workload}.{mark}.saif").unlink()
-        reports[workload] = analyse(workload, saif, work, args)
+        cells = work / f"{workload}.cells.tsv" if args.breakdown else None
+        reports[workload] = analyse(workload, saif, work, args, instances=cells)
         print(f"{workload}: window {start_ns:.3f} to {end_ns:.3f} ns, {counts['pins']} pins from nets "
               f"({counts['constant']} tied), {counts['missing']} without a dumped net, "
               f"{time.time() - step:.0f} s")
 
     passed, results, ratios = judge(benches, reports, args.dev)
+    if args.breakdown:
+        if set(reports) != set(args.workloads):
+            raise PowerError("no breakdown without a power report of every workload")
+        breakdown(args, work, netlists, reports, benches,
+                  None if args.dev else [str(args.top_spef), str(args.channel_spef)])
     summary = {"development": args.dev, "netlists": [str(path) for path in netlists],
                "spef": None if args.dev else [str(args.top_spef), str(args.channel_spef)],
                "workloads": results, "ratios": ratios, "passed": passed}
     (work / "power.json").write_text(json.dumps(summary, indent=2) + "\n")
     return passed
+
+
+def rerun_breakdown(args):
+    work = Path(args.out)
+    summary = json.loads(need(work / "power.json", "power summary").read_text())
+    if summary.get("development"):
+        raise PowerError(f"{work} is a development run without parasitics")
+    netlists = [need(args.channel_netlist, "channel netlist"), need(args.top_netlist, "top netlist")]
+    reports = {workload: work / f"{workload}.power.rpt" for workload in args.workloads}
+    benches = {workload: work / f"{workload}.bench.log" for workload in args.workloads}
+    breakdown(args, work, netlists, reports, benches, summary.get("spef"), analysed=True)
+    print("BREAKDOWN PASS")
+    return True
 
 
 def pairs(values):
@@ -838,6 +1314,15 @@ def main():
     run_parser.add_argument("--out", required=True)
     run_parser.add_argument("--workloads", nargs="+", default=["full_load", "read", "idle"])
     run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--breakdown", action="store_true",
+                            help="power by level, hierarchy and class, and what each saving is worth")
+    run_parser.add_argument("--rst", help="breakdown document to write (with --breakdown)")
+    breakdown_parser = commands.add_parser("breakdown", help="the breakdown again from a --breakdown run")
+    breakdown_parser.add_argument("--top-netlist", required=True)
+    breakdown_parser.add_argument("--channel-netlist", required=True)
+    breakdown_parser.add_argument("--out", required=True, help="folder of the run")
+    breakdown_parser.add_argument("--workloads", nargs="+", default=["full_load", "read", "idle"])
+    breakdown_parser.add_argument("--rst")
     judge_parser = commands.add_parser("judge", help="judge bench logs and power reports")
     judge_parser.add_argument("--bench", action="append", metavar="WORKLOAD=LOG")
     judge_parser.add_argument("--power", action="append", metavar="WORKLOAD=REPORT")
@@ -846,7 +1331,11 @@ def main():
         if args.command == "run":
             if not args.dev and not (args.top_spef and args.channel_spef):
                 raise PowerError("SPEF of both levels is needed outside a development run")
+            if args.rst and not args.breakdown:
+                raise PowerError("--rst needs --breakdown")
             passed = run(args)
+        elif args.command == "breakdown":
+            passed = rerun_breakdown(args)
         else:
             passed, _, _ = judge(pairs(args.bench), pairs(args.power))
     except (PowerError, subprocess.TimeoutExpired, OSError) as error:

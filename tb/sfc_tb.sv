@@ -753,10 +753,16 @@ module sfc_tb;
     end
   endtask
 
+  // the pin-started march is timed from the release of rst_n
+  int unsigned core_release_cycle = 0;
+
+  always @(posedge rst_n) core_release_cycle = cycle;
+
   task automatic run_mbist_pin();
     expect_read(STATUS_ADDR, 32'h0000_0001, 32'h0000_0003, OKAY, "STATUS during the march");
     expect_read(table_addr(0, 0, 0), '0, '0, SLVERR, "table read during the march");
     wait_march();
+    $display("FIGURE mbist_cycles %0d", cycle - core_release_cycle);
     idle(4);
     check_march_result();
     check_march_background();
@@ -800,6 +806,7 @@ module sfc_tb;
 
     wait_march();
     march_length = cycle - start;
+    $display("FIGURE mbist_cycles %0d", march_length);
     idle(4);
     check_march_result();
 
@@ -872,9 +879,44 @@ module sfc_tb;
     sfc_bank_fault_pkg::apply_faults();
     fault_march("stuck bit in channel 2 lane 1", one_lane);
 
+    // each bank alone, on both ports and at both levels
+    fault_each_lane(inject);
+
     // whole banks again
     sfc_bank_fault_pkg::clear_faults();
     fault_march("no fault", '0);
+  endtask
+
+  // One stuck bit in one bank per march, for every lane of every channel, so that mbist_fail and
+  // each lane flag are seen to follow that bank alone. +fault_channel=c limits the sweep to one channel.
+  task automatic fault_each_lane(input bit inject);
+    int only;
+    if (!$value$plusargs("fault_channel=%d", only)) only = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (only >= 0 && c != only) continue;
+      for (int l = 0; l < lanes; l++) begin
+        logic [CHANNELS-1:0][3:0] want;
+        logic [31:0] stuck;
+        bit port_b;
+        string label;
+        logic [31:0] state;
+        logic [1:0] resp;
+        want = '0;
+        want[c][l] = 1'b1;
+        stuck = 32'd1 << ((11 * c + 7 * l + 3) % 32);
+        port_b = (c + l) % 2 == 1;
+        label = $sformatf("lane fault channel %0d lane %0d port %s stuck at %0d", c, l,
+                          port_b ? string'("B") : string'("A"), c % 2);
+        sfc_bank_fault_pkg::clear_faults();
+        sfc_bank_fault_pkg::stuck_high[c][l] = c[0];
+        if (inject && port_b) sfc_bank_fault_pkg::stuck_b[c][l] = stuck;
+        if (inject && !port_b) sfc_bank_fault_pkg::stuck_a[c][l] = stuck;
+        sfc_bank_fault_pkg::apply_faults();
+        fault_march(label, want);
+        axi_read(state_addr(c), state, resp);
+        $display("%s: mbist_fail %b, STATE%0d lane flags %04b", label, mbist_fail, c, state[20:17]);
+      end
+    end
   endtask
 
   // resets in every cycle of a transfer

@@ -7,13 +7,6 @@
 # antenna diodes that sign-off leaves aside, and one of its new nets reached four banks' BIST
 # address pins at 1.516 ns after routing.
 
-# the extraction reaches the timer only through a SPEF
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
-}
-
 # pins whose slew or capacitance is within the margin of its limit, at the slow corner
 proc eco_violators {} {
   set found {}
@@ -70,29 +63,21 @@ proc pin_location {pin} {
   return [list $x $y]
 }
 
+# The routed database's extraction, written by a session of its own (eco_extract.tcl):
+# extract_parasitics rewrites every wire of the database it runs on and drops the router's area
+# patches, so it never runs in the session that saves the ECO.
 set block [ord::get_db_block]
-read_extraction 6_3_eco_before
+if {![file exists $build_dir/6_2_route.spef]} {
+  utl::error FLW 145 "No extraction of the routed database, $build_dir/6_2_route.spef."
+}
+read_spef $build_dir/6_2_route.spef
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
-# placement and wiring before the change
+# placement before the change; the wires are compared in DEF after the stage (eco_wire_check.py)
 set before_place [dict create]
 foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  return [$wire getLength]
-}
-set before_wire [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_wire [$net getName] [wire_signature $net]
-  }
-}
-
 proc net_names_of {inst} {
   set names {}
   foreach iterm [$inst getITerms] {
@@ -102,6 +87,12 @@ proc net_names_of {inst} {
   }
   return $names
 }
+
+# The incremental global route starts before any edit: a net that insert_buffer creates before it
+# gets no guide, and detailed routing then leaves it open (the channel's first ECO left its three
+# new nets so).
+route_setup
+global_route -start_incremental
 
 # Sizing keeps the routed parasitics, so it is timed again after each round. A driver without a
 # larger size, or a bank output, is buffered once sizing is done.
@@ -189,6 +180,7 @@ set unreadable {}
 
 if {[llength $changed_insts] == 0} {
   utl::info FLW 141 "No change on the routed database."
+  global_route -end_incremental
 } else {
   # only the changed cells may move
   set locked {}
@@ -205,8 +197,6 @@ if {[llength $changed_insts] == 0} {
   check_placement -verbose
 
   # the changed nets are routed again, no other
-  route_setup
-  global_route -start_incremental
   foreach name $changed_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -215,8 +205,9 @@ if {[llength $changed_insts] == 0} {
   }
   global_route -end_incremental
 
-  # Some wires read back from the database hold short diagonal jogs at the bank pins, which the
-  # router refuses (DRT-1010) although it drew them. Those nets are routed again too.
+  # Wires that an extraction in the same session had rewritten held short diagonal jogs at the
+  # bank pins, which the router refuses (DRT-1010). The extraction now runs in a session of its
+  # own; should the router still refuse a wire, that net is routed again too.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 \
@@ -254,6 +245,19 @@ if {[llength $changed_insts] == 0} {
     incr rounds
   }
   check_antennas -report_file $report_dir/6_3_eco_antennas.rpt
+
+  # every changed net with more than one pin has a wire again
+  set unrouted {}
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 146 "Changed nets left without a wire: $unrouted"
+  }
 }
 
 # nothing else moved
@@ -265,30 +269,21 @@ foreach inst [$block getInsts] {
     lappend moved_cells $name
   }
 }
-set rewired {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && [dict exists $before_wire $name] && $name ni $changed_nets
-      && $name ni $unreadable && [dict get $before_wire $name] ne [wire_signature $net]} {
-    lappend rewired $name
+# one name a line, as the DEF spells it, for the wire comparison
+set report [open $report_dir/6_3_eco.rpt w]
+foreach {title names} [list changed_cells $changed_insts changed_nets $changed_nets \
+    moved_cells $moved_cells unreadable_nets_rerouted $unreadable] {
+  puts $report "$title [llength $names]"
+  foreach name $names {
+    puts $report "  $name"
   }
 }
-set report [open $report_dir/6_3_eco.rpt w]
-puts $report "changed_cells [llength $changed_insts] $changed_insts"
-puts $report "changed_nets [llength $changed_nets] $changed_nets"
-puts $report "moved_cells [llength $moved_cells] $moved_cells"
-puts $report "unreadable_nets_rerouted [llength $unreadable] $unreadable"
-puts $report "other_nets_rewired [llength $rewired] [lrange $rewired 0 49]"
 close $report
 utl::info FLW 138 "ECO: [llength $changed_insts] cells and [llength $changed_nets] nets changed,\
-  [llength $moved_cells] other cells moved, [llength $rewired] other nets rewired by the router."
+  [llength $moved_cells] other cells moved."
 if {[llength $moved_cells]} {
   utl::error FLW 139 "Cells outside the ECO moved: [lrange $moved_cells 0 9]"
 }
 
-read_extraction 6_3_eco_after
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators -digits 3
-set remaining [eco_violators]
-utl::info FLW 140 "[llength $remaining] pins within the margins after the ECO."
+# the figures after the ECO are read from the final extraction (finish.tcl)
+set eco_applied 1

@@ -9,6 +9,8 @@ route_setup
 
 # ECO scripts on the routed database, in order
 define_process_corner -ext_model_index 0 X
+set eco_applied 0
+file delete -force $report_dir/6_3_eco.rpt
 foreach script $eco_scripts {
   utl::info FLW 95 "ECO $script"
   source $script
@@ -37,6 +39,15 @@ stage_summary 6_final
 # parasitics; the platform has one rule set, so every corner reads the same SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# the pins still within the ECO's margins, on the final extraction
+if {$eco_applied} {
+  read_spef $build_dir/6_final.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  utl::info FLW 140 "[llength [eco_violators]] pins within the ECO's margins on the final extraction."
+}
 
 if {$failed} {
   utl::error FLW 97 "The power grid has unconnected parts, see $report_dir."
