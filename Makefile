@@ -59,7 +59,8 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha
 	$$(call run_stage,3_pdn,,flow/lib/pdn.tcl)
 
 build/$(1)/4_place.sha: build/$(1)/3_pdn.odb $(LIB_TCL) flow/lib/place.tcl \
-    flow/$(1)/setup.tcl $$(wildcard constraints/$(1)_*.sdc) $$(SCAN_SCRIPTS) $$($(1)_VIEWS) FORCE
+    flow/$(1)/setup.tcl $$(wildcard constraints/$(1)_*.sdc) $$(SCAN_SCRIPTS) $$(wildcard flow/$(1)/stitch.tcl) \
+    $$($(1)_VIEWS) FORCE
 	$$(digest)
 
 build/$(1)/4_place.odb: BLOCK_NAME := $(1)
@@ -68,6 +69,7 @@ build/$(1)/4_place.odb: build/$(1)/4_place.sha
 
 # the tree and setup repair with both corners, then hold one corner a session
 build/$(1)/5_cts.sha: build/$(1)/4_place.odb $(LIB_TCL) flow/lib/cts.tcl flow/lib/balance.tcl flow/lib/hold.tcl \
+    flow/lib/tree_pad.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1)_*.sdc) FORCE
 	$$(digest)
 

@@ -393,6 +393,66 @@ In ``test_mode`` every gate is enabled through its test pin. Every cell with
 a clock gate, the bank and its enables included, is idle when its gate is
 closed.
 
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The top's tree is built to the latencies below, at the slow corner. ``T`` is
+the mean arrival at the partitions' inner registers: the arrival at a
+partition's ``clk`` pin plus the insertion delay of its timing view (2.27 ns
+at the slow corner for the routed channel). Every register of the top that
+exchanges data with a partition, or with another register of the top, is
+clocked at ``T``, so that setup and hold across the hierarchy see little skew
+and every nanosecond of insertion that launch and capture do not share (5% of
+it in on-chip variation) is kept small. The flow places the root gates, builds
+the tree, and then delays each subtree whose registers all arrive early, as
+high in the tree as its latest register allows, with delay cells and one
+buffer (``flow/lib/tree_pad.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Target at the slow corner
+     - How
+   * - Root buffer and the five root gates
+     - 5 gates
+     - as early as the trunk from the ``clk`` pin allows (about 0.7 ns)
+     - together where NC meets the spine, on one net
+   * - Enable registers of the channel gates
+     - 4
+     - the arrival at their gate's clock pin
+     - on the gates' input net; each scan link out of them passes a lockup
+       latch that opens while their clock is low
+   * - Partition ``clk`` pins
+     - 4
+     - ``T`` minus the view's insertion delay, matched within 0.2 ns
+     - one branch from each channel gate
+   * - Partitions' inner registers
+     - about 3,800 each
+     - ``T``, about 4.6 to 4.8 ns
+     - the partition's own tree, stated by its view
+   * - Tracker (NC, below the event pins)
+     - 1,152
+     - ``T`` within 0.1 ns
+     - below the top's gate; delay cells where early
+   * - Distribution and sample registers (spine)
+     - about 820
+     - ``T`` within 0.1 ns
+     - below the top's gate; delay cells where early
+   * - Port registers of each edge
+     - about 360
+     - ``T``; every one within the port-skew window of their mean
+     - as the registers above
+   * - Configuration, status and BIST registers; reset synchronizers
+     - about 210
+     - ``T`` within 0.1 ns
+     - as the registers above
+   * - ``aclk``'s registers
+     - 133
+     - mean equal to the mean of ``clk``'s registers, at every corner
+     - a chain of buffers at ``aclk``'s root, sized after the ``clk`` tree
+
 Power targets
 -------------
 

@@ -14,6 +14,8 @@ from gate_sim import (CHANNEL_NETLIST, ROOT, TOP_NETLIST, SimError, compile_benc
 TOKEN = re.compile(r"\\(\S+)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+)|([A-Za-z_][\w$]*)|(\d+)|(\S)")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+# a lockup latch passes scan data from D to Q, half a cycle later
+LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 EXTRA_CYCLES = 256
 CHANNELS = 4
@@ -188,9 +190,12 @@ def reach(module, net):
     while queue:
         current = queue.pop()
         for cell, name, pin, position in module.loads.get(current, []):
-            if pin != "A" or not (BUFFER.match(cell) or INVERTER.match(cell)):
+            if LOCKUP.match(cell) and pin == "D":
+                output = pin_net(module, module.cells[name][1], "Q")
+            elif pin != "A" or not (BUFFER.match(cell) or INVERTER.match(cell)):
                 continue
-            output = pin_net(module, module.cells[name][1], "X" if BUFFER.match(cell) else "Y")
+            else:
+                output = pin_net(module, module.cells[name][1], "X" if BUFFER.match(cell) else "Y")
             if output is not None and output not in found:
                 found[output] = found[current] ^ (1 if INVERTER.match(cell) else 0)
                 queue.append(output)

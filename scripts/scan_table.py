@@ -8,7 +8,7 @@ sys.dont_write_bytecode = True
 
 from atpg_liberty import BANK_LIBERTY, CELL_LIBERTY, LibertyError, read_liberty
 from gate_sim import CHANNEL_NETLIST, ROOT, TOP_NETLIST, SimError
-from scan_shift import BUFFER, INVERTER, read_netlist, trace_level
+from scan_shift import BUFFER, INVERTER, LOCKUP, pin_net, read_netlist, trace_level
 
 MAX_LENGTH = 2000
 RESET_PORTS = ("rst_n", "aresetn")
@@ -17,6 +17,7 @@ REASONS = {
             "through its SCE pin.",
     "bank": "A memory macro, whose registers the march of the memory BIST tests.",
     "sync": "A reset synchronizer stage, which test_mode bypasses.",
+    "lockup": "A lockup latch on a scan link from an early clock branch; it holds no state of the design.",
 }
 
 
@@ -72,6 +73,31 @@ def synchronizer_stages(module):
     return first, stages
 
 
+def lockup_latches(module):
+    # latches whose output feeds nothing but scan inputs, through buffers at most
+    found = set()
+    for cell, name, pins in module.instances:
+        if not LOCKUP.match(cell):
+            continue
+        queue, seen, scan_only = [pin_net(module, pins, "Q")], set(), True
+        while queue and scan_only:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            loads = module.loads.get(net, [])
+            if not loads:
+                scan_only = False
+            for load_cell, load_name, pin, _ in loads:
+                if BUFFER.match(load_cell) and pin == "A":
+                    queue.append(pin_net(module, module.cells[load_name][1], "X"))
+                elif not (pin == "SCD" or load_cell == "sfc_channel" and pin == "scan_in"):
+                    scan_only = False
+        if scan_only and seen:
+            found.add(name)
+    return found
+
+
 def level_table(level, channel_path, top_path, liberty, listing):
     lines = []
     failures = []
@@ -91,6 +117,7 @@ def level_table(level, channel_path, top_path, liberty, listing):
         for index, name in enumerate(members):
             position[name] = (chain, index)
     first, stages = synchronizer_stages(module)
+    lockups = lockup_latches(module)
 
     # every storage element
     flops = 0
@@ -114,7 +141,8 @@ def level_table(level, channel_path, top_path, liberty, listing):
                 chain, index = position[name]
                 handle.write(f"{name} {cell} chain {chain} position {index}\n")
                 continue
-            reason = kind if kind in ("gate", "bank") else "sync" if name in stages else None
+            reason = (kind if kind in ("gate", "bank") else "sync" if name in stages
+                      else "lockup" if name in lockups else None)
             handle.write(f"{name} {cell} off {reason or 'no known reason'}\n")
             if reason is None:
                 failures.append(f"{level} {name} ({cell}) is on no chain, for no known reason")

@@ -16,8 +16,8 @@ gds = "build/ramus_sfc/6_final.gds"
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-sources.VDD = [["TopMetal1", 456.912, 2257.56], ["TopMetal1", 1370.736, 2257.56], ["TopMetal1", 2284.56, 2257.56], ["TopMetal1", 3198.384, 2257.56], ["TopMetal1", 4112.208, 2257.56]]
-sources.VSS = [["TopMetal1", 456.912, 2203.56], ["TopMetal1", 1370.736, 2203.56], ["TopMetal1", 2284.56, 2203.56], ["TopMetal1", 3198.384, 2203.56], ["TopMetal1", 4112.208, 2203.56]]
+sources.VDD = [["TopMetal1", 456.912, 2265.06], ["TopMetal1", 1370.736, 2265.06], ["TopMetal1", 2284.56, 2265.06], ["TopMetal1", 3198.384, 2265.06], ["TopMetal1", 4112.208, 2265.06]]
+sources.VSS = [["TopMetal1", 456.912, 2226.06], ["TopMetal1", 1370.736, 2226.06], ["TopMetal1", 2284.56, 2226.06], ["TopMetal1", 3198.384, 2226.06], ["TopMetal1", 4112.208, 2226.06]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

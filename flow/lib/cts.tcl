@@ -35,7 +35,14 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {$gate eq "NULL"} {
         utl::error FLW 84 "No root gate [format $gate_format $index] for [$inst getName]."
       }
+      # a register's clock pin, or a lockup latch's enable
       set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm GATE_N]
+      }
+      if {$iterm eq "NULL"} {
+        continue
+      }
       lappend early_sinks [list $iterm $gate]
       $iterm disconnect
     }
@@ -46,6 +53,9 @@ utl::info FLW 85 "[llength $early_sinks] enable registers held off the tree."
 set cts_args [list -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance -buf_list $cts_buffers \
   -root_buf $cts_root_buffer -repair_clock_nets]
+if {[info exists cts_balance_levels] && $cts_balance_levels} {
+  lappend cts_args -balance_levels
+}
 clock_tree_synthesis {*}$cts_args
 save_stage 5_1_tree
 
@@ -162,6 +172,39 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 estimate_parasitics -placement
 report_clock_skew -digits 3
+
+# the top's registers to the latency of the tree plan (tree_pad.tcl)
+if {[info exists tree_pad] && $tree_pad} {
+  source flow/lib/tree_pad.tcl
+  set early_patterns [lmap {pattern gate_format} $early_registers {set pattern}]
+  set view_delay [view_insertion_delay [lindex $extra_libs(slow) 0]]
+  # the target is the mean arrival of the partitions' inner registers
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [pin_arrival [$inst findITerm $partition_clock_pin]]
+      if {$arrival eq ""} {
+        utl::error FLW 155 "No clock arrival at [$inst getName]/$partition_clock_pin."
+      }
+      set sum [expr {$sum + $arrival + $view_delay}]
+      incr count
+    }
+  }
+  set tree_target [expr {$sum / $count}]
+  utl::info FLW 156 [format "Tree target %.3f ns: partition pins plus the view's %.3f ns." \
+    $tree_target $view_delay]
+  report_tree_arrivals clk $view_delay $early_patterns
+  for {set round 1} {$round <= $tree_pad_rounds} {incr round} {
+    if {[pad_clock_tree clk $tree_target $tree_pad_tolerance $view_delay $early_patterns] == 0} {
+      break
+    }
+    detailed_placement -max_displacement $legalize_displacement
+    estimate_parasitics -placement
+    report_tree_arrivals clk $view_delay $early_patterns
+  }
+  report_late_sinks clk $tree_target 0.3
+}
 
 # clocks that the plan balances at their crossing registers
 if {[info exists balanced_clocks] && [llength $balanced_clocks] == 2} {

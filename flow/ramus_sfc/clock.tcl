@@ -8,6 +8,8 @@ set cts_buffer_distance 150
 # clk and aclk are balanced at the crossing registers of the register interface.
 set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_gate.u_icg}
 set balanced_clocks {clk aclk}
+# the builder keeps the gated and the free branches at similar depths
+set cts_balance_levels 1
 # aclk's registers are brought to clk's by a chain of buffers at aclk's root (balance.tcl)
 set balance_cell sg13g2_buf_2
 set bank_clock_pins {}
@@ -27,12 +29,11 @@ set early_registers {
   {^u_clock_reset\.g_channel_gate\\\[(\d)\\\]\.u_gate\.enable} {u_clock_reset.g_channel_gate\[%s\].u_gate.u_icg}
 }
 
-# Hold repair, one corner a session, added about 2,250 buffers here (the event ports and the
-# early-branch scan links at the slow corner, the spread of the top's tree at the fast one). They
-# crowd the top of the NC column, and the first global route then did not converge (6,871
-# overflowing edges after five rounds, about 50 s a round), so the top leaves hold to sign-off
-# until the tree's spread is reduced.
-set repair_hold 0
+# Hold repair, one corner a session. In the second pass it added about 2,250 buffers, for the
+# early registers of the top's tree, the early-branch scan links and the event ports, and the first
+# global route did not converge with them. The tree now meets its plan (tree_pad.tcl) and the
+# early-branch links pass lockup latches, so what is left is repaired.
+set repair_hold 1
 set slew_margin 20
 set cap_margin 30
 
@@ -41,3 +42,15 @@ set cts_padding 0
 
 # antenna diodes again after the last electrical repair at global route (electrical.tcl)
 set final_antenna_repair 1
+
+# The tree plan (the specification's clock tree table): every register of the top at the mean
+# arrival of the partitions' inner registers, within the tolerance, by delay cells at the highest
+# net whose subtree is early (tree_pad.tcl). Stage delays are the slow corner's with a light load.
+set tree_pad 1
+set tree_pad_rounds 2
+set tree_pad_tolerance 0.1
+set tree_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set tree_pad_stage_delays {0.62 0.26}
+set tree_pad_buffer sg13g2_buf_8
+set tree_pad_buffer_delay 0.1
+set partition_clock_pin clk

@@ -37,14 +37,14 @@ set root_gate_pattern {u_clock_reset.*u_icg}
 # its bus over W/10 to either side, and at 12 um the buses' spreading took most of the first
 # passes' 1.7% drop. The north row moves south by what they grow. The VDD straps cross the VSS bus
 # on jumpers, whose length is the VSS bus's height.
-set outer_bus_width 50.0
-set inner_bus_width 50.0
+set outer_bus_width 35.0
+set inner_bus_width 35.0
 set bus_edge_gap 2.0
 set bus_gap 4.0
 set jumper_gap 6.0
 set strap_bus_space 1.8
 set jumper_rail_space 0.5
-set bus_clearance 40.0
+set bus_clearance 30.0
 
 # the port strip, in rows below the south partitions and half its width about the SW-SC channel
 set south_strip_rows 10
@@ -75,3 +75,8 @@ set timing_driven 1
 # The placer leaves some cells on the blocked core outside the fences, far from any row, and the
 # hold buffers of the event ports fill the top of the NC column, so cells may move far.
 set legalize_displacement {4000 1100}
+
+# the root gates' enable registers are clocked on an early branch (clock.tcl): their scan links
+# pass a lockup latch (flow/ramus_sfc/stitch.tcl)
+set scan_stitch_script flow/ramus_sfc/stitch.tcl
+set scan_lockup_patterns {{^u_clock_reset\.g_channel_gate\\\[\d\\\]\.u_gate\.enable}}
