@@ -341,16 +341,23 @@ test-reset-x:
 
 # flat timing of the top with the four channels' netlists and parasitics, every mode at slow and fast
 FLAT_JOBS ?= 2
-export FLAT_TOP_SPEF ?= build/ramus_sfc/6_final.spef
-export FLAT_CHANNEL_SPEF ?= build/sfc_channel/6_final.spef
+export FLAT_TOP_SPEF ?= build/ramus_sfc/6_final_{corner}.spef
+export FLAT_CHANNEL_SPEF ?= build/sfc_channel/6_final_{corner}.spef
+CORNER_SPEFS = $(foreach block,$(BLOCKS),$(foreach corner,slow typ fast,build/$(block)/6_final_$(corner).spef))
 FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_OUT FLAT_MODE FLAT_CORNER FLAT_NO_SPEF \
   FLAT_TOP_NETLIST FLAT_CHANNEL_NETLIST FLAT_TOP_SPEF FLAT_CHANNEL_SPEF FLAT_SIGNOFF_REPORT FLAT_PATHS
 
 .PHONY: flat-timing test-flat-timing
 
 # Parasitics are never skipped here, so FLAT_NO_SPEF is cleared from the environment.
-flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh
+flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh corner-spefs
 	env -u FLAT_NO_SPEF FLAT_JOBS=$(FLAT_JOBS) scripts/flat_timing.sh
+
+# each final layout's parasitics at the slow, typical and fast corners' RC
+.PHONY: corner-spefs
+corner-spefs: $(CORNER_SPEFS)
+build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef &: build/%/6_final.odb scripts/corner_spef.tcl
+	BLOCK=$* $(OPENROAD) scripts/corner_spef.tcl > build/$*/logs/corner_spef.log 2>&1
 
 # the flat run must fail a top whose u_channel2 has its clock pin open
 test-flat-timing: build/ramus_sfc/1_synth.v build/sfc_channel/1_synth.v
@@ -367,8 +374,8 @@ test-flat-timing: build/ramus_sfc/1_synth.v build/sfc_channel/1_synth.v
 # power of the full_load, read and idle workloads on the final netlists, typical corner
 POWER_TOP_NETLIST ?= build/ramus_sfc/6_final.v
 POWER_CHANNEL_NETLIST ?= build/sfc_channel/6_final.v
-POWER_TOP_SPEF ?= build/ramus_sfc/6_final.spef
-POWER_CHANNEL_SPEF ?= build/sfc_channel/6_final.spef
+POWER_TOP_SPEF ?= build/ramus_sfc/6_final_typ.spef
+POWER_CHANNEL_SPEF ?= build/sfc_channel/6_final_typ.spef
 POWER_JOBS ?= 4
 POWER := python3 scripts/power_workloads.py
 POWER_SCRIPTS := scripts/power_workloads.py scripts/power_report.tcl tb/gate/power_main.cpp

@@ -26,6 +26,24 @@ source /opt/signoff/sdc.tcl
 # channels are bounded, because a reset reaches the AXI ready outputs only in test mode.
 set reset_bound [expr {[get_property [get_clocks clk] period] / 2}]
 set held_endpoints [concat [all_registers -data_pins] [all_registers -async_pins] [get_pins */SCE]]
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n aresetn}] \
-    -to [concat $held_endpoints [get_pins u_channel*/rst_n]]
+if {![info exists flow_test_free]} {
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n aresetn}] \
+      -to [concat $held_endpoints [get_pins u_channel*/rst_n]]
+} else {
+  # The flow SDC leaves test_mode free, so the resets also reach the registers and the AXI outputs'
+  # logic through the synchronizers' test-mode bypass, which only the shift mode uses, at 40 ns.
+  # The first stages of the synchronizers keep the functional bound, every other endpoint the shift
+  # mode's (half its period); the func run of the first closure pass read -2.25 ns from rst_n to the
+  # AXI slave's request register under the functional bound.
+  set sync_first [get_pins {u_clock_reset.u_core_sync.stage*/D u_clock_reset.u_axi_sync.stage*/D}]
+  set sync_names [lmap pin $sync_first {get_full_name $pin}]
+  set bypassed {}
+  foreach pin [concat $held_endpoints [get_pins u_channel*/rst_n]] {
+    if {[get_full_name $pin] ni $sync_names} {
+      lappend bypassed $pin
+    }
+  }
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n aresetn}] -to $sync_first
+  set_max_delay $flow_test_free -ignore_clock_latency -from [get_ports {rst_n aresetn}] -to $bypassed
+}
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 modes=${FLAT_MODES:-func shift mbist}
-corners=${FLAT_CORNERS:-slow fast}
+corners=${FLAT_CORNERS:-slow typ fast}
 jobs=${FLAT_JOBS:-2}
 out=${FLAT_OUT:-build/flat}
 export FLAT_OUT=$out

@@ -189,6 +189,8 @@ proc run {} {
     $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib]
   set libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib]
+  set libs(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib]
   if {![info exists libs($corner)]} {
     stop inputs "no Liberty for corner $corner"
   }
@@ -370,7 +372,8 @@ proc run {} {
   # beside the top's own sign-off, which times the channels by their Liberty view
   say ""
   foreach check {setup hold} {
-    set theirs [signoff_figure ${check}_slack_${mode}_${corner}_ns]
+    set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set theirs [signoff_figure ${check}_slack_${mode}_${corner_name}_ns]
     dict set figures signoff_$check [expr {[string is double -strict [lindex $theirs 0]] ? [lindex $theirs 0] : "none"}]
     say [format "%-6s flat %s ns, boundary %s ns, top sign-off %s" $check \
       [dict get $figures ${check}_wns] [dict get $figures boundary_${check}_wns] $theirs]

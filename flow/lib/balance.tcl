@@ -110,9 +110,21 @@ proc balance_clocks {reference follower skip_patterns master_name} {
     utl::error FLW 122 "A stage of $master_name on $follower adds no delay."
   }
   set stages [expr {int(round($before / $stage_delay))}]
-  insert_clock_chain $follower $master_name $stages $prefix
-  estimate_parasitics -placement
-  set left [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
-  utl::info FLW 123 [format "%d stages of %s on %s (%.3f ns each); %s now %.3f ns after %s." \
-    $stages $master_name $follower $stage_delay $reference $left $follower]
+  # The chain is built on one spot, and legalizing spreads it: the first closure run measured 0.028 ns
+  # before legalizing and read aclk's registers about 0.95 ns after clk's once placed. The chain is
+  # measured placed, and its length set again until it is within half a stage.
+  for {set round 1} {$round <= 4} {incr round} {
+    insert_clock_chain $follower $master_name $stages $prefix
+    detailed_placement -max_displacement $::legalize_displacement
+    estimate_parasitics -placement
+    set left [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
+    utl::info FLW 123 [format "%d stages of %s on %s (%.3f ns each); %s now %.3f ns after %s, placed." \
+      $stages $master_name $follower $stage_delay $reference $left $follower]
+    set change [expr {int(round($left / $stage_delay))}]
+    if {$change == 0 || $stages + $change < 1} {
+      break
+    }
+    remove_clock_chain $follower $prefix
+    incr stages $change
+  }
 }

@@ -47,8 +47,15 @@ set jumper_rail_space 0.5
 set bus_clearance 30.0
 
 # the port strip, in rows below the south partitions and half its width about the SW-SC channel
-set south_strip_rows 10
+set south_strip_rows 12
 set south_strip_half 250.0
+
+# Row pieces narrower than this are cut: the pieces at the die's edges would miss the grid. The
+# plain channel between SW and SC keeps its 26.4 um of rows, which Metal4 straps of their own feed
+# (grid_top.tcl).
+set row_min_width 20.0
+set column_strap_width 2.0
+set column_strap_space 2.0
 
 # routing
 set min_signal_layer Metal2
