@@ -171,34 +171,46 @@ the status chapter of the README lists it as open.
        partitions' clock pins arrive at about 2.3 ns, the top's registers
        spread from 3.5 to 5.4 ns, and hold misses on 942 endpoints.
      - high
-     - Open: a planned tree with target latencies for each group of sinks.
-     - the top's sign-off run (slack, clocks); not yet closed
+     - A tree plan in the specification (target latency by group of sinks)
+       and a flow stage that delays early subtrees to it
+       (``flow/lib/tree_pad.tcl``). On placement parasitics the top's
+       registers now run from 4.34 to 5.35 ns around a mean of 4.62 ns,
+       against 4.58 ns for the partitions' inner registers.
+     - tree stage of the closure runs (``runs/closure_second_steps.rst``);
+       the top's sign-off run is still to come, so not closed
    * - L2
      - The register-interface and test nets cross a millimetre of the south
        arm with no buffer site near their pins (336 slew and 31 capacitance
        misses).
      - high
      - A strip of rows for the port buffers under the plain channel between
-       SW and SC.
-     - the top's sign-off run (electrical); the top has not been rebuilt
-       with the strip
+       SW and SC, and rows with their own Metal4 straps in the plain channel
+       itself.
+     - global route of the closure runs: without the channel's rows an
+       ``aclk`` leaf net into the strip read 0.75 pF and 4.2 ns of slew; with
+       them the antenna reroutes did not converge. Not closed
    * - L3
      - The 12 um supply buses are too narrow for five taps a rail: their
        spreading takes most of the top's drop of 1.78%.
      - high
-     - Buses of 50 um, the north row moved south by what they grow.
-     - the top's sign-off run (ir); the top has not been rebuilt with them
+     - Buses of 35 um, the north row 30 um below them. Buses of 50 um left
+       48 um between NE and the notch and global routing overflowed there.
+     - the top's sign-off run (ir); the top has not been routed with them
    * - L4
      - The repair on the routed database was not applied, so the channel's
        last slew and capacitance misses stayed.
      - medium
      - A targeted ECO stage that sizes or buffers only the named drivers and
-       routes only what changed.
-     - the channel's sign-off run (electrical), running at this commit
+       routes only what changed, extracting in a session of its own, with a
+       DEF comparison that shows what else changed.
+     - the channel's sign-off run at commit 16797e2: electrical passes,
+       SIGNOFF PASS; closed
    * - L5
      - A scan link from an enable register on the early branch (about
        0.8 ns) into a register on a late branch (about 4.8 ns) misses hold
        in every mode, shift included.
      - medium
-     - Open: hold repair with delay cells on those links, or a lockup latch.
-     - the top's sign-off run (slack); not yet closed
+     - A lockup latch on each such link, open while the early clock is low
+       (``flow/ramus_sfc/stitch.tcl``).
+     - the latches are in the top's placement of the closure runs; their
+       links are not yet timed by sign-off, so not closed

@@ -135,6 +135,13 @@ foreach box $blocked {
   lassign $box x0 y0 x1 y1
   odb::dbBlockage_create $block_db [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
+# The column is for the buffers of the nets that pass it. Global placement filled it with logic of
+# the register interface, and the antenna repair's reroutes of the first column run did not
+# converge (100 extra iterations a round), so global placement keeps it sparse; the partial
+# blockage is removed before legalization (place.tcl), for the repair buffers.
+lassign [dict get $fences column] x0 y0 x1 y1
+set sparse [odb::dbBlockage_create $block_db [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+$sparse setMaxDensity $column_density
 utl::info FLW 56 [format "Cell area with scan, ties and repair %.0f um2 in the band and %.0f um2 in NC." \
   $spine_area $control_area]
 

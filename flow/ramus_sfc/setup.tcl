@@ -56,6 +56,7 @@ set south_strip_half 250.0
 set row_min_width 20.0
 set column_strap_width 2.0
 set column_strap_space 2.0
+set column_density 20
 
 # routing
 set min_signal_layer Metal2

@@ -13,103 +13,82 @@ each holding four 512x32 banks.
 
 ## Status
 
-The design is not signed off. This is the second pass: both levels were
-rebuilt from the frozen RTL of commit 3aba4e6 (see the specification's RTL
-freeze section, outline W = 4,569.12 um, H = 2,284.56 um, five supply taps a
-rail on the north edge) with the flow of commit 4bc7d0b, and signed off with
-`signoff run signoff/sfc_channel.toml --record` and `signoff run
-signoff/ramus_sfc.toml --record`; `runs/signoff.csv` holds both levels'
-recorded figures. The project checks ran on the same netlists. The top's
-run read an older pending list, so its verdict line also names gatesim and
-LVS, whose rows it found stale; both checks pass. The run record is `runs/second_pass.rst`; the first
-pass's records stay in `runs/`.
+The design is not signed off as a whole. The channel is: `signoff run
+signoff/sfc_channel.toml --record` printed SIGNOFF PASS on the layout built
+by the flow of commit f84cd49 from the frozen RTL of commit 3aba4e6, and
+commit 16797e2 records it in `runs/signoff.csv`. The top's last sign-off run
+is still the second pass's (SIGNOFF FAIL, flow 4bc7d0b, `runs/second_pass.rst`);
+its flow has changed since and has not yet been carried through detailed
+routing. The records of this pass are `runs/closure_first_steps.rst` and
+`runs/closure_second_steps.rst`.
 
-What changed in the flow, each for a reported fault:
+What this pass changed and what it gained:
 
-- hold is repaired in a session of its own for each corner, after the tree
-  and after global routing (a session with both corners misreads the gated
-  clocks);
-- antenna diodes go in with the first global route and, at the top, again
-  after the last electrical repair, which routes the level anew from no
-  guides;
-- the channel's band straps reach the rail of the row next to the upper
-  banks, and its `clk` pin meets Metal4's least area;
-- stitching puts a buffer at every scan port;
-- the top balances `aclk` to `clk` with a chain of buffers at `aclk`'s root
-  (3.17 ns at the slow corner);
-- the top's TopMetal1 straps are 14 um, 28 um over the north partitions and
-  up to the buses, with a 300 um window over the south arm for the
-  south-edge nets.
-
-Since the second pass, on the flow of this commit (record
-`runs/closure_first_steps.rst`):
-
-- an ECO stage for the routed database (`flow/lib/eco_repair.tcl`) sizes
-  or buffers only the drivers within 20% of a slew or capacitance limit. On
-  the rebuilt channel it made five changes, and sign-off's electrical check
-  then passed at every corner and mode. The same sign-off run found its three
-  new nets open and 8,550 Min_Area faults on Metal2 (879 on Metal3, 368 on
-  Metal4): the router wrote back every net of the channel without its area
-  patches. The stage is therefore not applied (`flow/sfc_channel/eco.tcl`),
-  and the channel's figures below are the second pass's;
-- the top's floorplan and grid were changed for the drop, the north-edge DRC
-  and the south-edge nets: 50 um buses, jumpers clear of the rail vias, taps on
-  the 5 nm grid, a port strip under the plain channel between SW and SC, and no
-  TopMetal1 window. The top has not been rebuilt with them. A trial run reached
-  global routing and read setup -4.536 ns after the tree, whose paths have not
-  been read yet;
-- every flop of both levels is on a scan chain, and the stuck-at coverage of
-  the scan capture model is 97.36% for the channel and 98.25% for the top on
-  the second-pass netlists (`doc/test.rst`, `make scan-table atpg`).
+- the channel's ECO stage on the routed database works: the extraction runs
+  in a session of its own (an extraction rewrites every wire of the database
+  it runs on, which had dropped the router's area patches), the incremental
+  global route starts before the edits (the new buffers' nets had stayed
+  open), and a DEF comparison shows that no other cell moved and 77 of
+  27,406 other nets were rerouted (`scripts/eco_wire_check.py`). It sized two
+  drivers and buffered three, and the channel's electrical check passes;
+- the specification has a plan for the top's clock tree (target latency by
+  group of sinks), and the flow delays the early subtrees to it
+  (`flow/lib/tree_pad.tcl`): on placement parasitics the top's registers
+  run from 4.34 to 5.35 ns around 4.62 ns, against 4.58 ns for the
+  partitions' inner registers (the second pass: 3.53 to 5.45 ns);
+- `aclk`'s balance chain is measured after legalizing and now tracks `clk`
+  within 0.05 ns at the slow, typical and fast corners (it was about 1 ns
+  late once placed, and 0.9 ns early at the fast corner);
+- lockup latches on the four scan links out of the channel gates' enable
+  registers, which stay on their early branch;
+- the top's hold repair is on again, with delay cells: 426 and 803 cells at
+  the slow and fast corners, against 1,392 and 1,712 on the builder's tree;
+- the top's buses are 35 um with the north row 30 um below them, which keeps
+  97.6 um between NE and the notch (50 um buses left 48 um and global routing
+  overflowed there); the port strip under the plain channel between SW and SC
+  has 12 rows, and the plain channel itself has rows and a Metal4 strap pair,
+  so that the south-edge nets find buffer sites on their way north;
+- the flow SDC bounds the paths that exist only in test mode (from the test
+  pins, and from the resets through the synchronizers' bypass) at half the
+  shift period, as the shift mode does, instead of half the core period;
+- parasitics of each final layout at each corner's RC (`make corner-spefs`,
+  capacitance times 1.12 and 0.88 as sign-off takes it), used by flat timing,
+  which now also runs the typical corner, and by workload power;
+- the gate-level memory BIST runs, the workload power breakdown and the
+  corners table have their scripts and tests (`make mbist-gate
+  power-breakdown corners-table`), not yet run on final netlists of this pass.
 
 Closed:
 
-- the channel: every sign-off check passes but electrical (SIGNOFF OPEN,
-  27 checks passed): setup +0.058 ns and hold +0.003 ns, drop 0.065%, DRC 0,
-  LVS clean, antenna 0, 27 of 30 mutants;
-- the top passes lock, size, design, placement, grid, antenna, structure,
-  bench, crossings, parasitics, macros, equiv, corners, coverage, rtl,
-  constrained, exceptions, sdc, power, routing, gate-level simulation, LVS
-  and mutants (27 of 30);
-- equivalence and the RTL comparison of the top now hold the channels'
-  `scan_in` pins at 0 (sign-off's `[[inserted]]` takes instance pins), so
-  the two `tool:` rows are gone;
-- the gate-level runs of the top pass with the RTL of the freeze;
-- the scan shift simulation passes through all 4 channel chains (943 and
-  944 flops) and all 16 top chains (1,088 to 1,090), and no control output
-  of either level is unknown after reset;
-- the read and idle power ratios are within their limits (see the targets).
+- the channel: SIGNOFF PASS, 29 checks, setup +0.062 ns (slow) and hold
+  +0.003 ns (fast) in func, shift and mbist, drop 0.065%, DRC 0, LVS clean,
+  antenna 0, 27 of 30 mutants, 91.16 mW at full load;
+- every flop of both levels is on a scan chain, and the stuck-at coverage of
+  the scan capture model is 97.36% for the channel and 98.25% for the top on
+  the second-pass netlists (`doc/test.rst`, `make scan-table atpg`);
+- the project checks that ran on the second-pass netlists (scan shift,
+  four-state reset, power ratios) are as recorded there.
 
 Open, each in `signoff/pending` with its figure:
 
-- channel electrical: 7 pins at up to 1.012 ns against 1 ns and one bank
-  output at 70.26 fF against 64 fF (second pass); the routed ECO clears them
-  but breaks the routing (see above);
-- top (SIGNOFF FAIL, 22 checks passed): setup -1.093 ns and hold -3.306 ns
-  at the slow corner, 336 slew and
-  31 capacitance misses, all but the hold on the south-edge nets, whose
-  buffers find no row between the south partitions; the top's hold repair
-  is off, since its 2,250 buffers kept the first global route from
-  converging; the drop of 1.784% on VDD and 1.676% on VSS against 1.1%, most
-  of it the buses' spreading from the five taps; port skew 0.612 ns against
-  0.5 ns; one clock pin at 225 ps against 150 ps; the levels check, which
-  waits for the channel's PASS;
-- top DRC, all at the north edge where `flow/lib/grid_top.tcl` draws the
-  buses, jumpers and taps: 60 M4.b and 60 M4.e notches under the VSS
-  straps, 1,440 TV1.b and 660 V4.b where the jumpers' via arrays overlap the
-  via stacks of the top row's rails, and 32 tap edges off the 5 nm grid
-  (first seen now: the first pass's DRC did not finish);
-- flat timing of the whole block fails (setup -0.371 ns, hold -3.238 ns at
-  the slow corner, with the top's hold unrepaired);
-- the top's own placement gate (unconstrained first stages of the reset
-  synchronizers in the flow SDC).
+- the top: the second pass's figures stand (setup -1.093 ns, hold -3.306 ns,
+  336 slew and 31 capacitance misses, drop 1.784% and 1.676%, port skew,
+  one clock pin's slew, 2,252 DRC faults at the north edge, levels). The
+  changes above are meant for them, but the top has not been routed with
+  them: on the last closure runs global routing converged, and then the
+  antenna repair's incremental reroutes ran 100 extra iterations a round
+  (about 12 s each) and the stage was stopped;
+- flat timing of the whole block fails on the second-pass layouts;
+- the top's placement gate (the reset ports without input delay).
 
 Known weaknesses, found by the runs and reviews:
 
-- the top's registers spread from about 4.1 to 5.6 ns down its tree; the
-  event registers at the top of the NC column are the late ones, which is
-  what the event ports' and the scan links' hold repair would pay for;
-- the top's spine band is 37.8 um tall and 3,900 um long;
+- the event input registers at the top of the NC column are about 0.75 ns
+  after the tree's target, since the builder reaches them through the root
+  gates in the spine;
+- hold at the fast corner still takes about 800 delay cells at the top;
+- the top's spine band is 37.8 um tall and 3,900 um long, and every
+  south-edge net passes the 36 um plain channel between SW and SC;
 - the forwarding comparators of the held words at stages 6 to 12 are
   reached by no write at strobe spacings of 8 cycles or more, so they cost
   area without function;
@@ -117,24 +96,24 @@ Known weaknesses, found by the runs and reviews:
   and a step-shift load at a slot where the configuration cannot change; at
   the top the channel gates' enable registers without reset, an AXI
   write-fail term and a clock-gate enable term;
-- the ECO stage shows that no other cell moved, but its wire comparison
-  counts every net as changed, and it missed both faults that sign-off found
-  (open new nets, lost area patches);
-- the top's floorplan and grid of this commit have not been through sign-off
-  (see the status above);
+- the ECO check allows the router to reroute up to 1% of the other nets; on
+  the channel it rerouted 77, 64 of them farther than 100 um from a change;
 - the stuck-at coverage figure counts the chain test as detecting the shift
   path, and its patterns have not been simulated on the gate-level netlists;
-- flat timing and workload power use the flow's single extraction at every
-  corner, where sign-off extracts at each corner's RC;
+  the lockup latches are not yet in its model;
+- the channel's timing views come from the flow's nominal extraction, not
+  from each corner's RC;
 - the IR map is drawn over the extent of the supply terminals, not the die.
 
 ## Targets and results
 
-Figures from the second pass (flow commit 4bc7d0b, RTL commit 3aba4e6).
+Channel figures from the sign-off run recorded at commit 16797e2 (flow
+f84cd49, RTL 3aba4e6); top figures and the power rows from the second pass
+(flow 4bc7d0b, RTL 3aba4e6).
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.058 ns, hold +0.003 ns | setup -1.093 ns, hold -3.306 ns | `signoff run` |
+| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup -1.093 ns, hold -3.306 ns | `signoff run` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
 | Size | 16,000 and 10,000 cells | 17,780 cells at synthesis | 5,189 of the top's own at synthesis | `signoff run` (size) |
@@ -163,6 +142,9 @@ file.
 | `make sfc_channel-gds` | The channel through clock tree, routing, fill and GDS (`ramus_sfc-gds` for the top). |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of both levels in `build/handoff/`. |
 | `make scan-table atpg` | The scan chain table and the stuck-at coverage of both levels (`doc/test.rst`); `test-scan-table` and `test-atpg` show them failing on bad inputs. |
+| `make corner-spefs` | Parasitics of each final layout at the slow, typical and fast corners' RC, for flat timing and workload power. |
+| `make mbist-gate power-breakdown corners-table` | The memory BIST runs on the gate-level netlists, the workload power by level, class and clock gate, and the slack of every mode and corner of both levels and flat timing as one table; each has a `test-` target. |
+| `make test-eco-wire-check` | Shows the ECO stage's wire comparison failing on a moved cell, a rewritten net and a change without an ECO report. |
 | `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR map, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
 | `python3 model/gen_cases.py` | Regenerates the vector files in `tests/cases/`. |
 
