@@ -183,12 +183,14 @@ the status chapter of the README lists it as open.
        arm with no buffer site near their pins (336 slew and 31 capacitance
        misses).
      - high
-     - A strip of rows for the port buffers under the plain channel between
-       SW and SC, and rows with their own Metal4 straps in the plain channel
-       itself.
-     - global route of the closure runs: without the channel's rows an
-       ``aclk`` leaf net into the strip read 0.75 pF and 4.2 ns of slew; with
-       them the antenna reroutes did not converge. Not closed
+     - A strip of rows for the port buffers and first registers under the
+       plain channel between SW and SC, and clock nets allowed on TopMetal1
+       so that ``aclk``'s branch to the strip crosses the partitions on the
+       thick metal. Rows in the plain channel itself were tried and left out.
+     - global route of the closure runs (``runs/closure_second_steps.rst``):
+       with clocks held to Metal5 an ``aclk`` leaf net into the strip read
+       0.75 pF and 4.2 ns of slew; with rows in the plain channel global
+       routing did not converge. Not closed
    * - L3
      - The 12 um supply buses are too narrow for five taps a rail: their
        spreading takes most of the top's drop of 1.78%.

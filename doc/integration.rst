@@ -14,7 +14,13 @@ and its rising edges aligned with every other ``clk`` edge. The block
 crosses between them without synchronizers, so the chip must balance the
 two clocks at the block's pins; inside, a chain of buffers at ``aclk``'s
 root brings its registers to the mean arrival of ``clk``'s (3.17 ns at the
-slow corner in the second layout). ``clk`` must run while ``rst_n`` is low,
+slow corner in the second layout). The flow of this pass sizes the chain
+after legalizing, and on the closure runs' trees (placement parasitics)
+``aclk``'s registers then arrived within 0.05 ns of ``clk``'s at the slow,
+typical and fast corners; the top's registers are built to the
+specification's clock tree plan, at the mean arrival of the partitions'
+inner registers (about 4.6 ns at the slow corner). These are not yet
+figures of a routed layout. ``clk`` must run while ``rst_n`` is low,
 and ``aclk`` while ``aresetn`` is low, because both resets are synchronized
 on both edges. The minimum lengths are 4 cycles of each reset's own clock.
 

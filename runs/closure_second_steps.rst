@@ -167,8 +167,18 @@ rows (26.4 um wide) and a Metal4 strap pair of its own
 With them, global routing converged (0 overflow), but the antenna repair's
 incremental reroutes then ran 100 extra iterations a round, about 12 s each,
 and the run was stopped after 45 minutes in that stage. Global placement had
-filled the column with register-interface logic; the next run keeps it at 20%
-density during global placement.
+filled the column with register-interface logic. With the column kept at 20%
+density during global placement, the first global route itself did not
+converge: after 234 extra iterations, in which the router took the
+non-default rule off ``aclk``'s nets one after the other
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: clknet_1_0_1_aclk``),
+the run was stopped. The plain channel's vertical tracks (Metal2 held back for
+pin access, Metal4 less its strap pair) are fewer than the nets that cross
+it, and the runs without rows there routed because the signal nets crossed
+SW and SC on TopMetal1. The column is therefore taken out again, and the
+clock nets may use TopMetal1 too, so that ``aclk``'s branch to the strip
+crosses the partitions on the thick metal instead of 1.1 mm of Metal3 to
+Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -201,5 +211,29 @@ density during global placement.
    * - 5
      - the column sparse in global placement
      - 426, 803
-     - see the README
-     - see the README
+     - not converged after 234 extra iterations; stopped
+     - not reached
+   * - 6
+     - no column; clock nets up to TopMetal1
+     - 501, 1,244
+     - converged
+     - -3.265 ns before repair, -1.241 ns after
+
+The sixth run shows the cause behind the ``aclk`` misses more plainly. The
+tree builder clusters the registers of the port strip with leaf buffers that
+legalizing leaves in the band, 1.1 mm north, for example:
+
+.. code-block:: text
+
+   clkbuf_5_17_0_aclk sg13g2_buf_16 (1698, 1164)
+      ld g_channel[0].u_distribution.tbl_we$_DFF_PN0_ (1709, 42)
+      ld s_axi_rresp[1]$_DFF_P_ (1689, 26)
+      ld s_axi_wready$_DFF_PN0_ (1667, 23)
+      ld u_axi_slave.aw_held$_DFF_PN0_ (1727, 15)
+
+and global routing did not take those leaf nets onto TopMetal1 though it was
+allowed: ``tbl_we``'s clock pin read 3.729 ns of slew at global route and its
+path to ``u_regs.cfg_word[38]`` -3.957 ns. The fix is in the tree, not in
+repair: a buffer for the strip's registers in the strip, driven from the band
+over TopMetal1, or the strip's registers kept off the strip so that only the
+port buffers sit there. Neither is in this pass.

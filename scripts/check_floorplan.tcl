@@ -747,10 +747,7 @@ proc check_ramus_sfc {} {
     if {$inside_strip} {
       set in_strip 1
     }
-    # the rows of the plain channel between SW and SC, from the strip to the band
-    set inside_column [expr {$x0 >= [lindex $placed(u_channel1) 2] - 1e-3
-      && $x1 <= [lindex $placed(u_channel2) 0] + 1e-3 && $y1 <= $spine_high}]
-    if {!$inside_nc && !$inside_spine && !$inside_strip && !$inside_column} {
+    if {!$inside_nc && !$inside_spine && !$inside_strip} {
       incr stray
     }
   }

@@ -6,17 +6,6 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $strap_via_columns
-# The rows of the plain channel between SW and SC lie between two TopMetal1 straps, so a pair of
-# Metal4 straps runs along them, clear of both, and meets the rails of the channel's rows and of
-# the strip and the band that the TopMetal1 straps feed.
-if {[info exists column_strap_width]} {
-  set sw [[ord::get_db_block] findInst u_channel1]
-  set core_box [[ord::get_db_block] getCoreArea]
-  set column_x [expr {[um [[$sw getBBox] xMax]] + $channel_halo + 1.0}]
-  add_pdn_stripe -grid core -layer Metal4 -width $column_strap_width -spacing $column_strap_space \
-    -pitch [expr {2 * [um [$core_box xMax]]}] -offset [expr {$column_x - [um [$core_box xMin]]}]
-  add_pdn_connect -grid core -layers {Metal1 Metal4}
-}
 define_pdn_grid -name partition -macro -cells $channel_master -grid_over_boundary
 add_pdn_connect -grid partition -layers [list Metal5 $strap_layer]
 pdngen

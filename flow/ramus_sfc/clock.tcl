@@ -15,9 +15,12 @@ set balance_cell sg13g2_buf_2
 set bank_clock_pins {}
 set bank_clock_buffer sg13g2_buf_4
 
-# clock nets on the middle layers
+# Clock nets on the middle layers and TopMetal1. The branch of aclk to the AXI registers in the
+# port strip crosses SW or SC, where only TopMetal1 is free; held to Metal5 it took the plain channel
+# on thin metal and read 0.75 pF and 4.2 ns of slew at global route. TopMetal1 has a hundredth of
+# Metal5's resistance.
 set clock_min_layer Metal3
-set clock_max_layer Metal5
+set clock_max_layer TopMetal1
 
 # repair after the tree
 set setup_margin 0.05

@@ -51,7 +51,7 @@ foreach {name where} $channel_cells {
 }
 
 # row pieces narrower than a strap pitch would miss the grid
-cut_rows -halo_width_x $channel_halo -halo_width_y $channel_halo -row_min_width $row_min_width
+cut_rows -halo_width_x $channel_halo -halo_width_y $channel_halo -row_min_width $strap_pitch
 
 # Two fences hold every cell of the top: a spine band above the notch line from the west edge to
 # the ports of u_channel3, sized for the cells that meet a partition pin or a sample port, and a
@@ -115,19 +115,10 @@ set strip_right [expr {$core_left + [snap [expr {$gap_middle + $south_strip_half
 set strip_top [expr {$core_bottom + [snap [expr {$south_y - $channel_halo - $core_bottom}] $row_height down]}]
 dict set fences strip [list $strip_left $core_bottom $strip_right $strip_top]
 utl::info FLW 59 [format "Fence strip (%.2f, %.2f) (%.2f, %.2f)." {*}[dict get $fences strip]]
-# The rows of the plain channel between SW and SC join the strip to the band, so that the nets
-# of the south-edge pins find a buffer site every few hundred microns on their way north; without
-# them the first closure run read a 0.75 pF aclk leaf net and 4.2 ns of clock slew at the AXI
-# slave's registers after global routing.
-set column_left [expr {[lindex $position(u_channel1) 0] + $channel_width + $channel_halo}]
-set column_right [expr {[lindex $position(u_channel2) 0] - $channel_halo}]
-dict set fences column [list $column_left $strip_top $column_right $spine_bottom]
-utl::info FLW 65 [format "Fence column (%.2f, %.2f) (%.2f, %.2f)." {*}[dict get $fences column]]
 set blocked [list \
   [list $core_left $core_bottom $strip_left $spine_bottom] \
   [list $strip_right $core_bottom $core_notch_x $spine_bottom] \
-  [list $strip_left $strip_top $column_left $spine_bottom] \
-  [list $column_right $strip_top $strip_right $spine_bottom] \
+  [list $strip_left $strip_top $strip_right $spine_bottom] \
   [list $spine_right $spine_bottom $core_right $spine_top] \
   [list $core_left $spine_top $control_left $core_top] \
   [list $control_right $spine_top $core_right $core_top]]
@@ -135,13 +126,6 @@ foreach box $blocked {
   lassign $box x0 y0 x1 y1
   odb::dbBlockage_create $block_db [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
-# The column is for the buffers of the nets that pass it. Global placement filled it with logic of
-# the register interface, and the antenna repair's reroutes of the first column run did not
-# converge (100 extra iterations a round), so global placement keeps it sparse; the partial
-# blockage is removed before legalization (place.tcl), for the repair buffers.
-lassign [dict get $fences column] x0 y0 x1 y1
-set sparse [odb::dbBlockage_create $block_db [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-$sparse setMaxDensity $column_density
 utl::info FLW 56 [format "Cell area with scan, ties and repair %.0f um2 in the band and %.0f um2 in NC." \
   $spine_area $control_area]
 

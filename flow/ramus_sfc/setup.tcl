@@ -50,13 +50,6 @@ set bus_clearance 30.0
 set south_strip_rows 12
 set south_strip_half 250.0
 
-# Row pieces narrower than this are cut: the pieces at the die's edges would miss the grid. The
-# plain channel between SW and SC keeps its 26.4 um of rows, which Metal4 straps of their own feed
-# (grid_top.tcl).
-set row_min_width 20.0
-set column_strap_width 2.0
-set column_strap_space 2.0
-set column_density 20
 
 # routing
 set min_signal_layer Metal2

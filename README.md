@@ -20,7 +20,9 @@ commit 16797e2 records it in `runs/signoff.csv`. The top's last sign-off run
 is still the second pass's (SIGNOFF FAIL, flow 4bc7d0b, `runs/second_pass.rst`);
 its flow has changed since and has not yet been carried through detailed
 routing. The records of this pass are `runs/closure_first_steps.rst` and
-`runs/closure_second_steps.rst`.
+`runs/closure_second_steps.rst`. The picture above is the second pass's
+top; the signed-off channel is in `runs/sfc_channel_final.png`, with its
+worst setup and hold paths in `runs/sfc_channel_worst_paths.txt`.
 
 What this pass changed and what it gained:
 
@@ -46,8 +48,10 @@ What this pass changed and what it gained:
 - the top's buses are 35 um with the north row 30 um below them, which keeps
   97.6 um between NE and the notch (50 um buses left 48 um and global routing
   overflowed there); the port strip under the plain channel between SW and SC
-  has 12 rows, and the plain channel itself has rows and a Metal4 strap pair,
-  so that the south-edge nets find buffer sites on their way north;
+  has 12 rows, and the clock nets may use TopMetal1, so that `aclk`'s branch
+  to the AXI registers in the strip crosses the partitions on the thick
+  metal (rows with their own straps in the plain channel were tried and left
+  out: its tracks are fewer than the nets that cross it);
 - the flow SDC bounds the paths that exist only in test mode (from the test
   pins, and from the resets through the synchronizers' bypass) at half the
   shift period, as the shift mode does, instead of half the core period;
@@ -87,8 +91,9 @@ Known weaknesses, found by the runs and reviews:
   after the tree's target, since the builder reaches them through the root
   gates in the spine;
 - hold at the fast corner still takes about 800 delay cells at the top;
-- the top's spine band is 37.8 um tall and 3,900 um long, and every
-  south-edge net passes the 36 um plain channel between SW and SC;
+- the top's spine band is 37.8 um tall and 3,900 um long, and the
+  south-edge nets have no buffer site between the port strip and the band;
+  they cross SW and SC on TopMetal1;
 - the forwarding comparators of the held words at stages 6 to 12 are
   reached by no write at strobe spacings of 8 cycles or more, so they cost
   area without function;
@@ -125,6 +130,27 @@ f84cd49, RTL 3aba4e6); top figures and the power rows from the second pass
 | Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 2,252 (north-edge grid), LVS clean, antenna 0 | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
+
+### Corners
+
+Worst setup and hold slack of each mode at each corner, from the channel's
+sign-off run recorded at commit 16797e2 (extraction at each corner's RC, one
+corner a session). The top and flat timing have no figures from this pass's
+layouts; the second pass's are in `runs/second_pass.rst`.
+
+| Level | Mode | Corner | Setup (ns) | Hold (ns) |
+|---|---|---|---|---|
+| `sfc_channel` | func | slow | +0.062 | +0.130 |
+| `sfc_channel` | func | typical | +3.438 | +0.061 |
+| `sfc_channel` | func | fast | +4.723 | +0.003 |
+| `sfc_channel` | shift | slow | +26.542 | +0.130 |
+| `sfc_channel` | shift | typical | +27.800 | +0.061 |
+| `sfc_channel` | shift | fast | +28.528 | +0.003 |
+| `sfc_channel` | mbist | slow | +0.062 | +0.130 |
+| `sfc_channel` | mbist | typical | +3.438 | +0.061 |
+| `sfc_channel` | mbist | fast | +4.723 | +0.003 |
+| `ramus_sfc` | every mode | every corner | not run on this pass's layout (see the status) | |
+| flat | every mode | every corner | not run on this pass's layouts | |
 
 ## Using the repository
 
