@@ -43,15 +43,15 @@ What this pass changed and what it gained:
   late once placed, and 0.9 ns early at the fast corner);
 - lockup latches on the four scan links out of the channel gates' enable
   registers, which stay on their early branch;
-- the top's hold repair is on again, with delay cells: 426 and 803 cells at
-  the slow and fast corners, against 1,392 and 1,712 on the builder's tree;
+- the top's hold repair is on again, with delay cells: 501 and 1,244 cells
+  at the slow and fast corners on the last run, against 1,392 and 1,712 on
+  the builder's tree;
 - the top's buses are 35 um with the north row 30 um below them, which keeps
   97.6 um between NE and the notch (50 um buses left 48 um and global routing
   overflowed there); the port strip under the plain channel between SW and SC
-  has 12 rows, and the clock nets may use TopMetal1, so that `aclk`'s branch
-  to the AXI registers in the strip crosses the partitions on the thick
-  metal (rows with their own straps in the plain channel were tried and left
-  out: its tracks are fewer than the nets that cross it);
+  has 12 rows, and the clock nets may use TopMetal1 (rows with their own
+  straps in the plain channel were tried and left out: its tracks are fewer
+  than the nets that cross it);
 - the flow SDC bounds the paths that exist only in test mode (from the test
   pins, and from the resets through the synchronizers' bypass) at half the
   shift period, as the shift mode does, instead of half the core period;
@@ -81,7 +81,11 @@ Open, each in `signoff/pending` with its figure:
   changes above are meant for them, but the top has not been routed with
   them: on the last closure runs global routing converged, and then the
   antenna repair's incremental reroutes ran 100 extra iterations a round
-  (about 12 s each) and the stage was stopped;
+  (about 12 s each) and the stage was stopped. The last run reached global
+  routing and repair at -1.241 ns: the tree builder drives the port strip's
+  `aclk` registers from leaf buffers left in the band, 1.1 mm north, and
+  global routing did not take those nets onto TopMetal1 (3.73 ns of clock
+  slew at `g_channel[0].u_distribution.tbl_we`, -3.957 ns before repair);
 - flat timing of the whole block fails on the second-pass layouts;
 - the top's placement gate (the reset ports without input delay).
 
