@@ -85,7 +85,7 @@ arrival of the partitions' inner registers (pin arrival plus the view's
 insertion delay). The channel gates' enable registers stay on their early
 branch, and their four scan links pass lockup latches
 (``flow/ramus_sfc/stitch.tcl``). ``-balance_levels`` was given to the builder.
-On the last run, at the slow corner on placement parasitics:
+On the third and sixth runs, at the slow corner on placement parasitics:
 
 .. code-block:: text
 
@@ -98,7 +98,8 @@ On the last run, at the slow corner on placement parasitics:
 The second pass's top registers ran from 3.53 to 5.45 ns (mean about 4.05 ns)
 against partitions at 4.6 to 4.8 ns. With the plan they run from 4.34 to
 5.35 ns around a mean of 4.62 ns, and by group (``scripts/clock_groups.tcl``
-on that run's tree, placement parasitics, one corner a session):
+on the fourth run's tree, placement parasitics, one corner a session; the
+sixth run's placement and tree are the third's, with the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +141,9 @@ they feed (``ch_tbl_wdata[46]``, hold -0.557 ns). The latest registers are the
 event input registers at the top of the NC column, which the builder reaches
 after the root gates in the spine; they are about 0.75 ns after ``T``.
 
-Hold repair, one corner a session, is on again: 426 buffers at the slow
-corner and 803 at the fast one on the last run, against 1,392 and 1,712 on the
-trial of the first steps with the builder's tree.
+Hold repair, one corner a session, is on again: 426 to 597 cells at the slow
+corner and 803 to 1,244 at the fast one on these runs (table below), against
+1,392 and 1,712 on the trial of the first steps with the builder's tree.
 
 Flow SDC. The bound on the test pins' paths was half the core period, and
 with ``test_mode`` free in the flow the resets also reach the registers

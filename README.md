@@ -94,7 +94,7 @@ Known weaknesses, found by the runs and reviews:
 - the event input registers at the top of the NC column are about 0.75 ns
   after the tree's target, since the builder reaches them through the root
   gates in the spine;
-- hold at the fast corner still takes about 800 delay cells at the top;
+- hold at the fast corner still takes 800 to 1,250 delay cells at the top;
 - the top's spine band is 37.8 um tall and 3,900 um long, and the
   south-edge nets have no buffer site between the port strip and the band;
   they cross SW and SC on TopMetal1;
