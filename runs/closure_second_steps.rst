@@ -238,3 +238,12 @@ path to ``u_regs.cfg_word[38]`` -3.957 ns. The fix is in the tree, not in
 repair: a buffer for the strip's registers in the strip, driven from the band
 over TopMetal1, or the strip's registers kept off the strip so that only the
 port buffers sit there. Neither is in this pass.
+
+The sixth run went on through both hold sessions (501 and 1,244 delay cells)
+into the last electrical repair, whose first global route, with every hold
+cell in, ran past 100 extra iterations and started again; it was stopped
+there, in the session's last two hours, so that this pass lands. The hold
+cells of the fast corner crowd the same band and NC column as the tree's
+delay cells, and the next run should start from the strip's clock leaves
+above, which also cause much of the fast corner's hold repair at the
+register interface.
