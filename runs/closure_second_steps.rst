@@ -243,7 +243,7 @@ The sixth run went on through both hold sessions (501 and 1,244 delay cells)
 into the last electrical repair, whose first global route, with every hold
 cell in, ran past 100 extra iterations and started again; it was stopped
 there, in the session's last two hours, so that this pass lands. Before the
-fast corner's repair on the fourth run's tree, 930 endpoints missed hold at
+fast corner's repair on the third run's tree, 930 endpoints missed hold at
 that corner, 466 of them in the tracker and 114 at ``ch_tbl_wdata``; why the
 fast corner needs so many more than the slow one has not been read yet. The
 next run should start from the strip's clock leaves above.
