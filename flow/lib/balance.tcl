@@ -35,6 +35,30 @@ proc mean_clock_arrival_at {clock_name skip_patterns} {
   return [expr {$sum / $count}]
 }
 
+# A chain of single-input cells (A to X) from a clock net, placed on one spot for legalizing, as
+# PREFIX_0, PREFIX_1 and so on, each driving PREFIX_N_net; the given loads move to the chain's end.
+# The tree's delay stages (tree_pad.tcl) are built by it too.
+proc clock_chain {net masters x y prefix loads} {
+  set block [ord::get_db_block]
+  set previous $net
+  set stage 0
+  foreach master_name $masters {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$stage]
+    set out [odb::dbNet_create $block ${prefix}_${stage}_net]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $out
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set previous $out
+    incr stage
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
 # a chain of cells between a clock port and everything its net drove
 proc insert_clock_chain {port_name master_name stages prefix} {
   set block [ord::get_db_block]
@@ -46,22 +70,7 @@ proc insert_clock_chain {port_name master_name stages prefix} {
     }
   }
   lassign [[[lindex $loads 0] getInst] getLocation] x y
-  set master [[ord::get_db] findMaster $master_name]
-  set previous $port_net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set cell [odb::dbInst_create $block $master ${prefix}_$stage]
-    set net [odb::dbNet_create $block ${prefix}_${stage}_net]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $previous
-    [$cell findITerm X] connect $net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set previous $net
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
+  clock_chain $port_net [lrepeat $stages $master_name] $x $y $prefix $loads
 }
 
 # the chain's cells and nets out again, the loads back on the port's net

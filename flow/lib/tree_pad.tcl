@@ -8,6 +8,17 @@
 # of the root gates, which stay on their early branch, count as late, so that nothing above them is
 # delayed.
 
+# clock_chain builds the chains
+source flow/lib/balance.tcl
+
+proc mean_of {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
 # the partition view's insertion delay at the slow corner, from its Liberty
 proc view_insertion_delay {lib_file} {
   set channel [open $lib_file]
@@ -115,16 +126,13 @@ proc tree_arrivals {net target tolerance view_delay early_patterns} {
   return $arrivals
 }
 
-# the delay each net's subtree takes, top down, as {net delay} pairs
+# the delay that brings registers of these arrivals, already delayed by shift, towards the target
+# without taking the latest past the tolerance
 proc pad_delay {arrivals shift target tolerance} {
   if {[llength $arrivals] == 0} {
     return 0.0
   }
-  set sum 0.0
-  foreach arrival $arrivals {
-    set sum [expr {$sum + $arrival}]
-  }
-  set mean [expr {$sum / [llength $arrivals] + $shift}]
+  set mean [expr {[mean_of $arrivals] + $shift}]
   set latest [expr {[tcl::mathfunc::max {*}$arrivals] + $shift}]
   return [expr {min($target - $mean, $target + $tolerance - $latest)}]
 }
@@ -155,7 +163,6 @@ proc tree_pads {net shift target tolerance} {
 # a chain of delay cells and a buffer between a net's driver and all its loads
 proc insert_tree_pad {net delay index {moved {}}} {
   global tree_pad_cells tree_pad_stage_delays tree_pad_buffer tree_pad_buffer_delay
-  set block [ord::get_db_block]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -192,24 +199,9 @@ proc insert_tree_pad {net delay index {moved {}}} {
       }
     }
   }
-  set previous $net
-  set count 0
-  foreach cell [concat $stages [list $buffer_master]] {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] tree_pad_${index}_$count]
-    set out [odb::dbNet_create $block tree_pad_${index}_${count}_net]
-    $out setSigType CLOCK
-    [$inst findITerm A] connect $previous
-    [$inst findITerm X] connect $out
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set previous $out
-    incr count
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
-  return $count
+  set masters [concat $stages [list $buffer_master]]
+  clock_chain $net $masters $x $y tree_pad_$index $loads
+  return [llength $masters]
 }
 
 proc pad_clock_tree {clock_port target tolerance view_delay early_patterns} {
@@ -257,13 +249,9 @@ proc report_tree_arrivals {clock_port view_delay early_patterns} {
     dict lappend groups $group $arrival
   }
   dict for {group values} $groups {
-    set sum 0.0
-    foreach value $values {
-      set sum [expr {$sum + $value}]
-    }
     utl::info FLW 154 [format "%s %s: %d sinks, %.3f to %.3f ns, mean %.3f ns." $clock_port $group \
       [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-      [expr {$sum / [llength $values]}]]
+      [mean_of $values]]
   }
 }
 

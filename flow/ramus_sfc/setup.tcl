@@ -50,7 +50,6 @@ set bus_clearance 30.0
 set south_strip_rows 12
 set south_strip_half 250.0
 
-
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
