@@ -57,6 +57,7 @@ if {[file exists flow/scan/stitch.tcl]} {
 
 # global-route capacity held back on Metal2, for pin escapes; a level may set its own
 set metal2_adjustment 0.65
+set layer_adjustments {}
 set extra_lefs {}
 set extra_libs(slow) {}
 set extra_libs(fast) {}
@@ -187,10 +188,21 @@ proc route_setup {} {
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
   set_routing_layers -clock $::clock_min_layer-$::clock_max_layer
   make_cell_tracks
-  # Metal2 carries the pin escapes, so it is kept emptier than the layers above
-  set_global_routing_layer_adjustment Metal2 $::metal2_adjustment
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-$::max_signal_layer 0.15
+  # Metal2 carries the pin escapes, so it is kept emptier than the layers above; a level may set
+  # its own figure for any layer (layer_adjustments)
+  set tech [[ord::get_db] getTech]
+  set first [[$tech findLayer Metal4] getRoutingLevel]
+  set last [[$tech findLayer $::max_signal_layer] getRoutingLevel]
+  set adjustments [dict create Metal2 $::metal2_adjustment Metal3 0.5]
+  for {set level $first} {$level <= $last} {incr level} {
+    dict set adjustments [[$tech findRoutingLayer $level] getName] 0.15
+  }
+  foreach {layer adjustment} $::layer_adjustments {
+    dict set adjustments $layer $adjustment
+  }
+  dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # A database keeps the guides of its last global route, and a new route in a later session left

@@ -30,6 +30,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+# the endpoints that miss on the route, for the next run's causes
+report_checks -path_delay max -format end -group_path_count 20 -digits 3
+report_checks -path_delay min -format end -group_path_count 20 -digits 3
 
 # Diodes for the routes as they now stand: on the top the diodes of the first route no longer
 # matched these, and detailed routing left 224 nets over the ratio, whose diodes then found no

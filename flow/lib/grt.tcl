@@ -19,28 +19,35 @@ if {$on_estimates} {
   detailed_placement -max_displacement $legalize_displacement
 }
 
-run_global_route 6_1_congestion.rpt
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# A level that repairs on placement estimates routes once, after the hold and electrical repairs
+# (electrical.tcl): a route here would serve only this session's reports, and its antenna diodes'
+# incremental reroute ran past twenty minutes on the top (eleventh closure run).
 if {!$on_estimates} {
+  run_global_route 6_1_congestion.rpt
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   legalize 1
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   legalize 1
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+
+  # Antenna diodes while this route stands: a later session's route after the hold buffers can
+  # keep an overflowing edge, and the diode repair's reroutes then stop on it (GRT-0232). After the
+  # diodes the parasitics are not read again in this session (EST-0104).
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $report_dir/6_1_1_antennas.rpt
+} else {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -max -digits 3
 }
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-
-# Antenna diodes while this route stands: a later session's route after the hold buffers can keep an
-# overflowing edge, and the diode repair's reroutes then stop on it (GRT-0232). After the diodes the
-# parasitics are not read again in this session (EST-0104).
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $report_dir/6_1_1_antennas.rpt
 
 # hold follows in a session for each corner (hold.tcl), the last electrical repair after it
 # (electrical.tcl)

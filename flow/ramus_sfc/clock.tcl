@@ -48,8 +48,10 @@ set cap_margin 30
 # the fixed root gates sit against other cells, so the tree is legalized without padding
 set cts_padding 0
 
-# antenna diodes again after the last electrical repair at global route (electrical.tcl)
-set final_antenna_repair 1
+# No antenna diodes at global route: their incremental reroute ran past twenty minutes on the
+# eleventh closure run. The detailed route's own rounds place them (route.tcl), which route in
+# detail only what changed.
+set final_antenna_repair 0
 
 # The tree plan (the specification's clock tree table): every register of the top at the mean
 # arrival of the partitions' inner registers, within the tolerance, by delay cells at the highest
