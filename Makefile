@@ -412,7 +412,11 @@ flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh corner-spefs
 # each final layout's parasitics at the slow, typical and fast corners' RC
 .PHONY: corner-spefs
 corner-spefs: $(CORNER_SPEFS)
-build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef &: build/%/6_final.odb scripts/corner_spef.tcl
+# by content, like the stages: a checkout laid anew gives the script a new date
+build/%/corner_spef.sha: build/%/6_final.odb scripts/corner_spef.tcl FORCE
+	$(digest)
+
+build/%/6_final_slow.spef build/%/6_final_typ.spef build/%/6_final_fast.spef &: build/%/corner_spef.sha
 	BLOCK=$* $(OPENROAD) scripts/corner_spef.tcl > build/$*/logs/corner_spef.log 2>&1
 
 # the flat run must fail a top whose u_channel2 has its clock pin open
