@@ -47,8 +47,9 @@ before ``clk``'s: see the eighth run.
 
 A global route with ``-resistance_aware`` on the same tree, in a session of
 its own, took TopMetal1 from 4% to 13% of its tracks and setup from -4.690
-to -4.480 ns (TNS -162.8 to -135.2 ns), in the same 60 extra iterations. It
-is now set for the top's full global routes.
+to -4.480 ns (TNS -162.8 to -135.2 ns), in the same 60 extra iterations. The
+option was not carried into the flow: no later run used it (this record
+said otherwise until the fourth steps, ``runs/closure_fourth_steps.rst``).
 
 Eighth run: the tree target and the fences
 ------------------------------------------

@@ -65,14 +65,15 @@ set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 set repair_design_on_estimates 1
 # The register-interface and test nets of the south pins reach the spine through the 36 um plain
-# channel between SW and SC, the only vertical passage there besides the die's edge margins. With
-# the stock adjustments (Metal2 0.65, Metal4 and TopMetal1 0.15) global routing took them round
-# SW's west edge, 4.3 to 4.7 mm for 1.14 mm of height, and needed 91 extra iterations and 34
-# minutes to leave 27 overflowing edges (twelfth closure run; 404 slew and 46 capacitance misses).
-# The passages hold no cell pins, so they keep no pin-escape reserve here: on the same placement
-# the route converged after 16 extra iterations in 65 s, those nets ran 1.2 to 1.6 mm, and 44 slew
-# and capacitance misses were left.
-set metal2_adjustment 0.4
+# channel between SW and SC, the only vertical passage there besides the die's edge margins, or
+# over the partitions on TopMetal1. With the stock adjustments (Metal4 and TopMetal1 at 0.15)
+# global routing took them round SW's west edge, 4.3 to 4.7 mm for 1.14 mm of height, and needed
+# 91 extra iterations and 34 minutes to leave 27 overflowing edges (twelfth closure run; 404 slew
+# and 46 capacitance misses). The passages hold no cell pins, so the vertical layers above Metal2
+# keep no reserve here: on the thirteenth run's placement the route then converged after 16 extra
+# iterations in 99 s, those nets ran 1.2 to 1.7 mm, and 87 slew and capacitance misses were left.
+# Metal2 keeps its reserve for the pin escapes in the band: at 0.4 as well, detailed routing of the
+# thirteenth run had 889 faults after its fourth pass where the twelfth had 13.
 set layer_adjustments {Metal4 0.0 TopMetal1 0.0}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
