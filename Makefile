@@ -100,16 +100,19 @@ build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 	$$(call run_stage,6_2_route,,flow/lib/route.tcl)
 
 build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_extract.tcl \
-    scripts/eco_wire_check.py \
+    flow/lib/eco_hold_list.tcl scripts/eco_wire_check.py \
     flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
 	$$(digest)
 
 build/$(1)/6_final.odb: BLOCK_NAME := $(1)
-# the routed database's extraction in a session of its own, then the ECO scripts, fill and the views
+# the routed database's extraction in a session of its own, the hold endpoints one corner a session,
+# then the ECO scripts, fill and the views
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run_stage,6_3_eco_extract,,flow/lib/eco_extract.tcl)
+	$$(call run_stage,6_3_hold_slow,HOLD_CORNER=slow,flow/lib/eco_hold_list.tcl)
+	$$(call run_stage,6_3_hold_fast,HOLD_CORNER=fast,flow/lib/eco_hold_list.tcl)
 	$$(call run_stage,6_final,,flow/lib/finish.tcl)
 	eco=build/$(1)/reports/6_3_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/6_2_route.def \
 	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --out build/$(1)/reports/6_3_eco_wires.rpt

@@ -252,3 +252,26 @@ the status chapter of the README lists it as open.
        ECO stage; the tree plan keeps the hold repair small.
      - not closed: the top's hold repair at the fast corner still takes
        about 1,150 cells
+   * - L10
+     - Every incremental global route of the top (after the electrical,
+       setup and antenna repairs) ran past ten to twenty minutes in maze
+       routing, so no run of the third steps reached detailed routing.
+     - high
+     - The top repairs on placement estimates and routes once, after its
+       hold and electrical repairs; its antenna diodes come from the
+       detailed route's own rounds, which route in detail only what changed.
+     - detailed route of the twelfth closure run
+       (``runs/closure_fourth_steps.rst``): 609 diodes in its first round,
+       no global route after the first
+   * - L11
+     - The stock global-route reserve on Metal4 and TopMetal1 (15%) leaves
+       the south pins' nets too few vertical tracks in the 36 um plain
+       channel and over the south partitions, so they run round SW's west
+       edge: 4.3 to 4.7 mm for 1.14 mm of height, 34 minutes of global
+       routing, and 404 slew misses.
+     - high
+     - The top keeps no reserve on Metal4 and TopMetal1, where it has no
+       cell pins; Metal2 keeps the stock reserve for the band's pin escapes.
+     - global route of the fourteenth closure run
+       (``runs/closure_fourth_steps.rst``): 0 overflow in 71 s, eight of
+       nine sampled south nets 1.2 to 1.7 mm long (one 3.4 mm)

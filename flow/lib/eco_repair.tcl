@@ -175,6 +175,73 @@ dict for {name driver} $to_buffer {
   lappend changed_insts [$buffer getName]
   lappend changed_nets {*}[net_names_of $buffer]
 }
+
+# Hold: each endpoint that the per-corner sessions list (eco_hold_list.tcl) gets a chain of delay
+# cells at its pin, as long as the worse corner needs and no longer than setup at the slow corner
+# allows. The cells' delays are the kit's at a light load, per corner (eco_hold_cell_delay).
+if {[info exists eco_hold_cell]} {
+  set need [dict create]
+  set room [dict create]
+  foreach corner {slow fast} {
+    set path $build_dir/6_3_hold_$corner.txt
+    if {![file exists $path]} {
+      utl::error FLW 153 "No hold list $path."
+    }
+    set file [open $path]
+    set text [string trim [read $file]]
+    close $file
+    if {$text eq ""} {
+      continue
+    }
+    foreach line [split $text \n] {
+      if {[llength $line] != 3 || ![string is double [lindex $line 1]]
+          || ![string is double [lindex $line 2]]} {
+        utl::error FLW 154 "Unread line in $path: $line"
+      }
+      lassign $line name hold setup
+      set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_cell_delay $corner]))}]
+      if {![dict exists $need $name] || $cells > [dict get $need $name]} {
+        dict set need $name $cells
+      }
+      if {$corner eq "slow"} {
+        dict set room $name $setup
+      }
+    }
+  }
+  set slow_delay [dict get $eco_hold_cell_delay slow]
+  dict for {name cells} $need {
+    if {[dict exists $room $name]} {
+      set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
+      if {$allowed < $cells} {
+        utl::warn FLW 155 "$name needs $cells hold cells; setup at the slow corner allows $allowed."
+        set cells [expr {max($allowed, 0)}]
+      }
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 156 "No pin $name from the hold list."
+    }
+    lassign [pin_location $pin] x y
+    for {set index 0} {$index < $cells} {incr index} {
+      set existing [lmap item [$block getInsts] {$item getName}]
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+        -location [list [um $x] [um $y]] -buffer_name eco_hold -net_name eco_hold_net
+      set added {}
+      foreach item [$block getInsts] {
+        if {[string match eco_hold* [$item getName]] && [$item getName] ni $existing} {
+          lappend added $item
+        }
+      }
+      if {[llength $added] != 1} {
+        utl::error FLW 157 "Expected one new hold cell at $name, found [llength $added]."
+      }
+      set cell [lindex $added 0]
+      lappend changed_insts [$cell getName]
+      lappend changed_nets {*}[net_names_of $cell]
+    }
+    utl::info FLW 158 "$cells hold cells at $name."
+  }
+}
 set changed_nets [lsort -unique $changed_nets]
 set unreadable {}
 

@@ -48,10 +48,12 @@ set cap_margin 30
 # the fixed root gates sit against other cells, so the tree is legalized without padding
 set cts_padding 0
 
-# No antenna diodes at global route: their incremental reroute ran past twenty minutes on the
-# eleventh closure run. The detailed route's own rounds place them (route.tcl), which route in
-# detail only what changed.
-set final_antenna_repair 0
+# Antenna diodes at the last global route (electrical.tcl). Their incremental reroute ran past
+# twenty minutes on the eleventh closure run, while the south nets overflowed; with the vertical
+# layers freed (setup.tcl) five rounds took 13 minutes and left none, where the fourteenth run's
+# detailed route found 381 nets over the ratio and its first diode round routed again from 19,530
+# faults.
+set final_antenna_repair 1
 
 # The tree plan (the specification's clock tree table): every register of the top at the mean
 # arrival of the partitions' inner registers, within the tolerance, by delay cells at the highest
