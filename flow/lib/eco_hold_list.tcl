@@ -29,13 +29,17 @@ read_spef $spef
 
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
-set lines {}
+# names and hold slacks first: a setup query searches again and frees the path ends
+set ends {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $eco_hold_margin] {
-  set pin [$path_end pin]
-  set name [get_full_name $pin]
-  set setup [get_property $pin slack_max]
-  lappend lines [format "%s %.4f %.4f" $name [$path_end slack] $setup]
+  lappend ends [list [get_full_name [$path_end pin]] [$path_end slack]]
+}
+set lines {}
+foreach item $ends {
+  lassign $item name slack
+  set setup [get_property [sta::find_pin $name] slack_max]
+  lappend lines [format "%s %.4f %.4f" $name $slack $setup]
 }
 set file [open $out w]
 foreach line $lines {

@@ -210,6 +210,10 @@ if {[info exists eco_hold_cell]} {
   }
   set slow_delay [dict get $eco_hold_cell_delay slow]
   dict for {name cells} $need {
+    if {[string first / $name] < 0} {
+      utl::warn FLW 159 "$name is a port; no hold cell is put at it."
+      continue
+    }
     if {[dict exists $room $name]} {
       set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
       if {$allowed < $cells} {

@@ -7,3 +7,13 @@ set eco_scripts {flow/lib/eco_repair.tcl}
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_buffer_cell sg13g2_buf_4
+
+# Hold on the routed layout, one corner a session (eco_hold_list.tcl): the flow's hold repair
+# works on placement estimates, and the fourteenth closure run's global route read the tracker's
+# scan links 0.3 ns short of hold. Delay cells go at the endpoints' pins; their delays are the
+# kit's for a light load (0.001 to 0.0234 pF, input slew under 0.1 ns): 0.18 to 0.33 ns at the
+# slow corner, 0.08 to 0.15 ns at the fast one, taken at the low end for the count.
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_cell_delay {slow 0.22 fast 0.08}
+set eco_hold_margin 0.05
+set eco_hold_setup_margin 0.1
