@@ -27,9 +27,19 @@ proc eco_violators {} {
   return $found
 }
 
+# the cell pin that drives a named pin's net; the report names an output port of the level by the
+# port's name
 proc driver_of {pin_name} {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -of_objects $pin]
+  } else {
+    set port [get_ports -quiet $pin_name]
+    if {[llength $port] != 1} {
+      utl::error FLW 147 "No pin or port $pin_name."
+    }
+    set net [get_nets -of_objects $port]
+  }
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     return $driver
   }
