@@ -416,6 +416,7 @@ flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh corner-spefs
 .PHONY: corner-spefs
 corner-spefs: $(CORNER_SPEFS)
 # by content, like the stages: a checkout laid anew gives the script a new date
+.PRECIOUS: build/%/corner_spef.sha
 build/%/corner_spef.sha: build/%/6_final.odb scripts/corner_spef.tcl FORCE
 	$(digest)
 

@@ -34,11 +34,11 @@ proc driver_of {pin_name} {
   if {[llength $pin] == 1} {
     set net [get_nets -of_objects $pin]
   } else {
-    set port [get_ports -quiet $pin_name]
-    if {[llength $port] != 1} {
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       utl::error FLW 147 "No pin or port $pin_name."
     }
-    set net [get_nets -of_objects $port]
+    set net [get_nets [[$bterm getNet] getName]]
   }
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     return $driver
