@@ -43,7 +43,8 @@ proc driver_of {pin_name} {
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     return $driver
   }
-  utl::error FLW 131 "No driver for $pin_name."
+  # an input port of the level drives the net: nothing here to size or buffer
+  return ""
 }
 
 # the next size of the same cell, such as sg13g2_buf_2 for sg13g2_buf_1
@@ -118,6 +119,10 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $item pin check value limit
     utl::info FLW 133 [format "%s %s %.4f against %.4f" $pin $check $value $limit]
     set driver [driver_of $pin]
+    if {$driver eq ""} {
+      utl::warn FLW 131 "$pin is driven by an input port of the level; left as it is."
+      continue
+    }
     dict set drivers [get_full_name $driver] $driver
   }
   set sized 0
