@@ -33,7 +33,8 @@ report_worst_slack -max -digits 3
 set ends {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $eco_hold_margin] {
-  lappend ends [list [get_full_name [$path_end pin]] [$path_end slack]]
+  # the path end's slack is in seconds, the property's in the user's unit (ns)
+  lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
 }
 set lines {}
 foreach item $ends {
