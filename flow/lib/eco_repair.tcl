@@ -289,7 +289,11 @@ if {[llength $changed_insts] == 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # a level may leave the changed nets' overflow to the detailed router (eco_route_args)
+  if {![info exists eco_route_args]} {
+    set eco_route_args {}
+  }
+  global_route -end_incremental {*}$eco_route_args
 
   # Wires that an extraction in the same session had rewritten held short diagonal jogs at the
   # bank pins, which the router refuses (DRT-1010). The extraction now runs in a session of its
@@ -320,7 +324,7 @@ if {[llength $changed_insts] == 0} {
       }
       lappend unreadable [$net getName]
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$eco_route_args
     utl::info FLW 144 "Attempt $attempt: [llength [lsort -unique $nets]] nets with wires the router cannot read are routed again."
   }
   set unreadable [lsort -unique $unreadable]

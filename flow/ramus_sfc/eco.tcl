@@ -17,3 +17,8 @@ set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_cell_delay {slow 0.22 fast 0.08}
 set eco_hold_margin 0.05
 set eco_hold_setup_margin 0.1
+
+# The incremental global route of the changed nets counts the detailed routes as its usage, which
+# exceeds its capacity in places; its rounds to clear that overflow ran past eight minutes in maze
+# routing on the fifteenth closure run. The changed nets' overflow is left to the detailed router.
+set eco_route_args {-allow_congestion -congestion_iterations 5}
