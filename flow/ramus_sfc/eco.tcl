@@ -1,5 +1,8 @@
-# ECO scripts, applied in order to the routed database
-set eco_scripts {flow/lib/eco_repair.tcl}
+# ECO scripts, applied in order to the routed database. The repair below is not applied at the
+# top: on the fifteenth closure run it sized 216 drivers, buffered the rest and put 1,478 hold
+# cells, and the incremental global route of the changed nets then ran past ten minutes in maze
+# routing, with and without leaving its overflow to the detailed router.
+set eco_scripts {}
 
 # The slew and capacitance repair of the routed database (as at the channel): sign-off's
 # extraction reads more slew and capacitance than the flow's, so the ECO takes what is within 20%
