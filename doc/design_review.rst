@@ -177,7 +177,9 @@ the status chapter of the README lists it as open.
        registers now run from 4.34 to 5.35 ns around a mean of 4.62 ns,
        against 4.58 ns for the partitions' inner registers.
      - tree stage of the closure runs (``runs/closure_second_steps.rst``);
-       the top's sign-off run is still to come, so not closed
+       the top's sign-off run on the fifteenth closure run
+       (``runs/closure_fourth_steps.rst``) reads port skew 0.605 ns against
+       0.5 ns and hold -1.005 ns at the slow corner: not closed
    * - L2
      - The register-interface and test nets cross a millimetre of the south
        arm with no buffer site near their pins (336 slew and 31 capacitance
@@ -197,7 +199,9 @@ the status chapter of the README lists it as open.
      - high
      - Buses of 35 um, the north row 30 um below them. Buses of 50 um left
        48 um between NE and the notch and global routing overflowed there.
-     - the top's sign-off run (ir); the top has not been routed with them
+     - the top's sign-off run on the fifteenth closure run
+       (``runs/closure_fourth_steps.rst``): VDD 1.488% and VSS 1.195%
+       against 1.1% (1.784% and 1.676% with 12 um buses): not closed
    * - L4
      - The repair on the routed database was not applied, so the channel's
        last slew and capacitance misses stayed.
@@ -240,9 +244,8 @@ the status chapter of the README lists it as open.
      - medium
      - Each bus is drawn as two bars with a 2 um gap; a tap spans one bar, or
        beside a 28 um strap it makes a wide region again.
-     - DRC of the grid on the clipped north strip of the eleventh closure run
-       (``runs/closure_third_steps.rst``): no grid fault; the full sign-off
-       DRC of a routed top is still to come, so not closed
+     - sign-off's DRC of the fifteenth closure run's top
+       (``runs/closure_fourth_steps.rst``): 0 faults; closed
    * - L9
      - The hold repair at the fast corner sees only that corner's setup, so
        it can put delay cells on a path that then misses setup at the slow
@@ -275,3 +278,13 @@ the status chapter of the README lists it as open.
      - global route of the fourteenth closure run
        (``runs/closure_fourth_steps.rst``): 0 overflow in 71 s, eight of
        nine sampled south nets 1.2 to 1.7 mm long (one 3.4 mm)
+   * - L12
+     - The routed ECO at the top (sizing of the band's drivers and 1,478
+       hold cells) cannot be routed: the incremental global route of the
+       changed nets counts the detailed routes as usage and stalls in maze
+       routing.
+     - high
+     - Not mended. The ECO is not applied at the top, and its slack and
+       electrical misses stay open in the pending list.
+     - fifteenth closure run (``runs/closure_fourth_steps.rst``): stopped
+       after more than ten and more than six minutes; not closed

@@ -221,6 +221,42 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - grid of the north strip: none
      - fences 58.5% at placement
+   * - closure, twelfth run (one global route, diodes from detailed routing)
+     - ``ramus_sfc``
+     - detailed route, third antenna round
+     - -1.244 at global route
+     - -23.078
+     - 336 and 1,157 cells; -0.671 at global route
+     - 27 after 91 extra iterations (34 min)
+     - not run
+     - the eleventh run's placement
+   * - closure, thirteenth run (Metal2 0.4, Metal4 and TopMetal1 0)
+     - ``ramus_sfc``
+     - detailed route, ninth pass
+     - -0.987 at global route
+     - -3.735
+     - 336 and 1,157 cells; -0.884 at global route
+     - 0 after 16 extra iterations (50 s)
+     - 209 router faults when stopped
+     - 58.7% in global placement
+   * - closure, fourteenth run (Metal4 and TopMetal1 0)
+     - ``ramus_sfc``
+     - detailed route, first antenna round
+     - -0.617 at global route
+     - -1.963
+     - 336 and 1,157 cells; -0.336 at global route
+     - 0 after 17 extra iterations (71 s)
+     - 21 router faults when stopped
+     - 58.7% in global placement
+   * - closure, fifteenth run (diodes at global route; routed ECO not applied)
+     - ``ramus_sfc``
+     - sign-off, SIGNOFF OPEN
+     - -2.218 (slow, sign-off)
+     - -80.49
+     - -1.005 slow, -0.301 fast (sign-off)
+     - 0 after 17 extra iterations (70 s)
+     - 0 (sign-off)
+     - 58.7% in global placement
 
 Records
 -------
@@ -237,3 +273,4 @@ Records
    closure_first_steps
    closure_second_steps
    closure_third_steps
+   closure_fourth_steps

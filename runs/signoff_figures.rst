@@ -10,7 +10,7 @@ recovery, hold includes output paths and reset removal.
 sfc_channel
 -----------
 
-Verdict: OPEN.
+Verdict: PASS.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +23,15 @@ Verdict: OPEN.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - +0.058
+     - +0.062
      - 0.000
-     - +0.129
+     - +0.130
      - 0.000
    * - func
      - typ_1p20V_25C
-     - +3.436
+     - +3.438
      - 0.000
-     - +0.060
+     - +0.061
      - 0.000
    * - func
      - fast_1p32V_m40C
@@ -41,15 +41,15 @@ Verdict: OPEN.
      - 0.000
    * - shift
      - slow_1p08V_125C
-     - +26.541
+     - +26.542
      - 0.000
-     - +0.129
+     - +0.130
      - 0.000
    * - shift
      - typ_1p20V_25C
-     - +27.799
+     - +27.800
      - 0.000
-     - +0.060
+     - +0.061
      - 0.000
    * - shift
      - fast_1p32V_m40C
@@ -59,15 +59,15 @@ Verdict: OPEN.
      - 0.000
    * - mbist
      - slow_1p08V_125C
-     - +0.058
+     - +0.062
      - 0.000
-     - +0.129
+     - +0.130
      - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +3.436
+     - +3.438
      - 0.000
-     - +0.060
+     - +0.061
      - 0.000
    * - mbist
      - fast_1p32V_m40C
@@ -84,15 +84,15 @@ Verdict: OPEN.
    * - die area (um2)
      - 1,394,011
    * - cell area (um2)
-     - 481,030
+     - 481,077
    * - utilization (%)
-     - 79.834
+     - 79.837
    * - cells at synthesis
      - 17780
    * - placed cells
-     - 27364
+     - 27367
    * - full-load power (mW)
-     - 91.163
+     - 91.165
    * - worst static drop (%)
      - 0.065
    * - DRC violations
@@ -100,14 +100,14 @@ Verdict: OPEN.
    * - router markers
      - 0
    * - wire length (um)
-     - 1,227,283
+     - 1,227,455
 
 Drop per rail: ``drop/VDD``: 0.06475 % (at most 0.5), 0.777 mV at clkbuf_4_13_0_g_lane[1].u_lane.clk_regs (1150.8, 608.072); ``drop/VSS``: 0.061 % (at most 0.5), 0.732 mV at clkload71 (1096.56, 596.85).
 
 ramus_sfc
 ---------
 
-Verdict: FAIL.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -120,58 +120,58 @@ Verdict: FAIL.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - -1.093
-     - -34.850
-     - -3.306
-     - -443.800
+     - -2.218
+     - -80.585
+     - -1.005
+     - -177.500
    * - func
      - typ_1p20V_25C
-     - +1.722
+     - +1.268
      - 0.000
-     - -2.097
-     - -302.000
+     - -0.564
+     - -98.820
    * - func
      - fast_1p32V_m40C
-     - +2.526
+     - +2.299
      - 0.000
-     - -1.440
-     - -245.700
+     - -0.301
+     - -51.830
    * - shift
      - slow_1p08V_125C
-     - +16.508
+     - +13.221
      - 0.000
-     - -3.306
-     - -448.400
+     - -1.005
+     - -177.500
    * - shift
      - typ_1p20V_25C
-     - +17.853
+     - +16.041
      - 0.000
-     - -2.097
-     - -304.500
+     - -0.564
+     - -98.830
    * - shift
      - fast_1p32V_m40C
-     - +18.601
+     - +17.639
      - 0.000
-     - -1.440
-     - -246.800
+     - -0.301
+     - -51.830
    * - mbist
      - slow_1p08V_125C
-     - -1.093
-     - -34.850
-     - -3.306
-     - -443.800
+     - -2.218
+     - -80.585
+     - -1.005
+     - -177.500
    * - mbist
      - typ_1p20V_25C
-     - +1.722
+     - +1.268
      - 0.000
-     - -2.097
-     - -302.000
+     - -0.564
+     - -98.820
    * - mbist
      - fast_1p32V_m40C
-     - +2.526
+     - +2.299
      - 0.000
-     - -1.440
-     - -245.700
+     - -0.301
+     - -51.830
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +181,22 @@ Verdict: FAIL.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 270,837
+     - 300,174
    * - utilization (%)
-     - 57.281
+     - 58.858
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 12213
+     - 13922
    * - full-load power (mW)
-     - 389.897
+     - 392.368
    * - worst static drop (%)
-     - 1.784
+     - 1.488
    * - DRC violations
-     - 2252
+     - 0
    * - router markers
      - 0
    * - wire length (um)
-     - 2,346,703
+     - 2,764,540
 
-Drop per rail: ``drop/VDD``: 1.7843 % (at most 1.1), 21.4 mV at u_channel2 (2284.8, 471.24); ``drop/VSS``: 1.6758 % (at most 1.1), 20.1 mV at u_channel2 (2284.8, 491.4).
+Drop per rail: ``drop/VDD``: 1.4879 % (at most 1.1), 17.9 mV at u_channel2 (2284.8, 509.04); ``drop/VSS``: 1.1954 % (at most 1.1), 14.3 mV at u_channel2 (2284.8, 529.2).

@@ -64,3 +64,8 @@ lib = { slow = "$views/sfc_channel_slow.lib", typical = "$views/sfc_channel_typ.
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are word aligned, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "latch"
+names = ["u_clock_reset.g_channel_gate[0].u_gate.enable_lockup", "u_clock_reset.g_channel_gate[1].u_gate.enable_lockup", "u_clock_reset.g_channel_gate[2].u_gate.enable_lockup", "u_clock_reset.g_channel_gate[3].u_gate.enable_lockup"]
+reason = "scan lockup latches, open while clk is low, on the chain links out of the channel gates' enable registers, which are clocked on an early branch of the tree (flow/ramus_sfc/stitch.tcl); they carry no function data"

@@ -1,7 +1,7 @@
 # ECO scripts, applied in order to the routed database. The repair below is not applied at the
 # top: on the fifteenth closure run it sized 216 drivers, buffered the rest and put 1,478 hold
-# cells, and the incremental global route of the changed nets then ran past ten minutes in maze
-# routing, with and without leaving its overflow to the detailed router.
+# cells, and the incremental global route of the changed nets then ran in maze routing for over ten
+# minutes, and for over six when it left its overflow to the detailed router; both were stopped.
 set eco_scripts {}
 
 # The slew and capacitance repair of the routed database (as at the channel): sign-off's

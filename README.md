@@ -16,104 +16,100 @@ each holding four 512x32 banks.
 The design is not signed off as a whole. The channel is: `signoff run
 signoff/sfc_channel.toml --record` printed SIGNOFF PASS on the layout built
 by the flow of commit f84cd49 from the frozen RTL of commit 3aba4e6, and
-commit 16797e2 records it in `runs/signoff.csv`. The top's last sign-off run
-is still the second pass's (SIGNOFF FAIL, flow 4bc7d0b,
-`runs/second_pass.rst`). This pass's top runs (`runs/closure_third_steps.rst`,
-the seventh to eleventh closure runs, flow of commits 6a3313d to 124f3cb)
-reached global routing with 0 overflow and setup at -0.421 ns (tenth run,
-two endpoints) and -0.814 ns (eleventh run, the tree without non-default
-rules), and none reached detailed routing: every incremental global route
-after a repair (electrical, setup, antenna diodes) ran for more than ten
-minutes in maze routing and was stopped, the eleventh run's first antenna
-round after more than twenty minutes when this pass landed. The picture above is the second pass's top; the
-signed-off channel is in `runs/sfc_channel_final.png`, with its worst setup
-and hold paths in `runs/sfc_channel_worst_paths.txt`. Earlier records are
-`runs/closure_first_steps.rst` and `runs/closure_second_steps.rst`.
+commit 16797e2 records it in `runs/signoff.csv`. The top was routed for the
+first time since the second pass: the fifteenth closure run (flow of commit
+47e5942, `runs/closure_fourth_steps.rst`) reached GDS, and `signoff run
+signoff/ramus_sfc.toml --record` on it printed **SIGNOFF OPEN**: 26 checks
+pass (DRC 0, LVS clean, antenna, routing, grid, levels with the signed-off
+channel, structure, crossings, equivalence, gate simulation, mutants,
+power), and slack, electrical, IR drop and port skew stay open, each in
+`signoff/pending` with its figure. The figures below come from that run,
+recorded in `runs/signoff.csv` by the commit that lands this README, and
+from the project's own checks run on the same final netlists and
+extractions. The picture above is that layout; its worst paths are in
+`runs/ramus_sfc_worst_paths.txt`, the channel's in
+`runs/sfc_channel_worst_paths.txt`.
 
 What this pass changed and what it gained, on the top:
 
-- the port strip along the south edge takes only the 131 port buffers of
-  the south pins. With registers there, the tree builder drove them from
-  leaf buffers in the band, and global routing took those leaf nets 4 mm
-  round the die's west edge on Metal2 and Metal3 (0.72 pF, 3.7 ns of clock
-  slew), since the router keeps a leaf clock net on the signal layers;
-- the tree's target is the 90% quantile of the top's register arrivals
-  rather than the partitions' mean, since delay cells can only make a
-  register later. The registers' spread at the slow corner fell from
-  1.06 ns to 0.58 ns (4.88 to 5.46 ns), and hold repair from 603 and 1,391
-  cells (slow, fast) to 336 and 1,157;
-- `aclk`'s balance chain could be taken out by its own last round, which
-  left `aclk`'s registers 3.8 ns early and filled the crossing paths with
-  delay cells (setup -4.69 ns at global route). The rounds now stop at a
-  length already tried, and the stage fails if no chain is left;
-- the band is sized for 80% of its cells and NC takes the rest of the
-  fenced area: hold repair puts most of its cells in NC, which reached 87%
-  and failed legalizing at global route;
-- the electrical repair after global routing works on placement estimates:
-  on global-route parasitics it maze-routes each repeater's nets before the
-  next and ran past 40 minutes. Global routing now converges on the same
-  tree with 0 overflow after 59 extra iterations, and on a copy of the
-  routed database the repair left 4 slew misses and setup at +0.521 ns
-  (-0.956 ns before it);
-- the supply buses are drawn as two bars with a gap for the kit's slit rule
-  on TopMetal1 (Slt.c.TM1, 30 um). A DRC run of the grid alone on a clipped
-  north strip of the tenth run found none of the second pass's 2,252 faults
-  and 2 slit faults at VSS taps beside 28 um straps; with the taps on one
-  bar, the same run on the eleventh run's grid finds no grid fault;
-- the reset ports have an input delay, so the placement gate's check finds
-  the synchronizers' first stages constrained (the gate passes on the tenth
-  run's placement);
-- the channel's timing views are written from each corner's extraction, and
-  the top now reads the channel's typical view too (its typical corner had
-  lost the 16 `scan_out` arcs);
-- the hand-off obstructs only the L up to TopMetal1, leaves the taps open,
-  carries SPEF at each corner and mode SDCs written by the tool from the
-  final layout, and a check of the set (`scripts/check_handoff.py`);
-- the stuck-at model and the scan table know the lockup latches.
+- one global route after the repairs on placement estimates, and no
+  incremental global route before detailed routing: every incremental route
+  of the third steps had stalled in maze routing;
+- the cause of those stalls and of the 34-minute global routes: the south
+  pins' register-interface and test nets had too few vertical tracks in the
+  36 um plain channel and over the south partitions, where the stock flow
+  holds back 15% of Metal4 and TopMetal1, and ran round SW's west edge, 4.3
+  to 4.7 mm for 1.14 mm of height (404 slew misses at global route). With
+  no reserve on Metal4 and TopMetal1 at the top, global routing converges
+  with 0 overflow in about a minute, the sampled south nets run 1.2 to
+  1.7 mm, and the antenna repair at global route takes 13 minutes for five
+  rounds instead of stalling;
+- the routed layout passes sign-off's DRC (0 faults; the second pass had
+  2,252 in the north-edge grid), no clock pin breaks the slew limit, and the
+  drop fell from 1.784% and 1.676% to 1.488% (VDD) and 1.195% (VSS) with the
+  35 um buses;
+- the four lockup latches are listed under `[[allow]]` with their reason;
+- a hold ECO for the routed layout (endpoints listed one corner a session
+  from the routed extraction, delay cells within the slow corner's setup
+  room) joined the slew and capacitance ECO. On the top it is not applied:
+  with 1,478 hold cells and the sizing of the band's drivers, its incremental
+  global route ran past six to ten minutes in maze routing, twice.
 
-The analyses of the mission ran on the best final layouts there are: the
-signed-off channel and the second pass's top (which has no lockup latches).
-All passed: scan shift at 25 MHz through the 4 channel chains (943 to 944
-flops) and the 16 top chains (1,088 to 1,090), four-state reset, the
-memory BIST on the gate-level netlists (pin-started march 10,273 cycles,
-register-started 10,265, each of the 16 lanes failed alone with only its
-own flag), workload power (below) and stuck-at coverage (97.36% channel,
-98.25% top).
+The project's own checks on the final netlists of both levels (the
+signed-off channel and the fifteenth run's top), this pass: scan shift at
+25 MHz through the 4 channel chains (943 to 944 flops) and the 16 top chains
+(1,088 to 1,090) PASS; four-state reset PASS; memory BIST on the gate-level
+netlists PASS (pin-started march 10,273 cycles, register-started 10,265,
+each of the 16 lanes failed alone with only its own flag); workload power
+PASS (389.76 mW full load, read 14.6%, idle standard cells 3.0%); stuck-at
+coverage 97.36% (channel) and 98.26% (top); hand-off set PASS for both
+levels (`make handoff`); flat timing FAIL, with the top's own slack (setup
+-2.218 ns, hold -1.005 ns at the slow corner and -0.301 ns at the fast
+one); the paths that cross a partition's boundary read setup -0.094 ns
+(slow) and hold +0.016 ns (fast).
 
 Closed:
 
 - the channel: SIGNOFF PASS, 29 checks, setup +0.062 ns (slow) and hold
   +0.003 ns (fast) in func, shift and mbist, drop 0.065%, DRC 0, LVS clean,
   antenna 0, 27 of 30 mutants, 91.16 mW at full load;
+- the top's DRC, LVS, antenna, clock slew, structure and levels checks, and
+  its placement gate;
 - every flip-flop of both levels is on a scan chain; off the chains are only
   the clock gates' latches, the banks and the four lockup latches
-  (`make scan-table`, `doc/test.rst`);
-- the top's placement gate (the reset ports without input delay).
+  (`make scan-table`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and, for slack, the three
+attempts that did not close it:
 
-- the top: no run of this pass has been routed in detail, since the
-  incremental global routes of the repairs stall (next: the antenna diodes
-  of the last full route only, and no other incremental route at the top),
-  so the second pass's sign-off figures stand (setup -1.093 ns, hold -3.306 ns, 336 slew
-  and 31 capacitance misses, drop 1.784% and 1.676%, port skew, one clock
-  pin's slew, 2,252 DRC faults, levels);
-- flat timing of the whole block fails on the second-pass layouts;
-- the hand-off, corners table and datasheet of the final top.
+- the top's slack: setup -2.218 ns at the slow corner (118 endpoints; the
+  band's long wires driven by single-strength repeaters that the placement
+  estimates sized), hold -1.005 ns slow, -0.564 ns typical, -0.301 ns fast
+  (466 to 476 endpoints, mostly scan links from the ungated event registers
+  into the registers behind the top's clock gate);
+- the top's electrical limits: 527 slew misses at the slow corner (worst
+  2.613 ns) and one capacitance miss (680.6 fF);
+- the top's drop: VDD 1.488% and VSS 1.195% against 1.1%;
+- port skew 0.605 ns against 0.5 ns (2 of 366 port registers);
+- flat timing, which fails with the top's slack;
+- release 1.0 is not cut: the top is not signed off, and no release run of
+  `make signoff` from a clean clone has been made.
 
 Known weaknesses, found by the runs and reviews:
 
-- at the fast corner the top's registers spread over 0.8 ns: the delay
-  cells that bring early subtrees to the target shrink more from the slow
-  corner to the fast one than the long, wire-dominated branches, so the
-  hold repair at the fast corner still takes about 1,150 cells, most on
-  the event registers' data and scan inputs;
+- every incremental global route on the top stalls in maze routing, with
+  the routed ECO's changes counted against the detailed routes' usage; the
+  top's repairs therefore see only placement estimates, and what the route
+  shows (long wires, the tree's spread) is not mended;
+- the electrical repair on estimates put a repeater (`wire10438`) on the
+  event registers' clock net, and their branch arrives 0.48 ns before the
+  gated registers they feed by scan at the fast corner;
+- at the fast corner the top's registers spread over 0.8 ns after the tree
+  (the delay cells that bring early subtrees to the target shrink more from
+  the slow corner to the fast one than the long, wire-dominated branches);
 - the hold repair at the fast corner sees only that corner's setup;
-- the event input registers at the top of NC are the latest of the tree
-  (5.46 ns against a target of 5.07 ns at the slow corner);
 - the update gates save no power in any of the three workloads, and the
-  bank port enables 0.01 mW at most; the top's clock network takes the same
-  14 mW in the read workload as at full load;
+  bank port enables 0.01 mW at most;
 - three memory BIST fault marches (stuck bits on port A and on port B, and
   channel 2 lane 1) are judged by the bench's own error lines, not by the
   script's per-lane flags;
@@ -132,27 +128,32 @@ Known weaknesses, found by the runs and reviews:
   output stops the shift;
 - the hand-off check tests files for presence only, and TopMetal2 access to
   the taps has not been routed by a chip flow;
+- the channel's corner extractions and views were written again by several
+  make runs of this pass (with the same content); the cause is not found,
+  so two make commands on the same build should not run at once;
 - the IR map is drawn over the extent of the supply terminals, not the die.
 
 ## Targets and results
 
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
-f84cd49, RTL 3aba4e6); top figures and the power rows from the second pass
-(flow 4bc7d0b, RTL 3aba4e6).
+f84cd49, RTL 3aba4e6); top figures from the sign-off run on the fifteenth
+closure run's layout (flow 47e5942, RTL 3aba4e6), recorded in
+`runs/signoff.csv` by the commit that lands this README; power rows from
+`make power-breakdown` on the same final netlists.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup -1.093 ns, hold -3.306 ns | `signoff run` |
+| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup -2.218 ns, hold -1.005 ns (open) | `signoff run` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
 | Size | 16,000 and 10,000 cells | 17,780 cells at synthesis | 5,189 of the top's own at synthesis | `signoff run` (size) |
-| Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 59.6% fences after placement | `make *-check-floorplan`, `signoff run` |
+| Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 58.7% in global placement | `make *-check-floorplan`, flow log |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-check-floorplan` |
-| Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.784%, VSS 1.676% | `signoff run` (ir) |
-| Full-load power | reference | 91.16 mW a channel | 387.13 mW (own script; sign-off 389.9 mW) | `signoff run`, `make power` |
-| Read-workload power with SRAMs | at most 35% of full load | | 14.2% | `make power` |
-| Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
-| DRC, LVS, antenna | none | 0, clean, 0 | 2,252 (north-edge grid), LVS clean, antenna 0 | `signoff run` |
+| Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.488%, VSS 1.195% (open) | `signoff run` (ir) |
+| Full-load power | reference | 91.16 mW a channel | 389.76 mW (own script; sign-off 392.37 mW) | `signoff run`, `make power-breakdown` |
+| Read-workload power with SRAMs | at most 35% of full load | | 14.6% | `make power-breakdown` |
+| Idle standard-cell power | at most 15% of full load | | 3.0% | `make power-breakdown` |
+| DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
@@ -161,51 +162,52 @@ f84cd49, RTL 3aba4e6); top figures and the power rows from the second pass
 |---|---|---|
 | Core clock, register clock | `clk` 115 MHz (8.695 ns), `aclk` half of it, aligned on every other `clk` edge | constraints |
 | Outline | L in a 4,569.12 x 2,284.56 um box, 8.70 mm2, notch 1,523.04 x 1,142.28 um | `make ramus_sfc-check-floorplan` |
-| Cells and memories | 17,780 cells a channel and 5,189 of the top's own at synthesis; 16 two-port SRAMs of 512x32 | `signoff run` (size), second pass |
-| Sample rate, latency | one sample every 8 cycles a channel; 17 cycles from strobe to corrected sample | bench `full_load` |
-| Power at the typical corner | 387.14 mW full load (146.61 mW in the SRAMs), 54.86 mW read, 6.14 mW idle | `make power-breakdown` on the signed-off channel and the second pass's top, this pass |
-| Static IR drop at full load | channel 0.065%; top VDD 1.784%, VSS 1.676% (open) | channel sign-off at 16797e2; top second pass |
+| Cells and memories | 17,780 cells a channel and 5,189 of the top's own at synthesis; 16 two-port SRAMs of 512x32 | `signoff run` (size) |
+| Sample rate, latency | one sample every 8 cycles a channel; 17 cycles from strobe to corrected sample | bench `full_load`, `make bench-figures` |
+| Power at the typical corner | 389.76 mW full load (146.61 mW in the SRAMs), 57.03 mW read, 7.20 mW idle | `make power-breakdown`, signed-off channel and fifteenth-run top, this pass |
+| Static IR drop at full load | channel 0.065%; top VDD 1.488%, VSS 1.195% (open) | sign-off runs of both levels |
 | Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, this pass |
 | Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, this pass |
-| Stuck-at coverage of the scan capture model | 97.36% channel, 98.25% top | `make atpg`, this pass |
+| Stuck-at coverage of the scan capture model | 97.36% channel, 98.26% top | `make atpg`, this pass |
 
 Workload power by class, in mW, at the typical corner with the typical
-extraction (`make power-breakdown`, signed-off channel and second-pass top):
+extraction (`make power-breakdown` on the signed-off channel and the
+fifteenth run's top, this pass):
 
 | Workload | Clock network | Sequential | Combinational | SRAMs | Leakage | Total |
 |---|---|---|---|---|---|---|
-| full load | 97.77 | 112.85 | 29.88 | 146.61 | 0.04 | 387.14 |
-| read | 31.54 | 17.45 | 5.76 | 0.06 | 0.04 | 54.86 |
-| idle | 4.27 | 1.84 | 0.00 | 0.00 | 0.04 | 6.14 |
+| full load | 98.94 | 113.01 | 31.17 | 146.61 | 0.04 | 389.76 |
+| read | 32.70 | 17.57 | 6.66 | 0.07 | 0.04 | 57.03 |
+| idle | 5.32 | 1.85 | 0.00 | 0.00 | 0.04 | 7.20 |
 
 Taking one kind of clock gate out adds, at full load, read and idle: the
-channel gates 0, 0 and 13.51 mW; the top logic's gate 0, 0 and 15.11 mW; the
-lane gates 0, 100.95 and 0 mW; the register-bank gates 22.73, 23.02 and 0 mW;
-every clock gate 22.73, 139.16 and 189.87 mW. The update gates and the bank
-port enables save 0.01 mW or less. Of the 240.5 mW in standard cells at full
-load, 97.8 mW is the clock network and 112.9 mW the registers themselves,
-for 3,775 flip-flops a channel and 2,323 at the top.
+channel gates 0, 0 and 13.62 mW; the top logic's gate 0, 0 and 15.08 mW; the
+lane gates 0, 100.95 and 0 mW; the register-bank gates 22.76, 23.05 and 0 mW;
+every clock gate 22.76, 139.20 and 190.02 mW. The update gates save nothing
+and the bank port enables 0.01 mW at most. Of the 243.15 mW in standard
+cells at full load, 98.9 mW is the clock network and 113.0 mW the registers
+themselves, for 3,775 flip-flops a channel and 2,323 at the top; the top's
+own logic takes 25.4 mW.
 
 ### Corners
 
-Worst setup and hold slack of each mode at each corner, from the channel's
-sign-off run recorded at commit 16797e2 (extraction at each corner's RC, one
-corner a session). The top and flat timing have no figures from this pass's
-layouts; the second pass's are in `runs/second_pass.rst`.
+Worst setup and hold slack of each mode at each corner (`make
+corners-table`): the channel's sign-off run recorded at commit 16797e2, the
+top's sign-off run on the fifteenth closure run's layout, and flat timing of
+both final netlists (`make flat-timing`, extraction at each corner's RC, one
+corner a session). In ns.
 
-| Level | Mode | Corner | Setup (ns) | Hold (ns) |
-|---|---|---|---|---|
-| `sfc_channel` | func | slow | +0.062 | +0.130 |
-| `sfc_channel` | func | typical | +3.438 | +0.061 |
-| `sfc_channel` | func | fast | +4.723 | +0.003 |
-| `sfc_channel` | shift | slow | +26.542 | +0.130 |
-| `sfc_channel` | shift | typical | +27.800 | +0.061 |
-| `sfc_channel` | shift | fast | +28.528 | +0.003 |
-| `sfc_channel` | mbist | slow | +0.062 | +0.130 |
-| `sfc_channel` | mbist | typical | +3.438 | +0.061 |
-| `sfc_channel` | mbist | fast | +4.723 | +0.003 |
-| `ramus_sfc` | every mode | every corner | not run on this pass's layout (see the status) | |
-| flat | every mode | every corner | not run on this pass's layouts | |
+| Level | Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
+|---|---|---|---|---|---|---|---|
+| `sfc_channel` | func | +0.062 | +3.438 | +4.723 | +0.130 | +0.061 | +0.003 |
+| `sfc_channel` | shift | +26.542 | +27.800 | +28.528 | +0.130 | +0.061 | +0.003 |
+| `sfc_channel` | mbist | +0.062 | +3.438 | +4.723 | +0.130 | +0.061 | +0.003 |
+| `ramus_sfc` | func | -2.218 | +1.268 | +2.299 | -1.005 | -0.564 | -0.301 |
+| `ramus_sfc` | shift | +13.221 | +16.041 | +17.639 | -1.005 | -0.564 | -0.301 |
+| `ramus_sfc` | mbist | -2.218 | +1.268 | +2.299 | -1.005 | -0.564 | -0.301 |
+| flat | func | -2.218 | +1.352 | +2.370 | -1.005 | -0.564 | -0.301 |
+| flat | shift | +13.221 | +15.988 | +17.524 | -1.005 | -0.564 | -0.301 |
+| flat | mbist | -2.218 | +1.352 | +2.370 | -1.005 | -0.564 | -0.301 |
 
 ## Using the repository
 
