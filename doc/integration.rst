@@ -11,12 +11,12 @@ with the RTL. The block routes its signals and its own supply grid on Metal1
 to TopMetal1, so the chip has TopMetal2 over it.
 
 The block is not signed off as a whole. Each of its four partitions
-(``sfc_channel``) passes sign-off, but the top's last sign-off run is the
-second pass's, which failed, and the top has not been routed with the flow
-changes made since (the README, Status). The top's figures below are
-therefore constraints, positions set by the floorplan script, or figures of
-the second pass or of the closure runs, and each is named as such. Known
-limitations lists what is still open.
+(``sfc_channel``) passes sign-off; the top's sign-off run on the layout of
+the fifteenth closure run reads SIGNOFF OPEN, with slack, electrical limits,
+drop and port skew open (the README, Status). The top's figures below are
+constraints, positions set by the floorplan script, or figures of that run
+or of earlier runs, and each is named as such. Known limitations lists what
+is still open.
 
 Pins
 ----
@@ -375,8 +375,9 @@ arcs.
      - 2.208
 
 Sign-off holds the port registers of each clock within 0.5 ns of their
-mean arrival (the run record of the second pass, section Sign-off of the
-top). The second pass missed it (see Known limitations).
+mean arrival. The fifteenth closure run's top misses it by 0.105 ns on two
+of 366 port registers of ``clk`` (``u_tracker.age[120]`` at 5.416 ns, mean
+4.811 ns at the slow corner; see Known limitations).
 
 Resets
 ------
@@ -566,23 +567,22 @@ grid up to the taps, and the project has no figure for that share.
      - Value
      - Source
    * - Drop in the top, ``VDD``
-     - 1.784% (21.4 mV), limit 1.1%, open
-     - the README's targets table, second pass
+     - 1.488% (17.9 mV), limit 1.1%, open
+     - the README's targets table, fifteenth closure run
    * - Drop in the top, ``VSS``
-     - 1.676% (20.1 mV), limit 1.1%, open
-     - the README's targets table, second pass
+     - 1.195% (14.3 mV), limit 1.1%, open
+     - the README's targets table, fifteenth closure run
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 387.13 mW (389.9 mW by sign-off's own count)
-     - the README's targets table, second pass
+     - 389.76 mW (392.37 mW by sign-off's own count)
+     - the README's targets table, fifteenth closure run
 
-Both top figures are from the second pass's 12 um buses and sit at
-``u_channel2``. Most of that drop is the spreading along the two buses from
-the five taps (the run record of the second pass, section Top grid). The
-35 um buses of the current flow have not been through sign-off, so the top's
-drop is open. At the typical corner's 1.2 V the full-load current is about
+Both top figures are from the 35 um buses of the current flow and sit at
+``u_channel2``; the second pass's 12 um buses read 1.784% and 1.676%, most
+of it the spreading along the buses from the five taps (the run record of
+the second pass, section Top grid). At the typical corner's 1.2 V the full-load current is about
 0.32 A.
 
 Views
@@ -643,28 +643,21 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top is not signed off. Its last sign-off run, the second pass's, read
-  setup -1.093 ns and hold -3.306 ns, 336 slew and 31 capacitance misses on
-  the register-interface and test nets from the south edge, a drop of 1.784%
-  and 1.676%, port skew of 0.612 ns against 0.5 ns (``mbist_done``), one
-  clock pin's slew and 2,252 DRC faults at the north edge, where the buses,
-  jumpers and taps are drawn (32 of them are taps off the 5 nm grid). The
-  changes of this pass are meant for these, but the top has not been routed
-  with them. The last closure run reached global routing and repair at
-  -1.241 ns, limited by ``aclk``'s leaf nets into the south port strip.
-- Flat timing of the whole block fails on the second-pass layouts.
-- The top's placement gate finds ``rst_n`` and ``aresetn`` without an input
-  delay. They are bounded instead (see Port budgets), and sign-off's
-  constraint check passes in every mode.
-- The event input registers at the top of the NC column arrive about
-  0.75 ns after the tree's target, and the event ports are among the second
-  pass's hold misses.
-- Hold at the fast corner still takes 800 to 1,250 delay cells at the top.
-- The south-edge nets have no buffer site between the port strip and the
-  spine band and cross SW and SC on TopMetal1.
+- The top is not signed off. Its sign-off run on the fifteenth closure
+  run's layout reads setup -2.218 ns at the slow corner (118 endpoints, the
+  band's long wires driven by repeaters sized on placement estimates), hold
+  -1.005 ns at the slow corner and -0.301 ns at the fast one (about 470
+  endpoints, most of them data and scan inputs of the tracker's registers), 527 slew misses and one
+  capacitance miss, a drop of 1.488% and 1.195%, and port skew of 0.605 ns.
+  DRC, LVS, antenna and the other checks pass. The routed ECO that would
+  size the drivers and add hold cells is not applied at the top, since its
+  incremental global route stalls.
+- Flat timing of the whole block fails with the top's own slack; the paths
+  across a partition's boundary read setup -0.094 ns at the slow corner and
+  hold +0.016 ns at the fast one.
+- The tracker's registers at the top of the NC column carry most of the
+  hold misses; the worst is a scan link from an event register on the
+  ungated branch into one behind the top's clock gate.
 - The stuck-at coverage counts the chain test as detecting the shift path,
-  its patterns have not been simulated on the gate-level netlists, and the
-  lockup latches are not yet in its model.
-- The channel's timing views come from the flow's nominal extraction, not
-  from each corner's RC, and the top's views are built on them.
+  and its patterns have not been simulated on the gate-level netlists.
 - The IR map is drawn over the extent of the supply terminals, not the die.

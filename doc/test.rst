@@ -239,8 +239,9 @@ fault are kept.
 Results
 -------
 
-The run was made with ``make scan-table atpg`` on the second-pass layouts,
-one level after the other on one core each.
+The run was made with ``make scan-table atpg`` on the final layouts of this
+pass (the signed-off channel, and the fifteenth closure run's top with its
+four lockup latches), one level after the other on one core each.
 
 .. list-table::
    :header-rows: 1
@@ -250,44 +251,48 @@ one level after the other on one core each.
      - ``ramus_sfc``
    * - Faults (collapsed, of all)
      - 107,836 of 164,216
-     - 44,346 of 71,024
+     - 44,548 of 77,214
    * - Detected by random patterns
      - 77,896
-     - 26,494
+     - 26,583
    * - Detected by SAT patterns
      - 91
-     - 988
+     - 1,005
    * - Detected by the chain test
      - 16,806
-     - 10,392
+     - 10,478
    * - Redundant (at a held value)
      - 10,475 (9,332)
-     - 5,798 (5,121)
+     - 5,809 (5,064)
    * - Blocked
      - 2,568
-     - 674
+     - 669
    * - Aborted
      - 0
      - 0
+   * - Shift timing
+     - 0
+     - 4
    * - Patterns kept
      - 2,020
-     - 572
+     - 579
    * - Coverage
      - 97.36%
-     - 98.25%
+     - 98.26%
    * - Fault coverage
      - 87.90%
-     - 85.41%
+     - 85.45%
    * - Run time
-     - 26 s
-     - 15 s
+     - 22 s
+     - 14 s
 
-Without the chain test's share the coverage of the capture cycle alone is
-96.81% for the channel and 97.61% for the top.
+Without the chain test's share the coverage of the capture cycle alone was
+96.81% for the channel and 97.61% for the top on the second-pass layouts;
+it has not been worked out again for this pass's top.
 
 Most redundant faults are held at their stuck value in test mode. These
 are the tie cells' outputs at their own value (4,310 in the channel, 2,003
-at the top), ``SCE`` stuck-at-0 on every scan flip-flop, which ``scan_en``
+at the top on the second-pass layout), ``SCE`` stuck-at-0 on every scan flip-flop, which ``scan_en``
 holds at 0 in capture, and the buffers of the nets that test mode holds
 (1,233 and 781 faults). The inputs of the clock tree's dummy loads (426 and
 220) have no path to anything. Of the channel's blocked faults, 2,178 are

@@ -85,8 +85,8 @@ attempts that did not close it:
 - the top's slack: setup -2.218 ns at the slow corner (118 endpoints; the
   band's long wires driven by single-strength repeaters that the placement
   estimates sized), hold -1.005 ns slow, -0.564 ns typical, -0.301 ns fast
-  (466 to 476 endpoints, mostly scan links from the ungated event registers
-  into the registers behind the top's clock gate);
+  (466 to 476 endpoints, most of them at the tracker's registers: 185 data
+  and 161 scan inputs of the 491 on the flow's fast-corner list);
 - the top's electrical limits: 527 slew misses at the slow corner (worst
   2.613 ns) and one capacitance miss (680.6 fF);
 - the top's drop: VDD 1.488% and VSS 1.195% against 1.1%;
