@@ -73,8 +73,9 @@ Closed:
 - the channel: SIGNOFF PASS, 29 checks, setup +0.062 ns (slow) and hold
   +0.003 ns (fast) in func, shift and mbist, drop 0.065%, DRC 0, LVS clean,
   antenna 0, 27 of 30 mutants, 91.16 mW at full load;
-- the top's DRC, LVS, antenna, clock slew, structure and levels checks, and
-  its placement gate;
+- the top's DRC, LVS, antenna, clock slew, structure and levels checks in
+  sign-off, and its placement gate (`make ramus_sfc-report`, passed on the
+  fifteenth closure run's placement);
 - every flip-flop of both levels is on a scan chain; off the chains are only
   the clock gates' latches, the banks and the four lockup latches
   (`make scan-table`, `doc/test.rst`).
