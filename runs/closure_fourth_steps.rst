@@ -279,6 +279,18 @@ the rewriting is not found; the corner extractions now keep their digest
 (make had deleted it as an intermediate file), and two make commands on one
 build should not run at once.
 
+A trial of the other way round
+------------------------------
+
+A working script outside the repository applied the same ECO edits to the
+fifteenth run's routed database (216 drivers sized, 103 buffered, 1,478 hold
+cells at 686 endpoints, legalized with the wire length estimate up 22%) and
+then routed every signal net again from a fresh global route, with no
+incremental route. That global route needed more than 59 extra iterations
+(about ten minutes) where the run's own had needed 17 (70 s), and the trial
+was stopped there, before any timing could be read. The cells the ECO adds
+crowd the routes as much as the incremental route found.
+
 Where this leaves the top
 -------------------------
 
@@ -287,6 +299,7 @@ the band's long wires and the tree's spread after routing. The repairs run
 on placement estimates, and every change after routing stalls in the
 incremental global route over the detailed routes. The next steps are an
 ECO that routes its changed nets from guides written for them alone (no
-incremental route), or a detailed route of the whole level after a fresh
-global route of the repaired placement, and a clock tree that takes the
-event registers' branch through the top's gate level.
+incremental route), or fewer cells to place: a clock tree that brings the
+tracker's registers and the event registers that feed them to one arrival
+(most hold misses are there), and repeaters sized for the routed lengths of
+the band's long wires before the route rather than after it.
