@@ -74,6 +74,24 @@ proc pin_location {pin} {
   return [list $x $y]
 }
 
+# one new cell of the master before the load pins, at x y in um; returns the new instance
+proc insert_one {master loads x y cell_name net_name} {
+  set block [ord::get_db_block]
+  set existing [lmap item [$block getInsts] {$item getName}]
+  insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+    -buffer_name $cell_name -net_name $net_name
+  set added {}
+  foreach item [$block getInsts] {
+    if {[string match $cell_name* [$item getName]] && [$item getName] ni $existing} {
+      lappend added $item
+    }
+  }
+  if {[llength $added] != 1} {
+    utl::error FLW 136 "Expected one new $master before [llength $loads] pins, found [llength $added]."
+  }
+  return [lindex $added 0]
+}
+
 # The routed database's extraction, written by a session of its own (eco_extract.tcl):
 # extract_parasitics rewrites every wire of the database it runs on and drops the router's area
 # patches, so it never runs in the session that saves the ECO.
@@ -173,19 +191,7 @@ dict for {name driver} $to_buffer {
     set x [expr {($dx + $nx) / 2}]
     set y [expr {($dy + $ny) / 2}]
   }
-  set existing [lmap item [$block getInsts] {$item getName}]
-  insert_buffer -buffer_cell $eco_buffer_cell -load_pins $moved -location [list [um $x] [um $y]] \
-    -buffer_name eco_buffer -net_name eco_net
-  set added {}
-  foreach item [$block getInsts] {
-    if {[string match eco_buffer* [$item getName]] && [$item getName] ni $existing} {
-      lappend added $item
-    }
-  }
-  if {[llength $added] != 1} {
-    utl::error FLW 136 "Expected one new buffer on $name, found [llength $added]."
-  }
-  set buffer [lindex $added 0]
+  set buffer [insert_one $eco_buffer_cell $moved [um $x] [um $y] eco_buffer eco_net]
   utl::info FLW 137 "Buffered [llength $moved] of [llength $loads] loads of $name with [$buffer getName]."
   lappend changed_insts [$buffer getName]
   lappend changed_nets {*}[net_names_of $buffer]
@@ -242,19 +248,7 @@ if {[info exists eco_hold_cell]} {
     }
     lassign [pin_location $pin] x y
     for {set index 0} {$index < $cells} {incr index} {
-      set existing [lmap item [$block getInsts] {$item getName}]
-      insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
-        -location [list [um $x] [um $y]] -buffer_name eco_hold -net_name eco_hold_net
-      set added {}
-      foreach item [$block getInsts] {
-        if {[string match eco_hold* [$item getName]] && [$item getName] ni $existing} {
-          lappend added $item
-        }
-      }
-      if {[llength $added] != 1} {
-        utl::error FLW 157 "Expected one new hold cell at $name, found [llength $added]."
-      }
-      set cell [lindex $added 0]
+      set cell [insert_one $eco_hold_cell [list $pin] [um $x] [um $y] eco_hold eco_hold_net]
       lappend changed_insts [$cell getName]
       lappend changed_nets {*}[net_names_of $cell]
     }
