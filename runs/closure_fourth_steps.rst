@@ -291,6 +291,13 @@ incremental route. That global route needed more than 59 extra iterations
 was stopped there, before any timing could be read. The cells the ECO adds
 crowd the routes as much as the incremental route found.
 
+The channel's stages were not run again for these flow changes, which are
+inactive at the channel or repeat its commands in the same order. The
+channel's ECO stage was run once on a copy of its build with the final
+``flow/lib/eco_repair.tcl`` and ``flow/lib/eco_hold_list.tcl``: its
+``6_final.def``, ``6_final.v`` and ECO report are byte for byte those of the
+signed-off layout (5 cells and 14 nets changed, 0 other cells moved).
+
 Where this leaves the top
 -------------------------
 
