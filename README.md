@@ -24,9 +24,10 @@ pass (DRC 0, LVS clean, antenna, routing, grid, levels with the signed-off
 channel, structure, crossings, equivalence, gate simulation, mutants,
 power), and slack, electrical, IR drop and port skew stay open, each in
 `signoff/pending` with its figure. The figures below come from that run,
-recorded in `runs/signoff.csv` by the commit that lands this README, and
-from the project's own checks run on the same final netlists and
-extractions. The picture above is that layout; its worst paths are in
+recorded in `runs/signoff.csv` at commit 61cc71d, and from the project's own
+checks run on the same final netlists and extractions. The flow's later
+edits change no stage's result (the top applies no ECO, and the channel's
+ECO stage rerun with the final scripts gives its layout byte for byte). The picture above is that layout; its worst paths are in
 `runs/ramus_sfc_worst_paths.txt`, the channel's in
 `runs/sfc_channel_worst_paths.txt`.
 
@@ -41,8 +42,8 @@ What this pass changed and what it gained, on the top:
   holds back 15% of Metal4 and TopMetal1, and ran round SW's west edge, 4.3
   to 4.7 mm for 1.14 mm of height (404 slew misses at global route). With
   no reserve on Metal4 and TopMetal1 at the top, global routing converges
-  with 0 overflow in about a minute, the sampled south nets run 1.2 to
-  1.7 mm, and the antenna repair at global route takes 13 minutes for five
+  with 0 overflow in about a minute, eight of nine sampled south nets run
+  1.2 to 1.7 mm, and the antenna repair at global route takes 13 minutes for five
   rounds instead of stalling;
 - the routed layout passes sign-off's DRC (0 faults; the second pass had
   2,252 in the north-edge grid), no clock pin breaks the slew limit, and the
@@ -139,7 +140,7 @@ Known weaknesses, found by the runs and reviews:
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
 f84cd49, RTL 3aba4e6); top figures from the sign-off run on the fifteenth
 closure run's layout (flow 47e5942, RTL 3aba4e6), recorded in
-`runs/signoff.csv` by the commit that lands this README; power rows from
+`runs/signoff.csv` at commit 61cc71d; power rows from
 `make power-breakdown` on the same final netlists.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
