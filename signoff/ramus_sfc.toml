@@ -16,8 +16,8 @@ gds = "build/ramus_sfc/6_final.gds"
 [power]
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-sources.VDD = [["TopMetal1", 456.912, 2271.81], ["TopMetal1", 1370.736, 2271.81], ["TopMetal1", 2284.56, 2271.81], ["TopMetal1", 3198.384, 2271.81], ["TopMetal1", 4112.208, 2271.81]]
-sources.VSS = [["TopMetal1", 456.912, 2225.31], ["TopMetal1", 1370.736, 2225.31], ["TopMetal1", 2284.56, 2225.31], ["TopMetal1", 3198.384, 2225.31], ["TopMetal1", 4112.208, 2225.31]]
+sources.VDD = [["TopMetal1", 456.912, 2270.435], ["TopMetal1", 1370.736, 2270.435], ["TopMetal1", 2284.56, 2270.435], ["TopMetal1", 3198.384, 2270.435], ["TopMetal1", 4112.208, 2270.435]]
+sources.VSS = [["TopMetal1", 456.912, 2213.31], ["TopMetal1", 1370.736, 2213.31], ["TopMetal1", 2284.56, 2213.31], ["TopMetal1", 3198.384, 2213.31], ["TopMetal1", 4112.208, 2213.31]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -30,7 +30,11 @@ set clock_max_layer TopMetal1
 # repair after the tree
 set setup_margin 0.05
 set hold_margin_tree 0.05
-set hold_margin_route 0.05
+# The routed extraction reads hold up to 0.16 ns worse than the last global route: the sixteenth
+# run's -0.119 ns on that route became -0.276 ns at the slow corner, where the tree's arrivals on a
+# global route are within 0.17 ns of the routed ones. The misses are port inputs and scan links
+# with setup room, so the repair on the route keeps that much.
+set hold_margin_route 0.15
 
 # enable registers of the channel gates, by name pattern and the format of their gate's name
 set early_registers {

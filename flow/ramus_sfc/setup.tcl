@@ -47,9 +47,12 @@ set root_gate_pattern {u_clock_reset.*u_icg}
 # shapes added). The VDD bus, which feeds the jumpers, grew by 10 um for the rest, and the
 # sixteenth run read 1.1024% on VDD with it. The seventeenth run, with a 50 um bus and the north
 # row 5 um further south, stalled in the antenna repair on a last global route that left 10 edges
-# overflowing at the band's east neck above the notch; the bus stays at 45 um.
-set outer_bus_width 45.0
-set inner_bus_width 35.0
+# overflowing at the band's east neck above the notch; the buses keep their 80 um together. The
+# sixteenth run's VSS read 1.0068% (at u_channel1) against VDD's 1.1024%, and VDD's extra share is
+# its jumpers under the VSS bus, whose length is that bus's height: 5.5 um go from the VSS bus to
+# the VDD bus, which shortens the jumpers by as much.
+set outer_bus_width 50.5
+set inner_bus_width 29.5
 set bus_edge_gap 2.0
 set bus_gap 4.0
 set jumper_gap 6.0
@@ -97,7 +100,18 @@ set layer_rc {
 # iterations in 99 s, those nets ran 1.2 to 1.7 mm, and 87 slew and capacitance misses were left.
 # Metal2 keeps its reserve for the pin escapes in the band: at 0.4 as well, detailed routing of the
 # thirteenth run had 889 faults after its fourth pass where the twelfth had 13.
-set layer_adjustments {Metal4 0.0 TopMetal1 0.0}
+# The strip above the notch, 86 um between the die's edge and u_channel3, is the only way to that
+# partition's 210 pins, which stand on every Metal2 track over 92 um of its south edge; its
+# horizontal tracks are Metal3's and Metal5's alone. With Metal3 at the common 0.5 and Metal5 at
+# 0.15, 232 nets crossed the strip's west end in the sixteenth run, and its last global route sent
+# others round the whole partition: net8236 (to u_channel3/tbl_wdata[16]) went up NC, east above
+# u_channel3 and down the east margin, 4.48 mm for a span of 1 mm (slew 4.230 ns). Fresh global
+# routes of that run's repaired placement (scratch sessions, 4 threads): Metal3 0.5 and Metal5
+# 0.15, 25 extra iterations in 100 s, 2.738 m, 71 slew and capacitance misses (worst 4.230 ns),
+# setup +0.157 ns; Metal3 0.3, 4 iterations in 11 s, 2.629 m, 23 misses (worst 1.315 ns), setup
+# +0.029 ns; Metal3 0.25 and Metal5 0.05, 4 iterations in 11 s, 2.616 m, 23 misses (worst
+# 1.154 ns), setup +0.237 ns and no partition's input over 1.13 ns.
+set layer_adjustments {Metal3 0.25 Metal4 0.0 Metal5 0.05 TopMetal1 0.0}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
