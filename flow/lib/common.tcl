@@ -257,7 +257,7 @@ proc update_parasitics {report_name} {
     run_global_route $report_name -allow_congestion
     set ::session_routed 1
   } else {
-    utl::error FLW 161 "A second fresh global route in one session ($report_name)."
+    utl::error FLW 165 "A second fresh global route in one session ($report_name)."
   }
 }
 

@@ -383,6 +383,12 @@ if {[llength $changed_insts] == 0} {
     utl::info FLW 144 "Attempt $attempt: [llength [lsort -unique $nets]] nets with wires the router cannot read are routed again."
   }
   set unreadable [lsort -unique $unreadable]
+  # The diodes that antenna repair adds are cells of the ECO, and the nets they join are changed
+  # nets: the eighteenth closure run's ECO left 33 out of its report, and the wire check failed it.
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -ratio_margin 30
@@ -390,6 +396,16 @@ if {[llength $changed_insts] == 0} {
     incr rounds
   }
   check_antennas -report_file $report_dir/6_3_eco_antennas.rpt
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      lappend changed_insts [$inst getName]
+      lappend changed_nets {*}[net_names_of $inst]
+      incr diodes
+    }
+  }
+  set changed_nets [lsort -unique $changed_nets]
+  utl::info FLW 164 "$diodes antenna diodes added by the ECO's routing."
 
   # every changed net with more than one pin has a wire again
   set unrouted {}

@@ -38,6 +38,48 @@ report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 if {$repair_hold} {
   repair_timing -hold -hold_margin $margin -verbose
+  # Scan links that the repair leaves (RSZ-0064): at the nineteenth closure run's fast corner it
+  # inserted and removed buffers for 360 iterations while u_tracker.evt_phase_q[123] and the like
+  # stayed at -0.222 ns, each a scan data pin fed by a register of a gated branch clocked 0.44 ns
+  # before it. A level may name a delay cell (hold_pin_cell) that goes at such a pin, as many as the
+  # margin needs at this corner's delay for a light load (hold_pin_cell_delay). Only scan data
+  # pins get them: their one path is the scan link, whose setup room is most of a cycle in shift.
+  if {[info exists hold_pin_cell]} {
+    set cell_delay [dict get $hold_pin_cell_delay $corner]
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin - 0.001}]] {
+      lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e9}]]
+    }
+    set placed 0
+    foreach item $ends {
+      lassign $item name slack
+      set pin [get_pins $name]
+      if {[get_property $pin lib_pin_name] ne $hold_pin_name} {
+        continue
+      }
+      set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+      set setup [get_property $pin slack_max]
+      if {$setup < $cells * [dict get $hold_pin_cell_delay slow] + $hold_pin_setup_room} {
+        utl::warn FLW 166 [format "%s: %d hold cells wanted, setup %.3f ns; left to the ECO." $name $cells $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell $hold_pin_cell -load_pins [list $pin] \
+          -location [list [um $x] [um $y]] -buffer_name hold_pin_$corner -net_name hold_pin_${corner}_net
+        incr placed
+      }
+      utl::info FLW 167 [format "%s: %d hold cells (%.3f ns)." $name $cells $slack]
+    }
+    utl::info FLW 168 "$placed hold cells at [llength $ends] endpoints' scan data pins."
+  }
   if {[on_route]} {
     # the figures as the repair's incremental routes leave them; the next session routes afresh
     report_worst_slack -min -digits 3

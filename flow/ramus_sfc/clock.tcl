@@ -35,6 +35,12 @@ set hold_margin_tree 0.05
 # global route are within 0.17 ns of the routed ones. The misses are port inputs and scan links
 # with setup room, so the repair on the route keeps that much.
 set hold_margin_route 0.15
+# delay cells at the scan data pins that repair_timing leaves (hold.tcl); delays at a light load
+# as for the routed ECO (eco.tcl), and the setup a pin keeps in that corner's session
+set hold_pin_cell sg13g2_dlygate4sd1_1
+set hold_pin_name SCD
+set hold_pin_cell_delay {slow 0.22 fast 0.08}
+set hold_pin_setup_room 1.0
 
 # enable registers of the channel gates, by name pattern and the format of their gate's name
 set early_registers {
