@@ -26,6 +26,8 @@ adjust_rc -cc_factor $factor -gndc_factor $factor
 set spef $build_dir/6_3_hold_$corner.spef
 write_spef $spef
 read_spef $spef
+reread_constraints
+read_spef $spef
 
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3

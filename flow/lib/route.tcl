@@ -14,9 +14,10 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
   -droute_end_iter 64 -or_seed 42 -verbose 1
 
-# antenna faults left by the router
+# antenna faults left by the router; the nineteenth closure run's top still had 71, 12, 4 and 3
+# nets after each of three rounds, the last three on event port nets into hold cells
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 6} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
     -droute_end_iter 64 -or_seed 42 -verbose 1

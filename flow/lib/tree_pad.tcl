@@ -191,6 +191,23 @@ proc insert_tree_pad {net delay index {moved {}}} {
   if {!$ok} {
     lassign [[$driver getInst] getLocation] x y
   }
+  # Registers taken off a net beside its later branches get their chain among them: placed at the
+  # driver, tree_pad_9_0 of the nineteenth closure run drove two of g_channel[2]'s sample registers
+  # 700 to 800 um away, and their clock slew read 165.5 ps at the typical corner (limit 150).
+  if {[llength $moved] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+      }
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set x [expr {round($sum_x / double([llength $moved]))}]
+    set y [expr {round($sum_y / double([llength $moved]))}]
+  }
   set loads $moved
   if {[llength $loads] == 0} {
     foreach iterm [$net getITerms] {

@@ -30,11 +30,13 @@ set clock_max_layer TopMetal1
 # repair after the tree
 set setup_margin 0.05
 set hold_margin_tree 0.05
-# The routed extraction reads hold up to 0.16 ns worse than the last global route: the sixteenth
-# run's -0.119 ns on that route became -0.276 ns at the slow corner, where the tree's arrivals on a
-# global route are within 0.17 ns of the routed ones. The misses are port inputs and scan links
-# with setup room, so the repair on the route keeps that much.
-set hold_margin_route 0.15
+# The routed extraction reads hold worse than the last global route: the sixteenth run's -0.119 ns
+# on that route became -0.276 ns at the slow corner. In the nineteenth run (margin 0.15 ns) the
+# mean register arrival on the route was 4.720 ns at the slow corner and 4.551 ns on sign-off's
+# extraction, and a capture register of the inputs (g_channel[3].u_distribution.sample[2]) moved
+# the other way, 4.894 to 4.936 ns: 0.21 ns between two registers, and reg-to-reg paths repaired
+# to 0.15 ns on the route missed by up to 0.066 ns. The repair on the route keeps 0.25 ns.
+set hold_margin_route 0.25
 # delay cells at the scan data pins that repair_timing leaves (hold.tcl); delays at a light load
 # as for the routed ECO (eco.tcl), and the setup a pin keeps in that corner's session
 set hold_pin_cell sg13g2_dlygate4sd1_1
