@@ -55,6 +55,9 @@ set early_registers {
 # early-branch links pass lockup latches, so what is left is repaired.
 set repair_hold 1
 set slew_margin 20
+# partition outputs that repair_design leaves within the slew margin get this buffer at the pin
+# (electrical.tcl)
+set partition_output_buffer sg13g2_buf_4
 set cap_margin 30
 
 # the fixed root gates sit against other cells, so the tree is legalized without padding
