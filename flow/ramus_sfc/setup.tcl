@@ -69,6 +69,12 @@ set south_strip_rows 12
 set south_strip_half 250.0
 set port_strip_buffers_only 1
 
+# No sg13g2_buf_1 in repair at the top: on the routed extraction the nets it drove read 1.5 to 1.8
+# times the slew of their global route, where repair_design had judged them (nineteenth closure
+# run: fanout10280, eight scan enables over 213 x 226 um, 0.578 ns on the route and 1.054 ns at
+# sign-off; place8798, seven mux selects, 0.671 and 1.025 ns).
+lappend dont_use_cells sg13g2_buf_1
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
