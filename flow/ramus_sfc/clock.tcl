@@ -54,7 +54,10 @@ set early_registers {
 # global route did not converge with them. The tree now meets its plan (tree_pad.tcl) and the
 # early-branch links pass lockup latches, so what is left is repaired.
 set repair_hold 1
-set slew_margin 20
+# The routed extraction read the slews of weak drivers 1.5 times their global route's (nineteenth
+# closure run: place7769, sg13g2_buf_2 over 1,160 um, 0.764 ns on the route and 1.120 ns at
+# sign-off), so repair aims at 65% of the limit.
+set slew_margin 35
 # partition outputs that repair_design leaves within the slew margin get this buffer at the pin
 # (electrical.tcl)
 set partition_output_buffer sg13g2_buf_4
