@@ -21,15 +21,22 @@ read_constraints $sdc_flow
 # routes is taken after the tree (hold_margin_tree), and after global routing the repair mends
 # what still misses (hold_margin_route). The next session routes from no guides, so the moved
 # cells' nets are not routed again here.
+# a level may give the route margin by corner ({slow 0.25 fast 0.12})
+proc corner_margin {value corner} {
+  if {[llength $value] > 1} {
+    return [dict get $value $corner]
+  }
+  return $value
+}
 set routed [grt::have_routes]
-set margin [expr {$routed ? $hold_margin_route : $hold_margin_tree}]
+set margin [expr {$routed ? [corner_margin $hold_margin_route $corner] : $hold_margin_tree}]
 # A level that balances its tree on global routes (parasitics_on_route) repairs hold on a fresh
 # global route too: on placement estimates the top's tracker registers read up to 0.7 ns from their
 # routed clock arrivals (fifteenth closure run), and the repair mended the wrong endpoints.
 if {[on_route]} {
   route_setup
   update_parasitics ${out_stage}_${corner}_congestion.rpt
-  set margin $hold_margin_route
+  set margin [corner_margin $hold_margin_route $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -35,8 +35,13 @@ set hold_margin_tree 0.05
 # mean register arrival on the route was 4.720 ns at the slow corner and 4.551 ns on sign-off's
 # extraction, and a capture register of the inputs (g_channel[3].u_distribution.sample[2]) moved
 # the other way, 4.894 to 4.936 ns: 0.21 ns between two registers, and reg-to-reg paths repaired
-# to 0.15 ns on the route missed by up to 0.066 ns. The repair on the route keeps 0.25 ns.
-set hold_margin_route 0.25
+# to 0.15 ns on the route missed by up to 0.066 ns. The repair on the route keeps 0.25 ns at the
+# slow corner. At the fast corner the arrivals are 0.42 times the slow ones (mean 1.92 ns), and so
+# is their error: 0.12 ns there. With 0.25 ns at the fast corner as well, 3,208 endpoints fell
+# within the margin after the tree, the repair's cells spread the legalized placement by 52.9 um on
+# average (804.7 um at most), and the next global route read 3.856 m of wire for 2.594 m and setup
+# -3.754 ns (the twentieth run's first start, stopped there).
+set hold_margin_route {slow 0.25 fast 0.12}
 # delay cells at the scan data pins that repair_timing leaves (hold.tcl); delays at a light load
 # as for the routed ECO (eco.tcl), and the setup a pin keeps in that corner's session
 set hold_pin_cell sg13g2_dlygate4sd1_1
