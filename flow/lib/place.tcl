@@ -6,6 +6,36 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # port buffers keep the partition's pins to one known load
 buffer_ports -inputs -outputs
+
+# A level with partitions may buffer each partition output at the start (partition_output_buffer),
+# so that global placement puts the buffer at the pin: the partition's view drives like a small
+# buffer (1.135 ns into 180 fF at the slow corner), which no repair can size. Buffered only on the
+# global route (twentieth closure run), 92 such buffers were legalized up to 1,189 um from their
+# pins, and the paths through them missed setup by up to 0.781 ns.
+if {[info exists partition_output_buffer]} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]
+          || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [$inst getLocation] x y
+      }
+      insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
+        -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
+      incr count
+    }
+  }
+  utl::info FLW 171 "$count partition outputs buffered."
+}
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 

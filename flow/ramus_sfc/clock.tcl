@@ -63,9 +63,6 @@ set repair_hold 1
 # closure run: place7769, sg13g2_buf_2 over 1,160 um, 0.764 ns on the route and 1.120 ns at
 # sign-off), so repair aims at 65% of the limit.
 set slew_margin 35
-# partition outputs that repair_design leaves within the slew margin get this buffer at the pin
-# (electrical.tcl)
-set partition_output_buffer sg13g2_buf_4
 set cap_margin 30
 
 # the fixed root gates sit against other cells, so the tree is legalized without padding
