@@ -285,6 +285,16 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not run
      - not read
 
+   * - closure, nineteenth run (Metal3 and Metal5 reserves lowered, buses 50.5 and 29.5 um)
+     - ``ramus_sfc``
+     - sign-off, SIGNOFF FAIL (antenna: 3 nets; clock slew 165.5 ps typical at 2 pins)
+     - +0.498 (slow, sign-off)
+     - 0
+     - -0.166 slow, -0.232 fast (sign-off)
+     - 0 after 16 extra iterations (45 s)
+     - 0 (sign-off)
+     - 295,970 um2 of cells (sign-off)
+
 Records
 -------
 
@@ -302,3 +312,4 @@ Records
    closure_third_steps
    closure_fourth_steps
    closure_fifth_steps
+   closure_sixth_steps

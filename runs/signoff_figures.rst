@@ -120,58 +120,58 @@ Verdict: FAIL.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - -0.199
-     - -0.199
-     - -0.276
-     - -18.470
+     - +0.498
+     - 0.000
+     - -0.166
+     - -2.089
    * - func
      - typ_1p20V_25C
-     - +1.347
+     - +2.010
      - 0.000
-     - -0.261
-     - -18.270
+     - -0.197
+     - -3.466
    * - func
      - fast_1p32V_m40C
-     - +2.270
+     - +2.753
      - 0.000
-     - -0.272
-     - -28.970
+     - -0.232
+     - -7.607
    * - shift
      - slow_1p08V_125C
-     - +14.660
+     - +14.605
      - 0.000
-     - -0.276
-     - -18.460
+     - -0.166
+     - -2.084
    * - shift
      - typ_1p20V_25C
-     - +16.873
+     - +16.838
      - 0.000
-     - -0.261
-     - -18.270
+     - -0.197
+     - -3.467
    * - shift
      - fast_1p32V_m40C
-     - +18.126
+     - +18.103
      - 0.000
-     - -0.272
-     - -28.970
+     - -0.232
+     - -7.608
    * - mbist
      - slow_1p08V_125C
-     - -0.199
-     - -0.199
-     - -0.276
-     - -18.470
+     - +0.498
+     - 0.000
+     - -0.166
+     - -2.089
    * - mbist
      - typ_1p20V_25C
-     - +1.347
+     - +2.010
      - 0.000
-     - -0.261
-     - -18.270
+     - -0.197
+     - -3.466
    * - mbist
      - fast_1p32V_m40C
-     - +2.270
+     - +2.753
      - 0.000
-     - -0.272
-     - -28.970
+     - -0.232
+     - -7.607
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +181,22 @@ Verdict: FAIL.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 290,905
+     - 295,972
    * - utilization (%)
-     - 58.969
+     - 59.020
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 13225
+     - 13673
    * - full-load power (mW)
-     - 391.765
+     - 391.916
    * - worst static drop (%)
-     - 1.102
+     - 1.051
    * - DRC violations
-     - 102
+     - 0
    * - router markers
      - 0
    * - wire length (um)
-     - 2,444,365
+     - 2,417,895
 
-Drop per rail: ``drop/VDD``: 1.1024 % (at most 1.1), 13.2 mV at u_channel2 (2284.8, 509.04); ``drop/VSS``: 1.0068 % (at most 1.1), 12.1 mV at u_channel1 (761.76, 529.2).
+Drop per rail: ``drop/VDD``: 1.051 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0122 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2); ``pending/*``: nothing fails under the pending row ramus_sfc:ir:*: remove the row.
