@@ -332,3 +332,43 @@ the status chapter of the README lists it as open.
        buffer); on the eighteenth run the corrected ECO left the clock
        network alone, and failed the project's ECO check for rerouting
        3.4% of the other nets; not applied at the top, not closed
+   * - L17
+     - The strip above the notch, 86 um between the die's edge and
+       u_channel3, is the only way to that partition's 210 pins, and the top
+       kept half of its Metal3 tracks and 15% of its Metal5 tracks in
+       reserve. Fresh global routes sent inputs of u_channel3 round the whole
+       partition (4.48 mm for a span of 1 mm, 4.230 ns of slew).
+     - high
+     - Metal3 and Metal5 reserves at 0.25 and 0.05 at the top.
+     - nineteenth closure run (``runs/closure_sixth_steps.rst``): the last
+       global route in 11 s, worst slew at sign-off 1.145 ns; closed
+   * - L18
+     - The flow's SDC picked the register that the port budgets count from
+       (``at_mean_arrival``) before each session's global route, 0.34 ns
+       from the route's mean arrival, while sign-off picks it on its
+       extraction; the inputs into the latest registers missed hold by up to
+       0.232 ns at sign-off and met on the flow's figures.
+     - high
+     - The SDC is read again once the route's parasitics are in, and in the
+       routed hold lists after the extraction.
+     - a session on the nineteenth run's last route: the worst input path
+       from +0.214 to +0.122 ns, with sign-off's reference register; the
+       twenty-first run carries it; not closed
+   * - L19
+     - A partition's outputs drive like a small buffer (1.135 ns into 180 fF
+       at the slow corner), and repair cannot size them; buffers added on the
+       global route were legalized up to 1,189 um from their pins.
+     - medium
+     - Every partition output is buffered before global placement.
+     - nineteenth run: eleven partition outputs over the slew limit at
+       sign-off; twentieth run (second start): stopped; the twenty-first run
+       carries the change; not closed
+   * - L20
+     - The plain channel between SW and SC has no rows (row pieces narrower
+       than the strap pitch are cut, and no strap crosses it), so the nets
+       from the spine's east end to the port strip run over 2.5 mm without a
+       repeater.
+     - medium
+     - Not mended.
+     - nineteenth run: nine slew misses at sign-off, worst 1.173 ns on the
+       flow's route; not closed

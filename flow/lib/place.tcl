@@ -116,6 +116,34 @@ if {$strip ne {}} {
   utl::info FLW 162 "$moved port buffers moved into the port strip beside their pins."
 }
 
+# The partition outputs' buffers go to their pins: global placement had put them between the pin
+# and the loads (the twenty-first closure run's electrical stage still found 79 partition outputs
+# within the slew margin and buffered them again), where the partition drives the wire to them.
+if {[info exists partition_output_buffer]} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match partition_out* [$inst getName]] || [$inst getName] eq ""} {
+      continue
+    }
+    set pin {}
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq {}} {
+      continue
+    }
+    lassign [$pin getAvgXY] ok x y
+    if {$ok} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  utl::info FLW 173 "$moved partition output buffers moved to their pins."
+}
+
 if {$scan_stitch_script ne ""} {
   source $scan_stitch_script
 } else {
