@@ -116,32 +116,50 @@ if {$strip ne {}} {
   utl::info FLW 162 "$moved port buffers moved into the port strip beside their pins."
 }
 
-# The partition outputs' buffers go to their pins: global placement had put them between the pin
-# and the loads (the twenty-first closure run's electrical stage still found 79 partition outputs
-# within the slew margin and buffered them again), where the partition drives the wire to them.
+# The partition outputs' buffers go to their pins. Timing-driven global placement replaces the
+# buffers it finds (the twenty-second run's first start found none of the 220 by name afterwards:
+# u_channel1/bist_fail[2] drove place8054, about 160 um north of its pin), and a buffer between the pin and the loads
+# leaves the partition driving the wire to it (the twenty-first run's electrical stage found 79
+# partition outputs within the slew margin). So each partition output whose one load is a buffer
+# gets that buffer moved to the pin, and any other a new buffer there.
 if {[info exists partition_output_buffer]} {
+  set block [ord::get_db_block]
   set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match partition_out* [$inst getName]] || [$inst getName] eq ""} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin {}
-    set input_net [[$inst findITerm A] getNet]
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        set pin $iterm
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] + [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        continue
+      }
+      set single [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
+      if {$single && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setLocation $x $y
+        incr moved
+      } else {
+        insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
+          -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
+        incr added
       }
     }
-    if {$pin eq {}} {
-      continue
-    }
-    lassign [$pin getAvgXY] ok x y
-    if {$ok} {
-      $inst setLocation $x $y
-      incr moved
-    }
   }
-  utl::info FLW 173 "$moved partition output buffers moved to their pins."
+  utl::info FLW 173 "Partition outputs: $moved buffers moved to their pins, $added added there."
 }
 
 if {$scan_stitch_script ne ""} {
