@@ -118,10 +118,10 @@ if {$strip ne {}} {
 
 # The partition outputs' buffers go to their pins. Timing-driven global placement replaces the
 # buffers it finds (the twenty-second run's first start found none of the 220 by name afterwards:
-# u_channel1/bist_fail[2] drove place8054, about 160 um north of its pin), and a buffer between the pin and the loads
-# leaves the partition driving the wire to it (the twenty-first run's electrical stage found 79
-# partition outputs within the slew margin). So each partition output whose one load is a buffer
-# gets that buffer moved to the pin, and any other a new buffer there.
+# u_channel1/bist_fail[2] drove place8054, about 160 um north of its pin), and a buffer between
+# the pin and the loads leaves the partition driving the wire to it (the twenty-first run's
+# electrical stage found 79 partition outputs within the slew margin). So each partition output
+# whose one load is a buffer gets that buffer moved to the pin, and any other a new buffer there.
 if {[info exists partition_output_buffer]} {
   set block [ord::get_db_block]
   set moved 0
@@ -149,7 +149,7 @@ if {[info exists partition_output_buffer]} {
         continue
       }
       set single [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
-      if {$single && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {$single && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         [[lindex $loads 0] getInst] setLocation $x $y
         incr moved
       } else {
