@@ -353,16 +353,20 @@ the status chapter of the README lists it as open.
        routed hold lists after the extraction.
      - a session on the nineteenth run's last route: the worst input path
        from +0.214 to +0.122 ns, with sign-off's reference register; the
-       twenty-first run carries it; not closed
+       hold cells it then asks for (154 slow and 181 fast after the tree)
+       kept the twentieth to twenty-third runs from reaching detailed
+       routing; not closed
    * - L19
      - A partition's outputs drive like a small buffer (1.135 ns into 180 fF
        at the slow corner), and repair cannot size them; buffers added on the
        global route were legalized up to 1,189 um from their pins.
      - medium
-     - Every partition output is buffered before global placement.
+     - Every partition output is buffered at placement, its buffer moved to
+       the pin after global placement; the band's fence stops 50 to 160 um
+       short of the pins, so the buffers stand 48 to 246 um away.
      - nineteenth run: eleven partition outputs over the slew limit at
-       sign-off; twentieth run (second start): stopped; the twenty-first run
-       carries the change; not closed
+       sign-off; twenty-first and twenty-second runs: not routed; not
+       closed
    * - L20
      - The plain channel between SW and SC has no rows (row pieces narrower
        than the strap pitch are cut, and no strap crosses it), so the nets

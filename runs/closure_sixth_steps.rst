@@ -186,3 +186,74 @@ Two starts of the flow above, neither routed.
   its antenna repair stopped when two registers found no legal place
   (DPL-0036). The partition outputs are now buffered before global
   placement (commit a5f852d).
+
+Twenty-first run
+----------------
+
+Flow of commit a5f852d (6 threads): the partition outputs buffered before
+global placement (220 buffers). The tree's hold stages put 108 cells at the
+slow corner (0.25 ns) and 218 at the fast one (0.12 ns; 12.6 um of average
+displacement); the first global route read 2.599 m of wire and setup
++0.486 ns before repair. The electrical stage still found 79 partition
+outputs within the slew margin and buffered them at their pins (13.3 um of
+average displacement), and the last global route was still clearing
+overflow after 36 extra iterations when the run was stopped. Timing-driven
+global placement replaces the buffers it finds: none of the 220 kept its
+name, and their replacements stood between the pins and the loads
+(``u_channel1/bist_fail[2]`` drove ``place8054``, about 160 um north of its
+pin). Since commit 8a63ecd each partition output's one buffer is moved to
+its pin after global placement, or a buffer added there (on the nineteenth
+run's placement: 188 moved, 32 added).
+
+Twenty-second run
+-----------------
+
+Flow of commit 34a3a17 (8 threads). At placement 189 partition-output
+buffers were moved to their pins and 31 added; legalized, they stood 48 to
+246 um from the pins, since the band's fence stops short of the partitions'
+port edges (about 50 um from the north row's, about 160 um from the south
+row's). The tree's hold stages put 154 cells slow and 181 fast (12.4 um of
+average displacement at the fast one); the first global route read 2.596 m
+and setup +0.443 ns. The electrical stage still found 87 partition outputs
+within the slew margin, on routes detoured at the pin rows, and buffered them
+at their pins (13.9 um of average displacement); the last global route took
+14 min 53 s, read setup -0.164 ns and hold -0.321 ns, and its antenna repair
+stopped when two registers of the band found no legal place (DPL-0036), as
+in the twentieth run's second start. The second buffer on the route is gone
+(commit d8ccebe).
+
+Twenty-third run
+----------------
+
+The twenty-second run's tree stage (``5_cts``) with the flow of commit
+d8ccebe, without the second buffer on the route: the first three global
+route stages repeated the twenty-second run's figure for figure; the
+electrical stage's 108 repair buffers still moved cells by 11.0 um on
+average, and the last global route was clearing overflow past 28 extra
+iterations when this record was written.
+
+What is left
+------------
+
+The nineteenth run's layout stays the top's recorded one. Its misses and
+their causes, as read above:
+
+- hold, at the inputs into the latest registers and some register paths:
+  the reference register of the port budgets (now read on the route) and
+  the route's error on the tree's arrivals. Repairing for the true
+  reference asks for 154 and 181 hold cells after the tree, where the
+  nineteenth run put 53 and 8, and the band and NC have no room for them
+  and the later repairs at once: every start of the new flow spread its
+  placement by 10 to 14 um on average when legalizing, and its last routes
+  did not converge in the time the runs had. The next step is room: the
+  fences sized for the hold cells the true budgets ask for (the event
+  inputs' hold cells belong at the north edge of NC), before any further
+  margin;
+- the slew of partition outputs: the band's fence stops 50 to 160 um short
+  of the partitions' port edges, so no buffer stands at a pin, and the
+  routes at the pin rows detour (Metal2 keeps 65% in reserve there, for the
+  band's own pin escapes);
+- nine nets from the spine's east end to the port strip, through the plain
+  channel between SW and SC, which has no rows for a repeater;
+- the three event-port antenna nets and the misplaced tree pad, which the
+  flow now mends but no completed run has shown.

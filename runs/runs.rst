@@ -294,6 +294,33 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0 after 16 extra iterations (45 s)
      - 0 (sign-off)
      - 295,970 um2 of cells (sign-off)
+   * - closure, twentieth run, two starts (port budgets on the route, hold margins 0.25 ns)
+     - ``ramus_sfc``
+     - first global route (first start), last global route (second start); stopped
+     - -3.754, then -0.781 (flow, global route)
+     - not read
+     - not read
+     - second start: still clearing after the last route's antenna repair failed (DPL-0036)
+     - not run
+     - 52.9 and 18.1 um of average displacement in legalizing
+   * - closure, twenty-first run (partition outputs buffered before placement)
+     - ``ramus_sfc``
+     - last global route; stopped after 36 extra iterations
+     - +0.486 (flow, first global route)
+     - not read
+     - not read
+     - not converged when stopped
+     - not run
+     - not read
+   * - closure, twenty-second run (partition-output buffers moved to their pins)
+     - ``ramus_sfc``
+     - last global route (14 min 53 s); antenna repair stopped (DPL-0036)
+     - -0.164 (flow, last global route)
+     - not read
+     - -0.321 (flow, last global route)
+     - converged after 14 min 53 s
+     - not run
+     - not read
 
 Records
 -------

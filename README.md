@@ -51,19 +51,21 @@ nineteenth, sign-off figures at the slow corner unless named):
 - the drop from VDD 1.1024% to 1.05% and VSS 1.0068% to 1.01%, both within
   1.1%: the buses keep their 80 um together, 50.5 um for VDD and 29.5 um for
   VSS, which shortens the VDD jumpers under the VSS bus;
-- what the nineteenth run showed and the flow now changes, not yet in a
+- what the nineteenth run showed, and what the flow now changes without a
   completed run (`runs/closure_sixth_steps.rst`): the flow's SDC picked the
   register that the port budgets count from before each session's global
   route, 0.34 ns off the route's mean, which hid the input hold misses; it
   is now read again on the route. The hold margin on routes is 0.25 ns
   slow and 0.12 ns fast, scan links that the repair leaves get delay cells
   at their pins, a tree pad for a few registers stands among them, every
-  partition output is buffered at placement, repair uses no
-  `sg13g2_buf_1` and aims at 65% of the slew limit, and the router has six
-  antenna rounds. Two starts of the twentieth run were stopped before
-  routing (the fast corner's hold cells, and partition-output buffers added
-  on the route, spread the placement), and a twenty-first run is on the
-  flow of commit a5f852d.
+  partition output is buffered at placement, repair uses no `sg13g2_buf_1`
+  and aims at 65% of the slew limit, and the router has six antenna rounds.
+  The twentieth to twenty-third runs tried these and none reached detailed
+  routing: the hold cells that the true reference asks for (154 slow and
+  181 fast after the tree, against 53 and 8) and the partition-output
+  buffers crowd the band and NC, legalizing the repairs moved cells by 10
+  to 14 um on average, and the last global routes ran 15 minutes or more,
+  two of them ending when the antenna diodes found no legal place.
 
 The project's own checks on the final netlists of both levels (the
 signed-off channel and the nineteenth run's top), this pass: scan shift at
@@ -122,8 +124,13 @@ Known weaknesses, found by the runs and reviews:
   again on each route, changes the hold margins and adds hold cells at
   scan pins, places tree pads among their registers, buffers partition
   outputs at placement, drops `sg13g2_buf_1` from repair and raises the
-  slew margin; the channel's digests were updated by hand for the shared
-  files, none of which acts at the channel;
+  slew margin, and its starts did not reach detailed routing (the band and
+  NC too full for the hold cells that the true reference asks for); the
+  channel's digests were updated by hand for the shared files, none of
+  which acts at the channel;
+- the band's fence stops about 50 um short of the north partitions' port
+  edges and about 160 um short of the south ones', so no buffer can stand
+  at a partition's pins, and the partitions drive like small buffers;
 - the plain channel between SW and SC has no rows (row pieces narrower
   than the strap pitch are cut, and no strap would feed their rails), so
   the nets from the spine's east end to the port strip cannot be
