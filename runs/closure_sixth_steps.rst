@@ -75,6 +75,10 @@ run):
                       (g_channel[2].u_distribution.sample[3] and [1]), limit 150 ps
    FAIL  antenna      3 event port nets into hold cells (ratios 208, 329, 415 against 200)
 
+A second sign-off with pending rows for the antenna and clock-slew misses
+(``--record`` again, same figures) printed SIGNOFF OPEN: 26 checks pass,
+and slack, electrical, clocks and antenna are open.
+
 Setup is met everywhere, the drop and DRC pass, and the slew misses are
 within 15% of the limit. The hold misses, by kind (sign-off's endpoint
 lists):

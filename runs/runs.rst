@@ -287,7 +287,7 @@ session. Overflow is from global routing. Area is the standard-cell area.
 
    * - closure, nineteenth run (Metal3 and Metal5 reserves lowered, buses 50.5 and 29.5 um)
      - ``ramus_sfc``
-     - sign-off, SIGNOFF FAIL (antenna: 3 nets; clock slew 165.5 ps typical at 2 pins)
+     - sign-off, SIGNOFF OPEN (a first run FAILED on antenna and clock slew, which then got pending rows)
      - +0.498 (slow, sign-off)
      - 0
      - -0.166 slow, -0.232 fast (sign-off)

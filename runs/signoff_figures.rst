@@ -107,7 +107,7 @@ Drop per rail: ``drop/VDD``: 0.06475 % (at most 0.5), 0.777 mV at clkbuf_4_13_0_
 ramus_sfc
 ---------
 
-Verdict: FAIL.
+Verdict: OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -199,4 +199,4 @@ Verdict: FAIL.
    * - wire length (um)
      - 2,417,895
 
-Drop per rail: ``drop/VDD``: 1.051 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0122 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2); ``pending/*``: nothing fails under the pending row ramus_sfc:ir:*: remove the row.
+Drop per rail: ``drop/VDD``: 1.051 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0122 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).

@@ -19,14 +19,15 @@ by the flow of commit f84cd49 from the frozen RTL of commit 3aba4e6, and
 commit 16797e2 records it in `runs/signoff.csv`. The top's best layout is
 the nineteenth closure run's (flow of commit ee4e30b,
 `runs/closure_sixth_steps.rst`): `signoff run signoff/ramus_sfc.toml
---record` on it printed **SIGNOFF FAIL**, on two checks that had passed on
-the sixteenth run and had no pending row at the time: antenna (three event
-port nets into hold cells, ratios 208 to 415 against 200) and clock slew
-(165.5 ps at the typical corner at two registers, against 150 ps). Both
-now have a pending row. 25 checks pass, among them DRC (0 faults), LVS,
-IR drop, routing, grid, levels, structure, crossings, equivalence, gate
-simulation, mutants and power. Slack (hold only) and electrical limits stay
-open, each in `signoff/pending` with its figure. The figures below come
+--record` on it printed **SIGNOFF OPEN**: 26 checks pass, among them DRC (0
+faults), LVS, IR drop, routing, grid, levels, structure, crossings,
+equivalence, gate simulation, mutants and power, and four stay open, each
+in `signoff/pending` with its figure: slack (hold only), electrical limits,
+clock slew (165.5 ps at the typical corner at two registers, against
+150 ps) and antenna (three event port nets into hold cells, ratios 208 to
+415 against 200). Its first sign-off printed SIGNOFF FAIL, since the last
+two had passed on the sixteenth run and had no pending row then; the
+second, with the rows, is the one recorded. The figures below come
 from that run, recorded in `runs/signoff.csv` at the commit that carries
 this README, and from the project's own checks on the same final netlists.
 The picture above is that layout; its worst paths are in
