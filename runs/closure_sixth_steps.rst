@@ -233,8 +233,10 @@ The twenty-second run's tree stage (``5_cts``) with the flow of commit
 d8ccebe, without the second buffer on the route: the first three global
 route stages repeated the twenty-second run's figure for figure; the
 electrical stage's 108 repair buffers still moved cells by 11.0 um on
-average, and the last global route was clearing overflow past 28 extra
-iterations when this record was written.
+average, and the last global route ended after all 100 extra iterations
+(16 min 43 s) with 569 overflowing edges, 2.984 m of wire, setup -0.720 ns
+and hold -0.168 ns on the route and 84 slew and capacitance misses. It was
+stopped there.
 
 What is left
 ------------

@@ -321,6 +321,15 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - converged after 14 min 53 s
      - not run
      - not read
+   * - closure, twenty-third run (the twenty-second's tree, no second partition-output buffer)
+     - ``ramus_sfc``
+     - last global route; stopped
+     - -0.720 (flow, last global route)
+     - not read
+     - -0.168 (flow, last global route)
+     - 569 edges after 100 extra iterations (16 min 43 s)
+     - not run
+     - 11.0 um of average displacement in the electrical stage
 
 Records
 -------
