@@ -12,8 +12,8 @@ to TopMetal1, so the chip has TopMetal2 over it.
 
 The block is not signed off as a whole. Each of its four partitions
 (``sfc_channel``) passes sign-off; the top's sign-off run on the layout of
-the sixteenth closure run reads SIGNOFF FAIL, on DRC in its supply grid,
-with slack, electrical limits and drop open (the README, Status). The top's figures below are
+the nineteenth closure run reads SIGNOFF OPEN, with hold, electrical
+limits, clock slew and antenna open (the README, Status). The top's figures below are
 constraints, positions set by the floorplan script, or figures of that run
 or of earlier runs, and each is named as such. Known limitations lists what
 is still open.
@@ -375,8 +375,9 @@ arcs.
      - 2.208
 
 Sign-off holds the port registers of each clock within 0.5 ns of their
-mean arrival. The sixteenth closure run's top meets it: 0.456 ns at the
-slow corner (the fifteenth run's missed it by 0.105 ns).
+mean arrival. The nineteenth closure run's top meets it: 0.442 ns at the
+slow corner for ``clk`` and 0.055 ns for ``aclk`` (the fifteenth run's
+missed it by 0.105 ns).
 
 Resets
 ------
@@ -566,20 +567,22 @@ grid up to the taps, and the project has no figure for that share.
      - Value
      - Source
    * - Drop in the top, ``VDD``
-     - 1.1024% (13.2 mV), limit 1.1%, open
-     - the README's targets table, sixteenth closure run
+     - 1.05% (12.6 mV), limit 1.1%
+     - the README's targets table, nineteenth closure run
    * - Drop in the top, ``VSS``
-     - within the limit of 1.1%
-     - the README's targets table, sixteenth closure run
+     - 1.01% (12.1 mV), limit 1.1%
+     - the README's targets table, nineteenth closure run
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 389.09 mW (391.76 mW by sign-off's own count)
-     - the README's targets table, sixteenth closure run
+     - 389.25 mW (391.92 mW by sign-off's own count)
+     - the README's targets table, nineteenth closure run
 
-The top's figure is from 45 um VDD and 35 um VSS buses, straps 28 um wide
-over the partitions and jumpers as wide, and sits at ``u_channel2``; the
+The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
+straps 28 um wide over the partitions and jumpers as wide, and sit at
+``u_channel1`` and ``u_channel2``; the sixteenth run's 45 um and 35 um buses
+read 1.1024% on VDD; the
 fifteenth run's 35 um buses and narrower straps read 1.488% and 1.195%, and
 the second pass's 12 um buses 1.784% and 1.676%, most of it the spreading
 along the buses from the five taps (the run records of the second pass and
@@ -644,23 +647,24 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top is not signed off. Its sign-off run on the sixteenth closure
-  run's layout meets setup on every register-to-register path and misses on
-  the scan output ``scan_out[14]`` by 0.199 ns; hold misses by 0.276 ns at
-  the slow corner and 0.272 ns at the fast one (161 and 308 endpoints: port
-  inputs and scan links); 80 slew misses and 8 capacitance misses, most on
-  the inputs of ``u_channel3``; a VDD drop of 1.1024%; and 102 DRC faults
-  (TM1.b) at the ends of the wide supply straps over the jumpers, which the
-  flow now draws differently but which no complete run has yet had. LVS,
-  antenna, port skew and the other checks pass. The routed ECO, applied at
-  the top by the current flow, has not been part of a complete run.
-- Flat timing of the whole block fails with the top's own slack; the paths
-  across a partition's boundary read setup -0.252 ns (the scan output) at
-  the slow corner and hold +0.020 ns at the fast one.
-- The event ports' hold misses come from the spread of their capture
-  registers' clock arrivals: the port budget counts from the mean arrival,
-  and the worst capture register is clocked 0.79 ns after the register it
-  is referred to at the slow corner.
+- The top is not signed off. Its sign-off run on the nineteenth closure
+  run's layout meets setup everywhere (+0.498 ns at the slow corner); hold
+  misses by 0.166 ns at the slow corner and 0.232 ns at the fast one (51 and
+  101 endpoints: the ``adc_sample`` and event inputs into the latest
+  registers, and some register paths and scan links); 62 slew misses of up
+  to 1.145 ns (partition outputs, nets through the plain channel between SW
+  and SC, weak drivers); clock slew 165.5 ps at two registers at the
+  typical corner; three event-port nets over the antenna ratio. DRC, LVS,
+  the drop, port skew and the other checks pass.
+- Flat timing of the whole block fails with the top's own hold; setup is
+  met (+0.062 ns at the slow corner, inside a channel), and the paths across
+  a partition's boundary read hold +0.071 ns at the slow corner and
+  -0.005 ns at the fast one.
+- The input ports' hold misses come from the spread of their capture
+  registers' clock arrivals: the port budget counts from the mean arrival
+  (4.54 ns at the slow corner in the nineteenth run), and the latest
+  capture registers are clocked up to 0.44 ns after it (0.87 ns with the
+  5% derates of early launch and late capture).
 - The stuck-at coverage counts the chain test as detecting the shift path,
   and its patterns have not been simulated on the gate-level netlists.
 - The IR map is drawn over the extent of the supply terminals, not the die.

@@ -240,7 +240,7 @@ Results
 -------
 
 The run was made with ``make scan-table atpg`` on the final layouts of this
-pass (the signed-off channel, and the sixteenth closure run's top with its
+pass (the signed-off channel, and the nineteenth closure run's top with its
 four lockup latches), one level after the other on one core each.
 
 .. list-table::
@@ -251,10 +251,10 @@ four lockup latches), one level after the other on one core each.
      - ``ramus_sfc``
    * - Faults (collapsed, of all)
      - 107,836 of 164,216
-     - 44,846 of 75,048
+     - 44,944 of 76,228
    * - Detected by random patterns
      - 77,896
-     - 26,913
+     - 27,011
    * - Detected by SAT patterns
      - 91
      - 1,006
@@ -275,16 +275,16 @@ four lockup latches), one level after the other on one core each.
      - 4
    * - Patterns kept
      - 2,020
-     - 586
+     - 582
    * - Coverage
      - 97.36%
-     - 98.27%
+     - 98.28%
    * - Fault coverage
      - 87.90%
-     - 85.60%
+     - 85.63%
    * - Run time
      - 28 s
-     - 17 s
+     - 12 s
 
 Without the chain test's share the coverage of the capture cycle alone was
 96.81% for the channel and 97.61% for the top on the second-pass layouts;
