@@ -277,6 +277,18 @@ proc reread_constraints {} {
   }
 }
 
+# a timing pin's place in dbu: its shapes' centre, else its cell's
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
 # legal placement, with the nets it moves routed again where a global route exists
 proc legalize {routed} {
   if {$routed} {

@@ -63,17 +63,6 @@ proc larger_size {master} {
   return [lindex $best 0]
 }
 
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
 # one new cell of the master before the load pins, at x y in um; returns the new instance
 proc insert_one {master loads x y cell_name net_name} {
   set block [ord::get_db_block]

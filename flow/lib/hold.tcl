@@ -71,13 +71,7 @@ if {$repair_hold} {
         utl::warn FLW 166 [format "%s: %d hold cells wanted, setup %.3f ns; left to the ECO." $name $cells $setup]
         continue
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+      lassign [pin_location $pin] x y
       for {set index 0} {$index < $cells} {incr index} {
         insert_buffer -buffer_cell $hold_pin_cell -load_pins [list $pin] \
           -location [list [um $x] [um $y]] -buffer_name hold_pin_$corner -net_name hold_pin_${corner}_net
