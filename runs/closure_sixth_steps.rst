@@ -263,3 +263,16 @@ their causes, as read above:
   channel between SW and SC, which has no rows for a repeater;
 - the three event-port antenna nets and the misplaced tree pad, which the
   flow now mends but no completed run has shown.
+
+The channel's stages
+--------------------
+
+None of this pass's flow changes acts at the channel (``hold_pin_cell``,
+``partition_output_buffer`` and the route-only steps are not set or not
+reached there; the router's antenna rounds ended at 0 after two). The
+channel's digests were updated for the shared files without running its
+stages again, except its ECO stage: with the ECO's diode listing and the
+shared ``pin_location`` (commit daf5e59) it was run once more on a copy of
+its build, and ``6_final.def``, ``6_final.v``, the ECO report and the wire
+check's report are byte for byte those of the signed-off layout (5 cells and
+14 nets changed, 0 antenna diodes).
