@@ -300,7 +300,7 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - -3.754, then -0.781 (flow, global route)
      - not read
      - not read
-     - second start: still clearing after the last route's antenna repair failed (DPL-0036)
+     - not read; the second start's last route ended in its antenna repair (DPL-0036)
      - not run
      - 52.9 and 18.1 um of average displacement in legalizing
    * - closure, twenty-first run (partition outputs buffered before placement)
