@@ -27,10 +27,9 @@ clock slew (165.5 ps at the typical corner at two registers, against
 150 ps) and antenna (three event port nets into hold cells, ratios 208 to
 415 against 200). Its first sign-off printed SIGNOFF FAIL, since the last
 two had passed on the sixteenth run and had no pending row then; the
-second, with the rows, is the one recorded. The figures below come
-from that run, recorded in `runs/signoff.csv` at the commit that carries
-this README, and from the project's own checks on the same final netlists.
-The picture above is that layout; its worst paths are in
+second, with the rows, is the one recorded. The figures below come from
+that run, recorded in `runs/signoff.csv` at commit 44efa5c, and from the
+project's own checks on the same final netlists. The picture above is that layout; its worst paths are in
 `runs/ramus_sfc_worst_paths.txt`, the channel's in
 `runs/sfc_channel_worst_paths.txt`.
 
@@ -179,7 +178,7 @@ Known weaknesses, found by the runs and reviews:
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
 f84cd49, RTL 3aba4e6); top figures from the sign-off run on the nineteenth
 closure run's layout (flow ee4e30b, RTL 3aba4e6), recorded in
-`runs/signoff.csv` at the commit that carries this README; power rows from
+`runs/signoff.csv` at commit 44efa5c; power rows from
 `make power-breakdown` on the same final netlists.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
