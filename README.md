@@ -29,9 +29,9 @@ clock slew (165.5 ps at the typical corner at two registers, against
 two had passed on the sixteenth run and had no pending row then; the
 second, with the rows, is the one recorded. The figures below come from
 that run, recorded in `runs/signoff.csv` at commit 44efa5c, and from the
-project's own checks on the same final netlists. The picture above is that layout; its worst paths are in
-`runs/ramus_sfc_worst_paths.txt`, the channel's in
-`runs/sfc_channel_worst_paths.txt`.
+project's own checks on the same final netlists. The picture above is that
+layout; its worst paths are in `runs/ramus_sfc_worst_paths.txt`, the
+channel's in `runs/sfc_channel_worst_paths.txt`.
 
 What this pass changed and what it gained, on the top (sixteenth run to
 nineteenth, sign-off figures at the slow corner unless named):
