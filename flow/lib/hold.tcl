@@ -61,8 +61,9 @@ if {$repair_hold} {
     set placed 0
     foreach item $ends {
       lassign $item name slack
-      set pin [get_pins $name]
-      if {[get_property $pin lib_pin_name] ne $hold_pin_name} {
+      # an output port of the level is an endpoint too, and no cell pin
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin lib_pin_name] ne $hold_pin_name} {
         continue
       }
       set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
