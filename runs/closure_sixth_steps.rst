@@ -276,3 +276,15 @@ shared ``pin_location`` (commit daf5e59) it was run once more on a copy of
 its build, and ``6_final.def``, ``6_final.v``, the ECO report and the wire
 check's report are byte for byte those of the signed-off layout (5 cells and
 14 nets changed, 0 antenna diodes).
+
+A trial of the nineteenth run's settings with the new steps
+-----------------------------------------------------------
+
+A scratch build of the flow of commit 0b05733 with the nineteenth run's
+repair settings at the top (hold margin 0.15 ns at both corners, slew margin
+20%, ``sg13g2_buf_1`` allowed, no partition-output buffers, the SDC not read
+again on the route), keeping the tree pads among their registers, the scan-pin
+hold cells and the six antenna rounds, stopped in its fast hold stage after
+the tree: an output port (``corr_sample[40]``) was among the endpoints within
+the margin, and the scan-pin step asked for its cell pin (STA-2200). The
+step skips ports since commit c1f70e0; no run has had it since.
