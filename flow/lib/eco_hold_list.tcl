@@ -18,15 +18,16 @@ if {![info exists eco_hold_cell]} {
 
 load_stage 6_2_route [list $corner]
 set ::clock_tree_built 1
-read_constraints $sdc_flow
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set factor [dict get $corner_cap_factor $corner]
 adjust_rc -cc_factor $factor -gndc_factor $factor
 set spef $build_dir/6_3_hold_$corner.spef
 write_spef $spef
+# the SDC picks the port budgets' reference register when it is read, so it is read on the
+# extraction, and the extraction again for the port loads the SDC sets (common.tcl)
 read_spef $spef
-reread_constraints
+read_constraints $sdc_flow
 read_spef $spef
 
 report_worst_slack -min -digits 3
