@@ -12,27 +12,34 @@ buffer_ports -inputs -outputs
 # buffer (1.135 ns into 180 fF at the slow corner), which no repair can size. Buffered only on the
 # global route (twentieth closure run), 92 such buffers were legalized up to 1,189 um from their
 # pins, and the paths through them missed setup by up to 0.781 ns.
-if {[info exists partition_output_buffer]} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach inst [$block getInsts] {
+# the output pins of the partitions whose signal net has a load
+proc partition_outputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]
-          || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend pins $iterm
       }
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        lassign [$inst getLocation] x y
-      }
-      insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
-        -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
-      incr count
     }
+  }
+  return $pins
+}
+
+if {[info exists partition_output_buffer]} {
+  set count 0
+  foreach iterm [partition_outputs] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell $partition_output_buffer -net [[$iterm getNet] getName] \
+      -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
+    incr count
   }
   utl::info FLW 171 "$count partition outputs buffered."
 }
@@ -123,40 +130,28 @@ if {$strip ne {}} {
 # electrical stage found 79 partition outputs within the slew margin). So each partition output
 # whose one load is a buffer gets that buffer moved to the pin, and any other a new buffer there.
 if {[info exists partition_output_buffer]} {
-  set block [ord::get_db_block]
   set moved 0
   set added 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  foreach iterm [partition_outputs] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
-        continue
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
       }
-      set loads {}
-      foreach other [$net getITerms] {
-        if {$other ne $iterm} {
-          lappend loads $other
-        }
-      }
-      if {[llength $loads] + [llength [$net getBTerms]] == 0} {
-        continue
-      }
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        continue
-      }
-      set single [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
-      if {$single && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        [[lindex $loads 0] getInst] setLocation $x $y
-        incr moved
-      } else {
-        insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
-          -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
-        incr added
-      }
+    }
+    set single [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
+    if {$single && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setLocation $x $y
+      incr moved
+    } else {
+      insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
+        -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
+      incr added
     }
   }
   utl::info FLW 173 "Partition outputs: $moved buffers moved to their pins, $added added there."

@@ -75,8 +75,8 @@ set port_strip_buffers_only 1
 # sign-off; place8798, seven mux selects, 0.671 and 1.025 ns).
 lappend dont_use_cells sg13g2_buf_1
 
-# each partition output gets this buffer at placement (place.tcl), and any that the global route
-# still finds near the slew limit another at the pin (electrical.tcl)
+# each partition output gets this buffer at placement, moved to its pin after global placement
+# (place.tcl)
 set partition_output_buffer sg13g2_buf_4
 
 # routing
