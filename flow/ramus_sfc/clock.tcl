@@ -30,18 +30,16 @@ set clock_max_layer TopMetal1
 # repair after the tree
 set setup_margin 0.05
 set hold_margin_tree 0.05
-# The routed extraction reads hold worse than the last global route: the sixteenth run's -0.119 ns
-# on that route became -0.276 ns at the slow corner. In the nineteenth run (margin 0.15 ns) the
-# mean register arrival on the route was 4.720 ns at the slow corner and 4.551 ns on sign-off's
-# extraction, and a capture register of the inputs (g_channel[3].u_distribution.sample[2]) moved
-# the other way, 4.894 to 4.936 ns: 0.21 ns between two registers, and reg-to-reg paths repaired
-# to 0.15 ns on the route missed by up to 0.066 ns. The repair on the route keeps 0.25 ns at the
-# slow corner. At the fast corner the arrivals are 0.42 times the slow ones (mean 1.92 ns), and so
-# is their error: 0.12 ns there. With 0.25 ns at the fast corner as well, 3,208 endpoints fell
-# within the margin after the tree, the repair's cells spread the legalized placement by 52.9 um on
-# average (804.7 um at most), and the next global route read 3.856 m of wire for 2.594 m and setup
-# -3.754 ns (the twentieth run's first start, stopped there).
-set hold_margin_route {slow 0.25 fast 0.12}
+# The repair on the routes keeps 0.15 ns at both corners, as in the nineteenth closure run, and
+# counts the port budgets from the register that the SDC picked before the session's route. Read
+# again on the route (sdc_on_route), with 0.25 ns at the slow corner and 0.12 ns at the fast one,
+# the tree's hold stages put about twice the nineteenth run's 1,400 cells, legalizing them moved the
+# band's and NC's cells by 10 to 14 um on average, and none of the twentieth to twenty-third runs
+# reached detailed routing (runs/closure_sixth_steps.rst). What the routed extraction still reads
+# against sign-off's reference is mended on the routed database (eco.tcl), which times from that
+# extraction with the SDC read on it.
+set hold_margin_route 0.15
+set sdc_on_route 0
 # delay cells at the scan data pins that repair_timing leaves (hold.tcl); delays at a light load
 # as for the routed ECO (eco.tcl), and the setup a pin keeps in that corner's session
 set hold_pin_cell sg13g2_dlygate4sd1_1
@@ -61,8 +59,10 @@ set early_registers {
 set repair_hold 1
 # The routed extraction read the slews of weak drivers 1.5 times their global route's (nineteenth
 # closure run: place7769, sg13g2_buf_2 over 1,160 um, 0.764 ns on the route and 1.120 ns at
-# sign-off), so repair aims at 65% of the limit.
-set slew_margin 35
+# sign-off). Aiming at 65% of the limit added buffers that the twentieth to twenty-third runs could
+# not legalize; the repair aims at 80%, and the routed ECO takes the nets that the extraction reads
+# over it.
+set slew_margin 20
 set cap_margin 30
 
 # the fixed root gates sit against other cells, so the tree is legalized without padding

@@ -75,9 +75,10 @@ set port_strip_buffers_only 1
 # sign-off; place8798, seven mux selects, 0.671 and 1.025 ns).
 lappend dont_use_cells sg13g2_buf_1
 
-# each partition output gets this buffer at placement, moved to its pin after global placement
-# (place.tcl)
-set partition_output_buffer sg13g2_buf_4
+# No buffer at the partitions' outputs at placement (place.tcl, partition_output_buffer): the band's
+# fence stops 50 to 160 um short of their pins, so the buffers stood 48 to 246 um away, and
+# legalizing them with the repairs failed the twentieth and twenty-second runs (DPL-0036). The
+# routed ECO buffers a partition output at its pin.
 
 # routing
 set min_signal_layer Metal2
