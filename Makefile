@@ -14,6 +14,9 @@ RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_SCRIPTS = $(sort $(wildcard flow/synth/*))
 SCAN_SCRIPTS = $(sort $(wildcard flow/scan/*))
 LIB_TCL := flow/lib/common.tcl
+# the routed ECO's hold lists (flow/lib/eco_hold_list.tcl), as sign-off times hold
+HOLD_LIST_CORNERS := slow typ fast
+HOLD_LIST_MODES := func shift mbist
 
 # A stage reruns when the content of its inputs changes, not their dates. The digest file is
 # rewritten only when the sha256 sums differ, so make sees a newer prerequisite only then.
@@ -104,17 +107,24 @@ build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_extract.tcl \
     flow/lib/eco_hold_list.tcl scripts/eco_wire_check.py \
     flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
-    flow/$(1)/eco.tcl \
+    flow/$(1)/eco.tcl $$(wildcard constraints/$(1)_*.sdc) \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
 	$$(digest)
 
 build/$(1)/6_final.odb: BLOCK_NAME := $(1)
-# the routed database's extraction in a session of its own, the hold endpoints one corner a session,
+# the routed database's extraction in a session of its own, the hold endpoints one corner and one
+# mode a session (the corners side by side; a level without a hold ECO leaves each session at once),
 # then the ECO scripts, fill and the views
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(call run_stage,6_3_eco_extract,,flow/lib/eco_extract.tcl)
-	$$(call run_stage,6_3_hold_slow,HOLD_CORNER=slow,flow/lib/eco_hold_list.tcl)
-	$$(call run_stage,6_3_hold_fast,HOLD_CORNER=fast,flow/lib/eco_hold_list.tcl)
+	@echo "$(1) 6_3_hold lists"
+	@pids=; for corner in $(HOLD_LIST_CORNERS); do \
+	  ( for mode in $(HOLD_LIST_MODES); do \
+	      BLOCK=$(1) HOLD_CORNER=$$$$corner HOLD_MODE=$$$$mode $(OPENROAD) flow/lib/eco_hold_list.tcl \
+	        > build/$(1)/logs/6_3_hold_$$$${corner}_$$$$mode.log 2>&1 || exit 1; \
+	    done ) & pids="$$$$pids $$$$!"; \
+	done; status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	if [ $$$$status -ne 0 ]; then echo "A hold list session failed, see build/$(1)/logs."; exit 1; fi
 	$$(call run_stage,6_final,,flow/lib/finish.tcl)
 	eco=build/$(1)/reports/6_3_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/6_2_route.def \
 	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --out build/$(1)/reports/6_3_eco_wires.rpt

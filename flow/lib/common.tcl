@@ -301,3 +301,39 @@ proc legalize {routed} {
     global_route -end_incremental
   }
 }
+
+# The writer stamps the time in the header, so a file of the same layout differed on every run and
+# the partition's views, which are digested by content, were written again each time. The stamp is
+# replaced by a fixed one.
+proc write_corner_spef {path} {
+  write_spef $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*DATE "[^"\n]*"} $text {*DATE "not stamped"} text]} {
+    utl::error FLW 172 "No *DATE line in $path."
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# the layout's extraction by the kit's rules, at their nominal; it rewrites the wires it runs on, so
+# a session that extracts saves no database after it
+proc extract_layout {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
+# The extraction written at each corner's RC: PREFIX_typ.spef at the rules' nominal, PREFIX_slow.spef
+# and PREFIX_fast.spef with the capacitance scaled as sign-off scales it.
+proc write_corner_spefs {prefix} {
+  write_corner_spef ${prefix}_typ.spef
+  # the factors apply to the extracted values, not to the last adjustment (the channel read
+  # 152.98 pF of wire with 0.88 / 1.12 here, where sign-off reads 171.34 pF)
+  foreach corner {slow fast} {
+    set factor [dict get $::corner_cap_factor $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_corner_spef ${prefix}_$corner.spef
+  }
+}

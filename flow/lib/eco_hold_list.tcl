@@ -1,33 +1,35 @@
-# The hold endpoints of the routed database at one corner, in a session with only that corner
-# loaded: with several corners in one session the gated clocks get a mix of the corners' latencies
-# (hold.tcl). Timed from the routed layout's extraction at the corner's capacitance as sign-off
-# scales it (1.12 times the rules' at the slow corner, 0.88 at the fast one). The database is
-# extracted here and never saved. Each line: the endpoint pin, its hold slack and its setup slack
-# at this corner. The ECO (eco_repair.tcl) puts delay cells at the pins.
+# The hold endpoints of the routed database at one corner in one mode, in a session with only that
+# corner loaded: with several corners in one session the gated clocks get a mix of the corners'
+# latencies (hold.tcl). Timed as sign-off times them: from the routed layout's extraction at the
+# corner's capacitance (eco_extract.tcl), with the mode's SDC read on it, so that the port budgets
+# count from the register that sign-off picks. The flow SDC, which leaves the test pins free,
+# picked another reference register on the nineteenth closure run's layout and read the worst input
+# at the fast corner -0.087 ns where sign-off read -0.232 ns; the func SDC on the same extraction
+# read -0.232 ns. Each line: the endpoint pin, its hold slack and its setup slack in this corner
+# and mode. The ECO (eco_repair.tcl) puts delay cells at the pins.
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
 source flow/$block/eco.tcl
 
 set corner $::env(HOLD_CORNER)
-set out $build_dir/6_3_hold_$corner.txt
+set mode $::env(HOLD_MODE)
+set out $build_dir/6_3_hold_${corner}_$mode.txt
 file delete -force $out
 if {![info exists eco_hold_cell]} {
   utl::info FLW 150 "No hold ECO at this level."
   exit
 }
 
+set spef $build_dir/6_3_route_$corner.spef
+if {![file exists $spef]} {
+  utl::error FLW 175 "No $corner extraction of the routed database, $spef."
+}
 load_stage 6_2_route [list $corner]
 set ::clock_tree_built 1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set factor [dict get $corner_cap_factor $corner]
-adjust_rc -cc_factor $factor -gndc_factor $factor
-set spef $build_dir/6_3_hold_$corner.spef
-write_spef $spef
 # the SDC picks the port budgets' reference register when it is read, so it is read on the
 # extraction, and the extraction again for the port loads the SDC sets (common.tcl)
 read_spef $spef
-read_constraints $sdc_flow
+read_constraints constraints/${design}_$mode.sdc
 read_spef $spef
 
 report_worst_slack -min -digits 3
@@ -42,7 +44,14 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
 set lines {}
 foreach item $ends {
   lassign $item name slack
-  set setup [get_property [sta::find_pin $name] slack_max]
+  # an output port of the level takes no cell: it is named here and left to the report
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::warn FLW 176 [format "Port %s: hold slack %.4f ns at the %s corner in %s, no cell at a port." \
+      $name $slack $corner $mode]
+    continue
+  }
+  set setup [get_property $pin slack_max]
   lappend lines [format "%s %.4f %.4f" $name $slack $setup]
 }
 set file [open $out w]
@@ -50,5 +59,4 @@ foreach line $lines {
   puts $file $line
 }
 close $file
-file delete $spef
-utl::info FLW 152 "[llength $lines] hold endpoints within $eco_hold_margin ns at the $corner corner."
+utl::info FLW 152 "[llength $lines] hold endpoints within $eco_hold_margin ns at the $corner corner in $mode."

@@ -84,11 +84,27 @@ proc insert_one {master loads x y cell_name net_name} {
 # The routed database's extraction, written by a session of its own (eco_extract.tcl):
 # extract_parasitics rewrites every wire of the database it runs on and drops the router's area
 # patches, so it never runs in the session that saves the ECO.
+# A level may time the ECO at each corner's RC (eco_corner_parasitics), as sign-off does: the
+# slow corner's capacitance is 1.12 times the rules' nominal.
 set block [ord::get_db_block]
-if {![file exists $build_dir/6_2_route.spef]} {
-  utl::error FLW 145 "No extraction of the routed database, $build_dir/6_2_route.spef."
+if {[info exists eco_corner_parasitics] && $eco_corner_parasitics} {
+  set eco_spefs {}
+  foreach corner $loaded_corners {
+    lappend eco_spefs $corner $build_dir/6_3_route_$corner.spef
+  }
+} else {
+  set eco_spefs [list {} $build_dir/6_2_route.spef]
 }
-read_spef $build_dir/6_2_route.spef
+foreach {corner spef} $eco_spefs {
+  if {![file exists $spef]} {
+    utl::error FLW 145 "No extraction of the routed database, $spef."
+  }
+  if {$corner eq ""} {
+    read_spef $spef
+  } else {
+    read_spef -corner $corner $spef
+  }
+}
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # placement before the change; the wires are compared in DEF after the stage (eco_wire_check.py)
@@ -220,9 +236,17 @@ dict for {name driver} $to_buffer {
   }
   set loads [lsort -real -index 0 $loads]
   set keep [expr {[[$inst getMaster] isBlock] ? 1 : 0}]
+  # A level may hand all loads of a partition's output to a buffer at its pin (eco_buffer_at_block_pin),
+  # so that the partition drives only the stub to it: the partition's view drives like a small
+  # buffer, and a nearest load 50 to 160 um away in the band left the nineteenth closure run's
+  # u_channel1/bist_fail[2] at 1.140 ns of slew.
+  set at_pin [expr {$keep && [info exists eco_buffer_at_block_pin] && $eco_buffer_at_block_pin}]
+  if {$at_pin} {
+    set keep 0
+  }
   # A buffer beside a driver moves the long wire to the buffer: a level may buffer only its bank
   # outputs (eco_buffer_beside_driver 0)
-  if {!$keep && [info exists eco_buffer_beside_driver] && !$eco_buffer_beside_driver} {
+  if {!$keep && !$at_pin && [info exists eco_buffer_beside_driver] && !$eco_buffer_beside_driver} {
     utl::warn FLW 163 "$name has no larger size and is no bank output; left as it is."
     continue
   }
@@ -247,35 +271,38 @@ dict for {name driver} $to_buffer {
   lappend changed_nets {*}[net_names_of $buffer]
 }
 
-# Hold: each endpoint that the per-corner sessions list (eco_hold_list.tcl) gets a chain of delay
-# cells at its pin, as long as the worse corner needs and no longer than setup at the slow corner
-# allows. The cells' delays are the kit's at a light load, per corner (eco_hold_cell_delay).
+# Hold: each endpoint that the sessions of each corner and mode list (eco_hold_list.tcl) gets a
+# chain of delay cells at its pin, as long as the worst corner needs and no longer than setup at the
+# slow corner, in every mode, allows. The cells' delays are the kit's at a light load, per corner
+# (eco_hold_cell_delay).
 if {[info exists eco_hold_cell]} {
   set need [dict create]
   set room [dict create]
-  foreach corner {slow fast} {
-    set path $build_dir/6_3_hold_$corner.txt
-    if {![file exists $path]} {
-      utl::error FLW 153 "No hold list $path."
-    }
-    set file [open $path]
-    set text [string trim [read $file]]
-    close $file
-    if {$text eq ""} {
-      continue
-    }
-    foreach line [split $text \n] {
-      if {[llength $line] != 3 || ![string is double [lindex $line 1]]
-          || ![string is double [lindex $line 2]]} {
-        utl::error FLW 154 "Unread line in $path: $line"
+  foreach corner $eco_hold_corners {
+    foreach mode $eco_hold_modes {
+      set path $build_dir/6_3_hold_${corner}_$mode.txt
+      if {![file exists $path]} {
+        utl::error FLW 153 "No hold list $path."
       }
-      lassign $line name hold setup
-      set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_cell_delay $corner]))}]
-      if {![dict exists $need $name] || $cells > [dict get $need $name]} {
-        dict set need $name $cells
+      set file [open $path]
+      set text [string trim [read $file]]
+      close $file
+      if {$text eq ""} {
+        continue
       }
-      if {$corner eq "slow"} {
-        dict set room $name $setup
+      foreach line [split $text \n] {
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]
+            || ![string is double -strict [lindex $line 2]]} {
+          utl::error FLW 154 "Unread line in $path: $line"
+        }
+        lassign $line name hold setup
+        set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_cell_delay $corner]))}]
+        if {![dict exists $need $name] || $cells > [dict get $need $name]} {
+          dict set need $name $cells
+        }
+        if {$corner eq "slow" && (![dict exists $room $name] || $setup < [dict get $room $name])} {
+          dict set room $name $setup
+        }
       }
     }
   }
@@ -285,16 +312,22 @@ if {[info exists eco_hold_cell]} {
       utl::warn FLW 159 "$name is a port; no hold cell is put at it."
       continue
     }
+    # setup in this session (the flow SDC, both corners) bounds the chain too, for an endpoint that
+    # misses hold only at the typical or fast corner
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 156 "No pin $name from the hold list."
+    }
+    set setup_here [get_property $pin slack_max]
+    if {![dict exists $room $name] || $setup_here < [dict get $room $name]} {
+      dict set room $name $setup_here
+    }
     if {[dict exists $room $name]} {
       set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
       if {$allowed < $cells} {
         utl::warn FLW 155 "$name needs $cells hold cells; setup at the slow corner allows $allowed."
         set cells [expr {max($allowed, 0)}]
       }
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      utl::error FLW 156 "No pin $name from the hold list."
     }
     lassign [pin_location $pin] x y
     for {set index 0} {$index < $cells} {incr index} {
@@ -320,7 +353,29 @@ if {[llength $changed_insts] == 0} {
       lappend locked $inst
     }
   }
+  # A level whose placement blockages only steered the placer to its fences may let the new cells
+  # into the free rows around them (eco_outside_blockages): at the top the band's fence stops 50 to
+  # 160 um short of the partitions' pins, and the band is full. The blockages are drawn again after.
+  set held_blockages {}
+  if {[info exists eco_outside_blockages] && $eco_outside_blockages} {
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] \
+        [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   detailed_placement -max_displacement $legalize_displacement
+  foreach item $held_blockages {
+    lassign $item x0 y0 x1 y1 soft density
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+      $blockage setSoft
+    }
+    if {$density > 0} {
+      $blockage setMaxDensity $density
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

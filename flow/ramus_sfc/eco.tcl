@@ -4,28 +4,36 @@
 # (424 cells and 699 nets changed) and took hold at the slow corner to met and slew misses from 69
 # to 25, but the router rerouted 457 other nets (3.4%, over the ECO check's 1%) and the antenna
 # diodes it added were not in the ECO's report, so the stage failed the check
-# (scripts/eco_wire_check.py). The ECO is not applied at the top.
-set eco_scripts {}
+# (scripts/eco_wire_check.py). The ECO now takes only what sign-off's figures name: it times at each
+# corner's RC, with each mode's SDC for hold, and its slew margin is 5% instead of 20% at the
+# nominal RC; the diodes are in its report.
+set eco_scripts {flow/lib/eco_repair.tcl}
+set eco_corner_parasitics 1
 
-# The slew and capacitance repair of the routed database (as at the channel): sign-off's
-# extraction reads more slew and capacitance than the flow's, so the ECO takes what is within 20%
-# of its limit.
-set eco_slew_margin 20
-set eco_cap_margin 20
+# The slew and capacitance repair of the routed database, at the slow corner's RC (1.12 times the
+# rules' capacitance, as sign-off reads it): what is within 5% of its limit.
+set eco_slew_margin 5
+set eco_cap_margin 5
 set eco_buffer_cell sg13g2_buf_4
 # At the top the drivers without a larger size are buffers of long wires: on a copy of the
 # sixteenth run the ECO put a buffer beside wire11632 (sg13g2_buf_16), which then drove the whole
-# wire (625 fF), and the scan output path behind it fell from -0.199 ns to -0.826 ns. Only bank
-# outputs are buffered, and there are none at the top.
+# wire (625 fF), and the scan output path behind it fell from -0.199 ns to -0.826 ns. Only the
+# partitions' outputs are buffered, each at its pin with all its loads, in the free rows outside
+# the fences.
 set eco_buffer_beside_driver 0
+set eco_buffer_at_block_pin 1
+set eco_outside_blockages 1
 
-# Hold on the routed layout, one corner a session (eco_hold_list.tcl): the flow's hold repair
-# works on placement estimates, and the fourteenth closure run's global route read the tracker's
-# scan links 0.3 ns short of hold. Delay cells go at the endpoints' pins; their delays are the
-# kit's for a light load (0.001 to 0.0234 pF, input slew under 0.1 ns): 0.18 to 0.33 ns at the
-# slow corner, 0.08 to 0.15 ns at the fast one, taken at the low end for the count.
+# Hold on the routed layout, one corner and one mode a session (eco_hold_list.tcl), as sign-off
+# times it: the flow's hold repair works on global routes, and the nineteenth closure run's
+# extraction read hold -0.166 ns at the slow corner, -0.197 ns typical and -0.232 ns fast. Delay
+# cells go at the endpoints' pins; their delays are the kit's for a light load (0.001 to 0.0234 pF,
+# input slew under 0.1 ns): 0.18 to 0.33 ns at the slow corner, 0.08 to 0.15 ns at the fast one,
+# taken at the low end for the count, and at the typical corner between them.
+set eco_hold_corners {slow typ fast}
+set eco_hold_modes {func shift mbist}
 set eco_hold_cell sg13g2_dlygate4sd1_1
-set eco_hold_cell_delay {slow 0.22 fast 0.08}
+set eco_hold_cell_delay {slow 0.22 typ 0.12 fast 0.08}
 set eco_hold_margin 0.05
 set eco_hold_setup_margin 0.1
 
