@@ -353,29 +353,7 @@ if {[llength $changed_insts] == 0} {
       lappend locked $inst
     }
   }
-  # A level whose placement blockages only steered the placer to its fences may let the new cells
-  # into the free rows around them (eco_outside_blockages): at the top the band's fence stops 50 to
-  # 160 um short of the partitions' pins, and the band is full. The blockages are drawn again after.
-  set held_blockages {}
-  if {[info exists eco_outside_blockages] && $eco_outside_blockages} {
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      lappend held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] \
-        [$blockage getMaxDensity]]
-      odb::dbBlockage_destroy $blockage
-    }
-  }
   detailed_placement -max_displacement $legalize_displacement
-  foreach item $held_blockages {
-    lassign $item x0 y0 x1 y1 soft density
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    if {$soft} {
-      $blockage setSoft
-    }
-    if {$density > 0} {
-      $blockage setMaxDensity $density
-    }
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -18,11 +18,13 @@ set eco_buffer_cell sg13g2_buf_4
 # At the top the drivers without a larger size are buffers of long wires: on a copy of the
 # sixteenth run the ECO put a buffer beside wire11632 (sg13g2_buf_16), which then drove the whole
 # wire (625 fF), and the scan output path behind it fell from -0.199 ns to -0.826 ns. Only the
-# partitions' outputs are buffered, each at its pin with all its loads, in the free rows outside
-# the fences.
+# partitions' outputs are buffered, each with all its loads, by a buffer put at the pin and
+# legalized to the nearest free site of the fences. The rows between the fences and the partitions
+# stay blocked: with the blockages lifted for the ECO's legalization, the new cells stood there
+# and the placement check failed on them once the blockages were drawn again (DPL-0004, on a copy
+# of the nineteenth closure run's routed layout), and fill would fill those rows.
 set eco_buffer_beside_driver 0
 set eco_buffer_at_block_pin 1
-set eco_outside_blockages 1
 
 # Hold on the routed layout, one corner and one mode a session (eco_hold_list.tcl), as sign-off
 # times it: the flow's hold repair works on global routes, and the nineteenth closure run's

@@ -69,11 +69,13 @@ set south_strip_rows 12
 set south_strip_half 250.0
 set port_strip_buffers_only 1
 
-# No sg13g2_buf_1 in repair at the top: on the routed extraction the nets it drove read 1.5 to 1.8
-# times the slew of their global route, where repair_design had judged them (nineteenth closure
+# sg13g2_buf_1 stays in repair at the top. On the routed extraction the nets it drove read 1.5 to
+# 1.8 times the slew of their global route, where repair_design had judged them (nineteenth closure
 # run: fanout10280, eight scan enables over 213 x 226 um, 0.578 ns on the route and 1.054 ns at
-# sign-off; place8798, seven mux selects, 0.671 and 1.025 ns).
-lappend dont_use_cells sg13g2_buf_1
+# sign-off), and the routed ECO sizes such drivers (eco.tcl). Without it (the twenty-fifth run), the
+# fast hold stage after the tree spread the legalized placement by 22.2 um on average, where the
+# same flow with it spread 5.5 um (the twenty-sixth run), and the first global route read 2.835 m of
+# wire and setup -2.330 ns.
 
 # No buffer at the partitions' outputs at placement (place.tcl, partition_output_buffer): the band's
 # fence stops 50 to 160 um short of their pins, so the buffers stood 48 to 246 um away, and
