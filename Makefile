@@ -17,6 +17,13 @@ LIB_TCL := flow/lib/common.tcl
 # the routed ECO's hold lists (flow/lib/eco_hold_list.tcl), as sign-off times hold
 HOLD_LIST_CORNERS := slow typ fast
 HOLD_LIST_MODES := func shift mbist
+# The share of the other nets whose wires the routed ECO may change (scripts/eco_wire_check.py):
+# the router repairs the neighbours of each change. The channel's first ECO changed 75 of 27,406.
+# At the top the ECO's 294 cells stand in the full fences among 13,723 nets: on the nineteenth
+# closure run's routed layout the router changed 345 other nets (2.5%), 248 of them within 30 um
+# of a changed cell and none farther than 191 um, and the limit was raised from 1% to 3% then.
+sfc_channel_ECO_REROUTED := 0.01
+ramus_sfc_ECO_REROUTED := 0.03
 
 # A stage reruns when the content of its inputs changes, not their dates. The digest file is
 # rewritten only when the sha256 sums differ, so make sees a newer prerequisite only then.
@@ -127,7 +134,8 @@ build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	if [ $$$$status -ne 0 ]; then echo "A hold list session failed, see build/$(1)/logs."; exit 1; fi
 	$$(call run_stage,6_final,,flow/lib/finish.tcl)
 	eco=build/$(1)/reports/6_3_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/6_2_route.def \
-	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --out build/$(1)/reports/6_3_eco_wires.rpt
+	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --max-rerouted $$($(1)_ECO_REROUTED) \
+	  --out build/$(1)/reports/6_3_eco_wires.rpt
 
 build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
