@@ -7,6 +7,8 @@ set cts_buffer_distance 150
 # The five gated roots run from the gates to the partitions' clk pins and to the top's registers.
 # clk and aclk are balanced at the crossing registers of the register interface.
 set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_gate.u_icg}
+# each drives one buffer beside it, which drives the gate's tree (cts.tcl)
+set root_gate_buffer sg13g2_buf_16
 set balanced_clocks {clk aclk}
 # the builder keeps the gated and the free branches at similar depths
 set cts_balance_levels 1

@@ -26,6 +26,9 @@ set eco_buffer_cell sg13g2_buf_4
 set eco_buffer_beside_driver 0
 set eco_buffer_at_block_pin 1
 
+# gates left over the antenna ratio by the router's diode rounds are sized up (eco_repair.tcl)
+set eco_antenna_sizing 1
+
 # Hold on the routed layout, one corner and one mode a session (eco_hold_list.tcl), as sign-off
 # times it: the flow's hold repair works on global routes, and the nineteenth closure run's
 # extraction read hold -0.166 ns at the slow corner, -0.197 ns typical and -0.232 ns fast. Delay
