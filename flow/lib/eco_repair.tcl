@@ -223,6 +223,71 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# A level may put a repeater (eco_repeater_cell) halfway along a net whose driver has no larger
+# size and which has one load besides antenna diodes: the twenty-seventh closure run's nets from
+# the spine's east end to the port strip ran about 2.7 mm from an sg13g2_buf_16 (place7710/A,
+# 1.21 ns of slew at sign-off's slow corner). The repeater goes at half the Manhattan length, on
+# the bend whose half point lies on free rows (the fences), else on the one that runs along the
+# driver's row first; legalizing takes it to the nearest free site.
+proc point_is_free {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc eco_repeater {name driver loads} {
+  upvar #0 changed_insts changed_insts changed_nets changed_nets
+  set real {}
+  foreach item $loads {
+    if {[get_property [get_cells -of_objects [lindex $item 1]] ref_name] ne "sg13g2_antennanp"} {
+      lappend real $item
+    }
+  }
+  if {[llength $real] != 1} {
+    utl::warn FLW 185 "$name has no larger size and [llength $real] loads; left as it is."
+    return
+  }
+  lassign [pin_location $driver] dx dy
+  lassign [pin_location [lindex $real 0 1]] lx ly
+  set half [expr {(abs($lx - $dx) + abs($ly - $dy)) / 2.0}]
+  set sx [expr {$lx >= $dx ? 1 : -1}]
+  set sy [expr {$ly >= $dy ? 1 : -1}]
+  # along the driver's row first, then across; and across first, then along
+  set first [expr {$half <= abs($lx - $dx) ? [list [expr {$dx + $sx * $half}] $dy]
+    : [list $lx [expr {$dy + $sy * ($half - abs($lx - $dx))}]]}]
+  set second [expr {$half <= abs($ly - $dy) ? [list $dx [expr {$dy + $sy * $half}]]
+    : [list [expr {$dx + $sx * ($half - abs($ly - $dy))}] $ly]}]
+  set point $first
+  if {![point_is_free {*}$first] && [point_is_free {*}$second]} {
+    set point $second
+  }
+  lassign $point x y
+  # every load moves, the diodes too, which guard the load's gate
+  set moved [lmap item $loads {lindex $item 1}]
+  set repeater [insert_one $::eco_repeater_cell $moved [um [expr {round($x)}]] [um [expr {round($y)}]] \
+    eco_repeater eco_repeater_net]
+  utl::info FLW 186 [format "Repeater %s halfway along %s (%.0f um), at (%.0f, %.0f)." [$repeater getName] \
+    $name [um [expr {2 * $half}]] [um $x] [um $y]]
+  lappend changed_insts [$repeater getName]
+  lappend changed_nets {*}[net_names_of $repeater]
+}
+
 # A bank output keeps its nearest load, the capture register. Any other driver hands all its
 # loads to a buffer beside it.
 dict for {name driver} $to_buffer {
@@ -247,6 +312,10 @@ dict for {name driver} $to_buffer {
   # A buffer beside a driver moves the long wire to the buffer: a level may buffer only its bank
   # outputs (eco_buffer_beside_driver 0)
   if {!$keep && !$at_pin && [info exists eco_buffer_beside_driver] && !$eco_buffer_beside_driver} {
+    if {[info exists eco_repeater_cell]} {
+      eco_repeater $name $driver $loads
+      continue
+    }
     utl::warn FLW 163 "$name has no larger size and is no bank output; left as it is."
     continue
   }

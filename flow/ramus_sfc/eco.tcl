@@ -25,6 +25,8 @@ set eco_buffer_cell sg13g2_buf_4
 # of the nineteenth closure run's routed layout), and fill would fill those rows.
 set eco_buffer_beside_driver 0
 set eco_buffer_at_block_pin 1
+# a driver without a larger size and with one load gets a repeater halfway (eco_repair.tcl)
+set eco_repeater_cell sg13g2_buf_16
 
 # gates left over the antenna ratio by the router's diode rounds are sized up (eco_repair.tcl)
 set eco_antenna_sizing 1
