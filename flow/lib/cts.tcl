@@ -172,8 +172,8 @@ foreach sink $early_sinks {
   $iterm connect [[$gate findITerm CLK] getNet]
 }
 
-# Each root gate drives one buffer beside it, and the buffer the gate's tree (a level names the
-# buffer, root_gate_buffer, and the gates, gated_roots). The kit's clock gates come in one size,
+# A root gate may drive one buffer beside it, and the buffer the gate's tree (a level names the
+# buffer, root_gate_buffer, and the gates, buffered_roots). The kit's clock gates come in one size,
 # sg13g2_slgcp_1, and the builder's first buffers may stand far from the gate: in the
 # twenty-seventh closure run the top gate's output ran about 640 um to clkbuf_regs_1_clk in NC,
 # and sign-off read 1.117 ns of slew there at the slow corner against 1 ns.
@@ -182,7 +182,7 @@ if {[info exists root_gate_buffer]} {
   set count 0
   foreach inst [$block getInsts] {
     set matched 0
-    foreach pattern $gated_roots {
+    foreach pattern $buffered_roots {
       if {[string match $pattern [$inst getName]]} {
         set matched 1
       }
@@ -206,7 +206,7 @@ if {[info exists root_gate_buffer]} {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 183 "No root gate matches $gated_roots."
+    utl::error FLW 183 "No root gate matches $buffered_roots."
   }
   utl::info FLW 184 "$count root gates drive a $root_gate_buffer beside them."
 }
