@@ -179,10 +179,65 @@ utl::info FLW 148 "[dict size $clock_nets] clock network nets, left as they are.
 route_setup
 global_route -start_incremental
 
-# Sizing keeps the routed parasitics, so it is timed again after each round. A driver without a
-# larger size, or a bank output, is buffered once sizing is done.
 set changed_insts {}
 set changed_nets {}
+
+# Antenna: a gate that the routed database's check still names over the ratio after the router's
+# diode rounds has its cell sized up, when a larger size exists, for the larger gate area (a level
+# asks for it with eco_antenna_sizing). The twenty-seventh closure run's router left net9820 at
+# 310.46 on Metal2 into wire11951/A (sg13g2_buf_8, gate area 0.7254 um2) after six rounds of
+# diodes; sg13g2_buf_16 has 1.4508 um2. The sizing comes before the slew rounds, so that they see
+# the larger input: sized after them, wire11951 left its own input net at 1.074 ns of slew.
+proc antenna_violators {path} {
+  check_antennas -report_file $path
+  set found {}
+  set pin ""
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\S} $line]} {
+      set pin ""
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq ""} {
+        utl::error FLW 177 "A violation without a pin in $path: $line"
+      }
+      if {$pin ni $found} {
+        lappend found $pin
+      }
+    }
+  }
+  close $channel
+  return $found
+}
+if {[info exists eco_antenna_sizing] && $eco_antenna_sizing} {
+  foreach name [antenna_violators $report_dir/6_3_antennas_routed.rpt] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::warn FLW 178 "Antenna pin $name is no cell pin; left as it is."
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    set larger [larger_size $master]
+    if {[dict exists $clock_nets [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]]} {
+      utl::warn FLW 179 "Antenna pin $name is on the clock network; left as it is."
+      continue
+    }
+    if {$larger eq ""} {
+      utl::warn FLW 180 "Antenna pin $name: $master has no larger size; left as it is."
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $larger
+    utl::info FLW 181 "Sized [$inst getName] from $master to $larger for the antenna ratio at $name."
+    lappend changed_insts [$inst getName]
+    lappend changed_nets {*}[net_names_of $inst]
+  }
+}
+
+# Sizing keeps the routed parasitics, so it is timed again after each round. A driver without a
+# larger size, or a bank output, is buffered once sizing is done.
 set to_buffer [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set violators [eco_violators]
@@ -338,59 +393,6 @@ dict for {name driver} $to_buffer {
   utl::info FLW 137 "Buffered [llength $moved] of [llength $loads] loads of $name with [$buffer getName]."
   lappend changed_insts [$buffer getName]
   lappend changed_nets {*}[net_names_of $buffer]
-}
-
-# Antenna: a gate that the routed database's check still names over the ratio after the router's
-# diode rounds has its cell sized up, when a larger size exists, for the larger gate area (a level
-# asks for it with eco_antenna_sizing). The twenty-seventh closure run's router left net9820 at
-# 310.46 on Metal2 into wire11951/A (sg13g2_buf_8, gate area 0.7254 um2) after six rounds of
-# diodes; sg13g2_buf_16 has 1.4508 um2.
-proc antenna_violators {path} {
-  check_antennas -report_file $path
-  set found {}
-  set pin ""
-  set channel [open $path]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^\S} $line]} {
-      set pin ""
-    }
-    if {[string match "*(VIOLATED)*" $line]} {
-      if {$pin eq ""} {
-        utl::error FLW 177 "A violation without a pin in $path: $line"
-      }
-      if {$pin ni $found} {
-        lappend found $pin
-      }
-    }
-  }
-  close $channel
-  return $found
-}
-if {[info exists eco_antenna_sizing] && $eco_antenna_sizing} {
-  foreach name [antenna_violators $report_dir/6_3_antennas_routed.rpt] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      utl::warn FLW 178 "Antenna pin $name is no cell pin; left as it is."
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [[$inst getMaster] getName]
-    set larger [larger_size $master]
-    if {[dict exists $clock_nets [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]]} {
-      utl::warn FLW 179 "Antenna pin $name is on the clock network; left as it is."
-      continue
-    }
-    if {$larger eq ""} {
-      utl::warn FLW 180 "Antenna pin $name: $master has no larger size; left as it is."
-      continue
-    }
-    replace_cell [get_cells [$inst getName]] $larger
-    utl::info FLW 181 "Sized [$inst getName] from $master to $larger for the antenna ratio at $name."
-    lappend changed_insts [$inst getName]
-    lappend changed_nets {*}[net_names_of $inst]
-  }
 }
 
 # Hold: each endpoint that the sessions of each corner and mode list (eco_hold_list.tcl) gets a
