@@ -278,12 +278,15 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# A level may put a repeater (eco_repeater_cell) halfway along a net whose driver has no larger
-# size and which has one load besides antenna diodes: the twenty-seventh closure run's nets from
-# the spine's east end to the port strip ran about 2.7 mm from an sg13g2_buf_16 (place7710/A,
-# 1.21 ns of slew at sign-off's slow corner). The repeater goes at half the Manhattan length, on
-# the bend whose half point lies on free rows (the fences), else on the one that runs along the
-# driver's row first; legalizing takes it to the nearest free site.
+# A level may give a driver that has no larger size a repeater (eco_repeater_cell). A buffer's
+# net with one load besides antenna diodes gets it halfway: the twenty-seventh closure run's nets
+# from the spine's east end to the port strip ran about 2.7 mm from an sg13g2_buf_16
+# (place7710/A, 1.21 ns of slew at sign-off's slow corner). The repeater goes at half the
+# Manhattan length, on the bend whose half point lies on free rows (the fences), else on the one
+# that runs along the driver's row first; legalizing takes it to the nearest free site. A logic
+# cell's net gets a small buffer beside the driver instead (eco_buffer_cell), which takes all its
+# loads: halfway along a22oi_1's 189 um, a repeater of that size left the gate at 1.005 ns of slew
+# into the repeater's own input.
 proc point_is_free {x y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -308,6 +311,17 @@ proc point_is_free {x y} {
 }
 proc eco_repeater {name driver loads} {
   upvar #0 changed_insts changed_insts changed_nets changed_nets
+  # every load moves, the diodes too, which guard the load's gate
+  set moved [lmap item $loads {lindex $item 1}]
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {![string match sg13g2_buf_* $master]} {
+    lassign [pin_location $driver] dx dy
+    set buffer [insert_one $::eco_buffer_cell $moved [um $dx] [um $dy] eco_buffer eco_net]
+    utl::info FLW 187 "Buffered [llength $moved] loads of $name ($master) with [$buffer getName] beside it."
+    lappend changed_insts [$buffer getName]
+    lappend changed_nets {*}[net_names_of $buffer]
+    return
+  }
   set real {}
   foreach item $loads {
     if {[get_property [get_cells -of_objects [lindex $item 1]] ref_name] ne "sg13g2_antennanp"} {
@@ -333,8 +347,6 @@ proc eco_repeater {name driver loads} {
     set point $second
   }
   lassign $point x y
-  # every load moves, the diodes too, which guard the load's gate
-  set moved [lmap item $loads {lindex $item 1}]
   set repeater [insert_one $::eco_repeater_cell $moved [um [expr {round($x)}]] [um [expr {round($y)}]] \
     eco_repeater eco_repeater_net]
   utl::info FLW 186 [format "Repeater %s halfway along %s (%.0f um), at (%.0f, %.0f)." [$repeater getName] \

@@ -11,9 +11,11 @@ set eco_scripts {flow/lib/eco_repair.tcl}
 set eco_corner_parasitics 1
 
 # The slew and capacitance repair of the routed database, at the slow corner's RC (1.12 times the
-# rules' capacitance, as sign-off reads it): what is within 5% of its limit.
-set eco_slew_margin 5
-set eco_cap_margin 5
+# rules' capacitance, as sign-off reads it): what is within 10% of its limit. With 5% the
+# twenty-seventh run's ECO left pins at 1.005 to 1.009 ns on the nominal extraction after its own
+# routing, which moved wires and added antenna diodes.
+set eco_slew_margin 10
+set eco_cap_margin 10
 set eco_buffer_cell sg13g2_buf_4
 # At the top the drivers without a larger size are buffers of long wires: on a copy of the
 # sixteenth run the ECO put a buffer beside wire11632 (sg13g2_buf_16), which then drove the whole
@@ -25,7 +27,8 @@ set eco_buffer_cell sg13g2_buf_4
 # of the nineteenth closure run's routed layout), and fill would fill those rows.
 set eco_buffer_beside_driver 0
 set eco_buffer_at_block_pin 1
-# a driver without a larger size and with one load gets a repeater halfway (eco_repair.tcl)
+# a buffer without a larger size and with one load gets a repeater halfway, a logic cell a buffer
+# beside it (eco_repair.tcl)
 set eco_repeater_cell sg13g2_buf_16
 
 # gates left over the antenna ratio by the router's diode rounds are sized up (eco_repair.tcl)
