@@ -11,11 +11,12 @@ set eco_scripts {flow/lib/eco_repair.tcl}
 set eco_corner_parasitics 1
 
 # The slew and capacitance repair of the routed database, at the slow corner's RC (1.12 times the
-# rules' capacitance, as sign-off reads it): what is within 10% of its limit. With 5% the
-# twenty-seventh run's ECO left pins at 1.005 to 1.009 ns on the nominal extraction after its own
-# routing, which moved wires and added antenna diodes.
-set eco_slew_margin 10
-set eco_cap_margin 10
+# rules' capacitance, as sign-off reads it): what is within 5% of its limit. With 10% the
+# twenty-seventh run's ECO changed 306 cells and the router rerouted 426 other nets (3.1%), over
+# the wire check's limit; with 5%, 260 cells and 322 nets, and its own routing and diodes left
+# some pins at 1.005 to 1.009 ns on the nominal extraction.
+set eco_slew_margin 5
+set eco_cap_margin 5
 set eco_buffer_cell sg13g2_buf_4
 # At the top the drivers without a larger size are buffers of long wires: on a copy of the
 # sixteenth run the ECO put a buffer beside wire11632 (sg13g2_buf_16), which then drove the whole
