@@ -171,45 +171,6 @@ foreach sink $early_sinks {
   lassign $sink iterm gate
   $iterm connect [[$gate findITerm CLK] getNet]
 }
-
-# A root gate may drive one buffer beside it, and the buffer the gate's tree (a level names the
-# buffer, root_gate_buffer, and the gates, buffered_roots). The kit's clock gates come in one size,
-# sg13g2_slgcp_1, and the builder's first buffers may stand far from the gate: in the
-# twenty-seventh closure run the top gate's output ran about 640 um to clkbuf_regs_1_clk in NC,
-# and sign-off read 1.117 ns of slew there at the slow corner against 1 ns.
-if {[info exists root_gate_buffer]} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach inst [$block getInsts] {
-    set matched 0
-    foreach pattern $buffered_roots {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    set out [$inst findITerm GCLK]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-      utl::error FLW 182 "Root gate [$inst getName] has no output net."
-    }
-    lassign [$inst getLocation] x y
-    set existing [lmap net [$block getNets] {$net getName}]
-    insert_buffer -buffer_cell $root_gate_buffer -net [[$out getNet] getName] \
-      -location [list [um $x] [um $y]] -buffer_name root_gate_buffer -net_name root_gate_net
-    foreach net [$block getNets] {
-      if {[string match root_gate_net* [$net getName]] && [$net getName] ni $existing} {
-        $net setSigType CLOCK
-      }
-    }
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 183 "No root gate matches $buffered_roots."
-  }
-  utl::info FLW 184 "$count root gates drive a $root_gate_buffer beside them."
-}
 global_connect
 
 set_placement_padding -global -left $cts_padding -right $cts_padding

@@ -6,14 +6,14 @@ set cts_buffer_distance 150
 
 # The five gated roots run from the gates to the partitions' clk pins and to the top's registers.
 # clk and aclk are balanced at the crossing registers of the register interface.
-# The top's gate drives one buffer beside it, which drives the gate's tree (cts.tcl). With a
-# buffer at all five gates (the twenty-eighth run) the partitions' pins came 0.23 ns earlier, the
-# tree target fell from 5.068 to 4.590 ns, 50 event registers stayed 0.4 ns after it, and the slow
-# hold stage started from -0.835 ns; its fast stage moved cells by 12.4 um on average and the first
-# global route read setup -0.669 ns after repair (stopped). With the top's gate alone, its
-# registers come earlier than the partitions' and the tree plan pads them up.
-set buffered_roots {u_clock_reset.u_top_gate.u_icg}
-set root_gate_buffer sg13g2_buf_16
+set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_gate.u_icg}
+# The top gate (sg13g2_slgcp_1, the kit's one size) drives its tree's first buffers over about
+# 640 um in the twenty-seventh closure run, 1.117 ns of slew at the slow corner against 1 ns. A
+# buffer beside each root gate (twenty-eighth run) and beside the top gate alone (twenty-ninth)
+# mended that, and spread the tree: the first started the slow hold repair from -0.835 ns and was
+# stopped at its first global route (setup -0.669 ns); the second routed, and sign-off read port
+# skew 0.613 ns against 0.5 ns and setup -0.060 ns after the routed ECO (runs/closure_seventh_steps.rst).
+# The gates drive their trees as the builder left them.
 set balanced_clocks {clk aclk}
 # the builder keeps the gated and the free branches at similar depths
 set cts_balance_levels 1
