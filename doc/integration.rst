@@ -12,8 +12,9 @@ to TopMetal1, so the chip has TopMetal2 over it.
 
 The block is not signed off as a whole. Each of its four partitions
 (``sfc_channel``) passes sign-off; the top's sign-off run on the layout of
-the nineteenth closure run reads SIGNOFF OPEN, with hold, electrical
-limits, clock slew and antenna open (the README, Status). The top's figures below are
+the twenty-seventh closure run with the routed ECO reads SIGNOFF OPEN, with
+the electrical limits open: 11 slew pins at the slow corner (the README,
+Status). The top's figures below are
 constraints, positions set by the floorplan script, or figures of that run
 or of earlier runs, and each is named as such. Known limitations lists what
 is still open.
@@ -375,9 +376,10 @@ arcs.
      - 2.208
 
 Sign-off holds the port registers of each clock within 0.5 ns of their
-mean arrival. The nineteenth closure run's top meets it: 0.442 ns at the
-slow corner for ``clk`` and 0.055 ns for ``aclk`` (the fifteenth run's
-missed it by 0.105 ns).
+mean arrival. The twenty-seventh closure run's top with the routed ECO
+meets it: 0.376 ns at the worst (sign-off's port skew figure; the
+nineteenth run read 0.442 ns for ``clk``, the fifteenth run's missed it by
+0.105 ns).
 
 Resets
 ------
@@ -567,17 +569,17 @@ grid up to the taps, and the project has no figure for that share.
      - Value
      - Source
    * - Drop in the top, ``VDD``
-     - 1.05% (12.6 mV), limit 1.1%
-     - the README's targets table, nineteenth closure run
+     - 1.051% (12.61 mV), limit 1.1%
+     - the README's targets table, twenty-seventh closure run with the ECO
    * - Drop in the top, ``VSS``
-     - 1.01% (12.1 mV), limit 1.1%
-     - the README's targets table, nineteenth closure run
+     - 1.012% (12.15 mV), limit 1.1%
+     - the README's targets table, twenty-seventh closure run with the ECO
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 389.25 mW (391.92 mW by sign-off's own count)
-     - the README's targets table, nineteenth closure run
+     - 389.36 mW (392.02 mW by sign-off's own count)
+     - the README's targets table, twenty-seventh closure run with the ECO
 
 The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
 straps 28 um wide over the partitions and jumpers as wide, and sit at
@@ -647,24 +649,23 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top is not signed off. Its sign-off run on the nineteenth closure
-  run's layout meets setup everywhere (+0.498 ns at the slow corner); hold
-  misses by 0.166 ns at the slow corner and 0.232 ns at the fast one (51 and
-  101 endpoints: the ``adc_sample`` and event inputs into the latest
-  registers, and some register paths and scan links); 62 slew misses of up
-  to 1.145 ns (partition outputs, nets through the plain channel between SW
-  and SC, weak drivers); clock slew 165.5 ps at two registers at the
-  typical corner; three event-port nets over the antenna ratio. DRC, LVS,
-  the drop, port skew and the other checks pass.
-- Flat timing of the whole block fails with the top's own hold; setup is
-  met (+0.062 ns at the slow corner, inside a channel), and the paths across
-  a partition's boundary read hold +0.071 ns at the slow corner and
-  -0.005 ns at the fast one.
-- The input ports' hold misses come from the spread of their capture
-  registers' clock arrivals: the port budget counts from the mean arrival
-  (4.54 ns at the slow corner in the nineteenth run), and the latest
-  capture registers are clocked up to 0.44 ns after it (0.87 ns with the
-  5% derates of early launch and late capture).
+- The top is not signed off. Its sign-off run on the twenty-seventh closure
+  run's layout with the routed ECO meets setup and hold in every mode and
+  corner (+0.311 ns and +0.051 ns at worst) and passes DRC, LVS, antenna,
+  the drop, clock slew, port skew and the other checks; 11 slew pins at the
+  slow corner are over 1 ns (up to 1.123 ns): the top clock gate's output
+  net, which the gate drives over about 640 um, one net with six antenna
+  diodes, and one net from the port strip.
+- Flat timing of the whole block fails: setup is met (+0.062 ns at the slow
+  corner, inside a channel); hold misses by up to 0.187 ns on the top's
+  inputs, whose port budgets flat timing counts from the mean of every
+  register, the partitions' inner ones included, and the paths across a
+  partition's boundary read hold +0.032 ns at the slow corner and
+  -0.014 ns at the fast one (three endpoints of ``u_channel2``).
+- The top's hold rests on delay cells: about 1,450 after the tree and 184
+  put by the routed ECO at the inputs and register paths whose capture
+  registers the tree clocks late (its registers spread over about 0.6 ns at
+  the slow corner).
 - The stuck-at coverage counts the chain test as detecting the shift path,
   and its patterns have not been simulated on the gate-level netlists.
 - The IR map is drawn over the extent of the supply terminals, not the die.

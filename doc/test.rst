@@ -240,8 +240,8 @@ Results
 -------
 
 The run was made with ``make scan-table atpg`` on the final layouts of this
-pass (the signed-off channel, and the nineteenth closure run's top with its
-four lockup latches), one level after the other on one core each.
+pass (the signed-off channel, and the twenty-seventh closure run's top with
+the routed ECO and its four lockup latches), one level after the other on one core each.
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +251,10 @@ four lockup latches), one level after the other on one core each.
      - ``ramus_sfc``
    * - Faults (collapsed, of all)
      - 107,836 of 164,216
-     - 44,944 of 76,228
+     - 44,958 of 77,280
    * - Detected by random patterns
      - 77,896
-     - 27,011
+     - 27,025
    * - Detected by SAT patterns
      - 91
      - 1,006
@@ -281,10 +281,10 @@ four lockup latches), one level after the other on one core each.
      - 98.28%
    * - Fault coverage
      - 87.90%
-     - 85.63%
+     - 85.64%
    * - Run time
      - 28 s
-     - 12 s
+     - 10 s
 
 Without the chain test's share the coverage of the capture cycle alone was
 96.81% for the channel and 97.61% for the top on the second-pass layouts;

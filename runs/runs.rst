@@ -330,6 +330,60 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 569 edges after 100 extra iterations (16 min 43 s)
      - not run
      - 11.0 um of average displacement in the electrical stage
+   * - closure, twenty-fourth run (the nineteenth run's margins with the tree-pad, antenna and scan-pin fixes)
+     - ``ramus_sfc``
+     - tree stage; STA-2200 in the scan-pin step at an output port
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - closure, twenty-fifth run (the same in the flow, no ``sg13g2_buf_1``)
+     - ``ramus_sfc``
+     - first global route; stopped
+     - -2.330 (flow, first global route)
+     - not read
+     - not read
+     - 2.835 m of wire
+     - not run
+     - 22.2 um of average displacement at the fast hold stage
+   * - closure, twenty-sixth run (the same with ``sg13g2_buf_1``, 4 threads)
+     - ``ramus_sfc``
+     - detailed routing; stopped for the twenty-seventh
+     - +0.288 (flow, last global route)
+     - not read
+     - +0.051 (flow, last global route)
+     - 0
+     - not run
+     - not read
+   * - closure, twenty-seventh run (commit a525a42) with the routed ECO of commit 5f87fd4
+     - ``ramus_sfc``
+     - sign-off, SIGNOFF OPEN (electrical only)
+     - +0.311 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0 after 4 extra iterations
+     - 0 (sign-off)
+     - 300,330 um2 of cells (sign-off)
+   * - closure, twenty-eighth run (a buffer beside each root gate)
+     - ``ramus_sfc``
+     - first global route; stopped
+     - -0.669 (flow, first global route)
+     - not read
+     - -0.145 (flow, first global route)
+     - 2.767 m of wire
+     - not run
+     - 12.4 um of average displacement at the fast hold stage
+   * - closure, twenty-ninth run (a buffer beside the top gate alone) with the routed ECO
+     - ``ramus_sfc``
+     - routed ECO; sign-off of slack, electrical, antenna and clocks alone
+     - -0.060 (sign-off, slow, one event input)
+     - not read
+     - +0.043 (sign-off)
+     - 0
+     - not run
+     - port skew 0.613 ns against 0.5 ns
 
 Records
 -------
@@ -349,3 +403,4 @@ Records
    closure_fourth_steps
    closure_fifth_steps
    closure_sixth_steps
+   closure_seventh_steps

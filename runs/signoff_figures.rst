@@ -120,58 +120,58 @@ Verdict: OPEN.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - +0.498
+     - +0.311
      - 0.000
-     - -0.166
-     - -2.089
+     - +0.073
+     - 0.000
    * - func
      - typ_1p20V_25C
-     - +2.010
+     - +1.939
      - 0.000
-     - -0.197
-     - -3.466
+     - +0.105
+     - 0.000
    * - func
      - fast_1p32V_m40C
-     - +2.753
+     - +2.759
      - 0.000
-     - -0.232
-     - -7.607
+     - +0.051
+     - 0.000
    * - shift
      - slow_1p08V_125C
-     - +14.605
+     - +14.855
      - 0.000
-     - -0.166
-     - -2.084
+     - +0.073
+     - 0.000
    * - shift
      - typ_1p20V_25C
-     - +16.838
+     - +16.983
      - 0.000
-     - -0.197
-     - -3.467
+     - +0.105
+     - 0.000
    * - shift
      - fast_1p32V_m40C
-     - +18.103
+     - +18.184
      - 0.000
-     - -0.232
-     - -7.608
+     - +0.051
+     - 0.000
    * - mbist
      - slow_1p08V_125C
-     - +0.498
+     - +0.311
      - 0.000
-     - -0.166
-     - -2.089
+     - +0.073
+     - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +2.010
+     - +1.939
      - 0.000
-     - -0.197
-     - -3.466
+     - +0.105
+     - 0.000
    * - mbist
      - fast_1p32V_m40C
-     - +2.753
+     - +2.759
      - 0.000
-     - -0.232
-     - -7.607
+     - +0.051
+     - 0.000
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +181,15 @@ Verdict: OPEN.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 295,972
+     - 300,327
    * - utilization (%)
-     - 59.020
+     - 59.064
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 13673
+     - 13936
    * - full-load power (mW)
-     - 391.916
+     - 392.023
    * - worst static drop (%)
      - 1.051
    * - DRC violations
@@ -197,6 +197,6 @@ Verdict: OPEN.
    * - router markers
      - 0
    * - wire length (um)
-     - 2,417,895
+     - 2,465,118
 
-Drop per rail: ``drop/VDD``: 1.051 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0122 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
+Drop per rail: ``drop/VDD``: 1.0508 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0123 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
