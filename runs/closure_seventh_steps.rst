@@ -175,8 +175,7 @@ diodes. Its own final extraction read setup +0.501 ns and hold +0.007 ns
 on the flow SDC at both corners.
 
 Sign-off (``signoff run signoff/ramus_sfc.toml --record``, 8 cores, about
-nine minutes; figures in ``runs/signoff.csv`` at the commit that records
-this run):
+nine minutes; figures in ``runs/signoff.csv`` at commit 4e60c6c):
 
 .. code-block:: text
 

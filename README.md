@@ -29,7 +29,7 @@ mbist at the slow, typical and fast corners), DRC (0), LVS, antenna, clock
 slew and port skew, IR drop, routing, levels and power; the electrical
 check stays open with 11 slew pins at the slow corner (worst 1.123 ns
 against 1 ns), in `signoff/pending`. The figures are recorded in
-`runs/signoff.csv` by the commit that lands this README. The picture above
+`runs/signoff.csv` at commit 4e60c6c. The picture above
 is that layout; its worst paths are in `runs/ramus_sfc_worst_paths.txt`, the
 channel's in `runs/sfc_channel_worst_paths.txt`.
 
@@ -162,8 +162,8 @@ Known weaknesses, found by the runs and reviews:
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
 f84cd49, RTL 3aba4e6); top figures from the sign-off run on the
 twenty-seventh closure run's layout with the routed ECO (flow 268f525, RTL
-3aba4e6), recorded in `runs/signoff.csv` by the commit that lands this
-README; power rows from `make power-breakdown` on the same final netlists.
+3aba4e6), recorded in `runs/signoff.csv` at commit 4e60c6c; power rows
+from `make power-breakdown` on the same final netlists.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
