@@ -257,25 +257,8 @@ proc update_parasitics {report_name} {
     estimate_parasitics -placement
     run_global_route $report_name -allow_congestion
     set ::session_routed 1
-    if {[info exists ::sdc_on_route] && $::sdc_on_route} {
-      reread_constraints
-      estimate_parasitics -global_routing
-    }
   } else {
     utl::error FLW 165 "A second fresh global route in one session ($report_name)."
-  }
-}
-
-# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival), which
-# the SDC picks when it is read. Read before the session's parasitics, it picked
-# u_tracker.evt_phase_q[113] in the nineteenth closure run, 5.059 ns on the global route where the
-# mean was 4.720 ns; sign-off, which reads the SDC on its extraction, counted from a register at
-# the mean, and the inputs to the latest registers missed hold by up to 0.232 ns. A level may read
-# the SDC again once the parasitics are in (sdc_on_route); the caller then estimates or reads them
-# again, since a port load set after them is timed wrongly until then.
-proc reread_constraints {} {
-  if {[info exists ::session_sdc]} {
-    read_constraints $::session_sdc
   }
 }
 

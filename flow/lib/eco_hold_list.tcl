@@ -27,7 +27,8 @@ if {![file exists $spef]} {
 load_stage 6_2_route [list $corner]
 set ::clock_tree_built 1
 # the SDC picks the port budgets' reference register when it is read, so it is read on the
-# extraction, and the extraction again for the port loads the SDC sets (common.tcl)
+# extraction, and the extraction again, since a port load that the SDC sets after the parasitics
+# is timed wrongly until they are read again
 read_spef $spef
 read_constraints constraints/${design}_$mode.sdc
 read_spef $spef

@@ -458,12 +458,10 @@ if {[info exists eco_hold_cell]} {
     if {![dict exists $room $name] || $setup_here < [dict get $room $name]} {
       dict set room $name $setup_here
     }
-    if {[dict exists $room $name]} {
-      set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
-      if {$allowed < $cells} {
-        utl::warn FLW 155 "$name needs $cells hold cells; setup at the slow corner allows $allowed."
-        set cells [expr {max($allowed, 0)}]
-      }
+    set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
+    if {$allowed < $cells} {
+      utl::warn FLW 155 "$name needs $cells hold cells; setup at the slow corner allows $allowed."
+      set cells [expr {max($allowed, 0)}]
     }
     lassign [pin_location $pin] x y
     for {set index 0} {$index < $cells} {incr index} {

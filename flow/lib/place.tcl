@@ -7,42 +7,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # port buffers keep the partition's pins to one known load
 buffer_ports -inputs -outputs
 
-# A level with partitions may buffer each partition output at the start (partition_output_buffer),
-# so that global placement puts the buffer at the pin: the partition's view drives like a small
-# buffer (1.135 ns into 180 fF at the slow corner), which no repair can size. Buffered only on the
-# global route (twentieth closure run), 92 such buffers were legalized up to 1,189 um from their
-# pins, and the paths through them missed setup by up to 0.781 ns.
-# the output pins of the partitions whose signal net has a load
-proc partition_outputs {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]
-          && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
-}
-
-if {[info exists partition_output_buffer]} {
-  set count 0
-  foreach iterm [partition_outputs] {
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    insert_buffer -buffer_cell $partition_output_buffer -net [[$iterm getNet] getName] \
-      -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
-    incr count
-  }
-  utl::info FLW 171 "$count partition outputs buffered."
-}
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 
@@ -121,40 +85,6 @@ if {$strip ne {}} {
     incr moved
   }
   utl::info FLW 162 "$moved port buffers moved into the port strip beside their pins."
-}
-
-# The partition outputs' buffers go to their pins. Timing-driven global placement replaces the
-# buffers it finds (the twenty-second run's first start found none of the 220 by name afterwards:
-# u_channel1/bist_fail[2] drove place8054, about 160 um north of its pin), and a buffer between
-# the pin and the loads leaves the partition driving the wire to it (the twenty-first run's
-# electrical stage found 79 partition outputs within the slew margin). So each partition output
-# whose one load is a buffer gets that buffer moved to the pin, and any other a new buffer there.
-if {[info exists partition_output_buffer]} {
-  set moved 0
-  set added 0
-  foreach iterm [partition_outputs] {
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-      continue
-    }
-    set net [$iterm getNet]
-    set loads {}
-    foreach other [$net getITerms] {
-      if {$other ne $iterm} {
-        lappend loads $other
-      }
-    }
-    set single [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0}]
-    if {$single && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      [[lindex $loads 0] getInst] setLocation $x $y
-      incr moved
-    } else {
-      insert_buffer -buffer_cell $partition_output_buffer -net [$net getName] \
-        -location [list [um $x] [um $y]] -buffer_name partition_out -net_name partition_out_net
-      incr added
-    }
-  }
-  utl::info FLW 173 "Partition outputs: $moved buffers moved to their pins, $added added there."
 }
 
 if {$scan_stitch_script ne ""} {

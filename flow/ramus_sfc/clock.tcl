@@ -38,15 +38,14 @@ set clock_max_layer TopMetal1
 set setup_margin 0.05
 set hold_margin_tree 0.05
 # The repair on the routes keeps 0.15 ns at both corners, as in the nineteenth closure run, and
-# counts the port budgets from the register that the SDC picked before the session's route. Read
-# again on the route (sdc_on_route), with 0.25 ns at the slow corner and 0.12 ns at the fast one,
+# counts the port budgets from the register that the SDC picked before the session's route. With
+# the SDC read again on the route and 0.25 ns at the slow corner and 0.12 ns at the fast one,
 # the tree's hold stages put about twice the nineteenth run's 1,400 cells, legalizing them moved the
 # band's and NC's cells by 10 to 14 um on average, and none of the twentieth to twenty-third runs
 # reached detailed routing (runs/closure_sixth_steps.rst). What the routed extraction still reads
 # against sign-off's reference is mended on the routed database (eco.tcl), which times from that
 # extraction with the SDC read on it.
 set hold_margin_route 0.15
-set sdc_on_route 0
 # delay cells at the scan data pins that repair_timing leaves (hold.tcl); delays at a light load
 # as for the routed ECO (eco.tcl), and the setup a pin keeps in that corner's session
 set hold_pin_cell sg13g2_dlygate4sd1_1

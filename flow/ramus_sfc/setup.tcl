@@ -77,8 +77,8 @@ set port_strip_buffers_only 1
 # same flow with it spread 5.5 um (the twenty-sixth run), and the first global route read 2.835 m of
 # wire and setup -2.330 ns.
 
-# No buffer at the partitions' outputs at placement (place.tcl, partition_output_buffer): the band's
-# fence stops 50 to 160 um short of their pins, so the buffers stood 48 to 246 um away, and
+# No buffer at the partitions' outputs at placement: the band's fence stops 50 to 160 um short of
+# their pins, so the buffers stood 48 to 246 um away, and
 # legalizing them with the repairs failed the twentieth and twenty-second runs (DPL-0036). The
 # routed ECO buffers a partition output at its pin.
 
