@@ -171,6 +171,47 @@ foreach sink $early_sinks {
   lassign $sink iterm gate
   $iterm connect [[$gate findITerm CLK] getNet]
 }
+
+# A level may bring the tree buffers that a root gate drives to within reach of the gate
+# (root_gate_reach: gate name pattern and distance in um), so that the gate drives a short net and
+# the buffer the span: the builder puts a gated tree's first buffer near its sinks' middle.
+# Legalizing takes it to the nearest free site. The buffer is moved, not added, so the tree keeps
+# the builder's levels.
+if {[info exists root_gate_reach]} {
+  foreach inst [$block getInsts] {
+    set gate_name [string map {\\ {}} [$inst getName]]
+    set reach ""
+    dict for {pattern distance} $root_gate_reach {
+      if {[string match $pattern $gate_name]} {
+        set reach $distance
+      }
+    }
+    if {$reach eq ""} {
+      continue
+    }
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} {
+      utl::error FLW 188 "Root gate $gate_name drives no net."
+    }
+    lassign [$inst getLocation] gx gy
+    foreach iterm [$out getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || [[$load getMaster] getName] ni $cts_buffers} {
+        continue
+      }
+      lassign [$load getLocation] bx by
+      set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
+      if {$distance <= [dbu $reach]} {
+        continue
+      }
+      set fraction [expr {[dbu $reach] / double($distance)}]
+      $load setLocation [expr {round($gx + ($bx - $gx) * $fraction)}] \
+        [expr {round($gy + ($by - $gy) * $fraction)}]
+      utl::info FLW 189 [format "Tree buffer %s moved from %.0f um to %.0f um of root gate %s." \
+        [$load getName] [um $distance] $reach $gate_name]
+    }
+  }
+}
 global_connect
 
 set_placement_padding -global -left $cts_padding -right $cts_padding

@@ -13,7 +13,11 @@ set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_
 # mended that, and spread the tree: the first started the slow hold repair from -0.835 ns and was
 # stopped at its first global route (setup -0.669 ns); the second routed, and sign-off read port
 # skew 0.613 ns against 0.5 ns and setup -0.060 ns after the routed ECO (runs/closure_seventh_steps.rst).
-# The gates drive their trees as the builder left them.
+# No cell is added: the builder's first buffer of the register tree (clkbuf_regs_1_clk, at 640 um)
+# is brought to within 50 um of the top gate once the tree is built, ahead of the tree pad, which
+# then pads the earlier registers as before (cts.tcl). The channel gates need no move: the tree
+# pad's cells stand within 25 um of each of them and take the span.
+set root_gate_reach {u_clock_reset.u_top_gate.u_icg 50}
 set balanced_clocks {clk aclk}
 # the builder keeps the gated and the free branches at similar depths
 set cts_balance_levels 1
