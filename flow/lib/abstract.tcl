@@ -29,6 +29,23 @@ if {[info exists ::env(SDC_MODE)]} {
   exit
 }
 
+# The SDC without its set_driving_cell: the view counts a port's driving cell into every arc, the
+# clock port's too, and the top then times its own drivers on top of it. A set_drive 0 after the
+# SDC left the cell in place (the timer takes a driving cell before a drive resistance): the
+# twenty-seventh closure run's fast view read 1.34 ns from clk to tbl_rdata[18] at its load, 0.10 ns
+# of it the clock port's sg13g2_buf_2, and the top read hold +0.115 ns at the distribution
+# register behind it where flat timing read -0.014 ns. The ports are driven ideally instead.
+proc read_view_constraints {sdc} {
+  rename ::set_driving_cell ::sdc_set_driving_cell
+  proc ::set_driving_cell {args} {}
+  set failed [catch {read_constraints $sdc} message]
+  rename ::set_driving_cell {}
+  rename ::sdc_set_driving_cell ::set_driving_cell
+  if {$failed} {
+    utl::error FLW 190 "The SDC $sdc for the views: $message"
+  }
+}
+
 # one corner a session, or the fast view takes the slow corner's clock-to-output
 set corner $::env(CORNER)
 load_stage $abstract_stage [list $corner]
@@ -42,15 +59,11 @@ if {[file exists $spef]} {
   utl::info FLW 71 "Views from $spef."
   read_spef $spef
   set ::clock_tree_built 1
-  read_constraints $sdc_func
+  read_view_constraints $sdc_func
 } else {
-  read_constraints $sdc_func
+  read_view_constraints $sdc_func
   estimate_parasitics -placement
 }
-
-# The ports' driving cells would otherwise count into every arc of the view, the clock port's too
-# (about 25 ps on the clock-to-output arcs, which hides as much hold at the top).
-set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 if {![info exists ::env(WRITE_LEF)]} {
