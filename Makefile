@@ -423,13 +423,14 @@ FLAT_JOBS ?= 2
 export FLAT_TOP_SPEF ?= build/ramus_sfc/6_final_{corner}.spef
 export FLAT_CHANNEL_SPEF ?= build/sfc_channel/6_final_{corner}.spef
 CORNER_SPEFS = $(foreach block,$(BLOCKS),$(foreach corner,slow typ fast,build/$(block)/6_final_$(corner).spef))
-FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_OUT FLAT_MODE FLAT_CORNER FLAT_NO_SPEF \
+FLAT_SETTINGS := FLAT_MODES FLAT_CORNERS FLAT_OUT FLAT_MODE FLAT_CORNER FLAT_NO_SPEF FLAT_SDC \
   FLAT_TOP_NETLIST FLAT_CHANNEL_NETLIST FLAT_TOP_SPEF FLAT_CHANNEL_SPEF FLAT_SIGNOFF_REPORT FLAT_PATHS
 
 .PHONY: flat-timing test-flat-timing
 
 # Parasitics are never skipped here, so FLAT_NO_SPEF is cleared from the environment.
-flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh corner-spefs
+# The top's interface is timed as handed off: each mode's SDC as read on the final layout.
+flat-timing: scripts/flat_timing.tcl scripts/flat_timing.sh corner-spefs build/handoff/ramus_sfc/.done
 	env -u FLAT_NO_SPEF FLAT_JOBS=$(FLAT_JOBS) scripts/flat_timing.sh
 
 # each final layout's parasitics at the slow, typical and fast corners' RC
@@ -449,6 +450,7 @@ test-flat-timing: build/ramus_sfc/1_synth.v build/sfc_channel/1_synth.v
 	  FLAT_CASE=build/flat/tests/unconnected_channel.v \
 	  sta -no_init -no_splash -exit tests/cases/unconnected_channel.tcl
 	@if env $(addprefix -u ,$(FLAT_SETTINGS)) FLAT_NO_SPEF=1 FLAT_MODES=func FLAT_CORNERS=slow \
+	    FLAT_SDC=constraints/ramus_sfc_func.sdc \
 	    FLAT_OUT=build/flat/tests FLAT_TOP_NETLIST=build/flat/tests/unconnected_channel.v \
 	    FLAT_CHANNEL_NETLIST=build/sfc_channel/1_synth.v scripts/flat_timing.sh; then \
 	  echo "flat_timing passed a channel with an open clock pin"; exit 1; fi

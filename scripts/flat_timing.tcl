@@ -26,7 +26,14 @@ set with_spef [expr {[setting FLAT_NO_SPEF 0] eq "0"}]
 set top ramus_sfc
 set channel_master sfc_channel
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
-set sdc constraints/${top}_$mode.sdc
+# The block is timed flat against its interface as handed off: the mode's SDC as read on the top's
+# final layout (make handoff), whose port delays each count from a named register of the top, as the
+# top's sign-off counts them. The mode SDC itself, read flat, counts them from the register nearest
+# the mean arrival of every register, the partitions' inner ones included: 3.909 ns at the slow
+# corner on the twenty-seventh closure run, where the top's own registers average 4.604 ns, and its
+# inputs then read hold -0.187 ns against the top's sign-off's +0.073 ns. The two SDCs' exceptions
+# are the same: the reset bounds, which both give the partitions' reset pins and the top's registers.
+set sdc [string map [list "{mode}" $mode] [setting FLAT_SDC "build/handoff/${top}/${top}_{mode}.sdc"]]
 
 set name ${mode}_$corner
 set report $out_dir/$name.rpt

@@ -8,35 +8,9 @@
 # address pins at 1.516 ns after routing.
 
 # pins whose slew or capacitance is within the margin of its limit, at the slow corner
-#
-# A level may keep a wider slew margin on long nets (eco_long_net_length, um from the driver to
-# the farthest load; eco_long_net_margin, %): the ECO's routing of other nets can run beside them.
-# In the twenty-seventh closure run's ECO, net12043 (2.53 mm from the port strip to the spine's
-# east end, its wire unchanged) gained 0.137 pF of coupling to the rerouted net11957 alongside it,
-# and its load went from 0.874 ns to 1.058 ns of slew at sign-off's slow corner. Such a pin is
-# reported with the check -long_slew.
-proc net_span {pin} {
-  set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    return 0
-  }
-  lassign [pin_location $driver] dx dy
-  set span 0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [pin_location $load] lx ly
-    set span [expr {max($span, abs($lx - $dx) + abs($ly - $dy))}]
-  }
-  return [um $span]
-}
 proc eco_violators {} {
   set found {}
-  set long [expr {[info exists ::eco_long_net_length] && [info exists ::eco_long_net_margin]}]
   foreach {check margin} [list -max_slew $::eco_slew_margin -max_capacitance $::eco_cap_margin] {
-    set loose $margin
-    if {$long && $check eq "-max_slew"} {
-      set loose [expr {max($margin, $::eco_long_net_margin)}]
-    }
     utl::teeStringBegin
     report_check_types $check -max_count 5000 -digits 4
     set text [utl::teeStringEnd]
@@ -44,11 +18,6 @@ proc eco_violators {} {
       if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)} $line -> pin limit value]} {
         if {$value > $limit * (1.0 - $margin / 100.0)} {
           lappend found [list $pin $check $value $limit]
-        } elseif {$value > $limit * (1.0 - $loose / 100.0)} {
-          set sta_pin [get_pins -quiet $pin]
-          if {[llength $sta_pin] == 1 && [net_span $sta_pin] > $::eco_long_net_length} {
-            lappend found [list $pin -long_slew $value $limit]
-          }
         }
       } elseif {[regexp {\(VIOLATED\)|\(MET\)} $line]} {
         utl::error FLW 130 "Unread line in the $check report: $line"
@@ -287,19 +256,10 @@ for {set round 1} {$round <= 4} {incr round} {
       utl::warn FLW 149 "$pin is on the clock network; left as it is."
       continue
     }
-    # a buffer of a long net gets a repeater rather than a larger size, which would not shorten
-    # the wire that sets the slew
-    if {$check eq "-long_slew" && [string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      dict set to_buffer [get_full_name $driver] $driver
-      continue
-    }
     dict set drivers [get_full_name $driver] $driver
   }
   set sized 0
   dict for {name driver} $drivers {
-    if {[dict exists $to_buffer $name]} {
-      continue
-    }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$inst getMaster] getName]
     set larger [expr {[[$inst getMaster] isBlock] ? "" : [larger_size $master]}]

@@ -17,13 +17,12 @@ set eco_corner_parasitics 1
 # some pins at 1.005 to 1.009 ns on the nominal extraction.
 set eco_slew_margin 5
 set eco_cap_margin 5
-# Long nets keep 20% (eco_repair.tcl): the nets of over 2 mm between the port strip and the spine's
-# east end run side by side, and in the twenty-seventh run's ECO one of them (net12043, its wire
-# unchanged) gained 23% of capacitance from a rerouted neighbour, 0.874 ns to 1.058 ns of slew.
-# Their buffers get a repeater halfway instead of a larger size. Twenty such nets read between
-# 0.8 and 0.95 ns on that run's routed extraction.
-set eco_long_net_length 2000
-set eco_long_net_margin 20
+# Long nets are left at 5% like the others. A wider margin on nets over 2 mm with a repeater halfway
+# (eco_long_net_length 2000, eco_long_net_margin 20, eco_repair.tcl) was tried on the twenty-seventh
+# run's routed layout: it put 30 repeaters at the bend of the nets between the port strip and the
+# spine's east end, which run side by side through the plain channel between SW and SC; their
+# routing rerouted 479 other nets (3.5%, over the wire check's 3%), and six of the repeaters' input
+# nets read 1.01 to 1.54 ns of slew on the final extraction.
 set eco_buffer_cell sg13g2_buf_4
 # At the top the drivers without a larger size are buffers of long wires: on a copy of the
 # sixteenth run the ECO put a buffer beside wire11632 (sg13g2_buf_16), which then drove the whole
