@@ -172,12 +172,13 @@ foreach sink $early_sinks {
   $iterm connect [[$gate findITerm CLK] getNet]
 }
 
-# A level may bring the tree buffers that a root gate drives to within reach of the gate
-# (root_gate_reach: gate name pattern and distance in um), so that the gate drives a short net and
-# the buffer the span: the builder puts a gated tree's first buffer near its sinks' middle.
-# Legalizing takes it to the nearest free site. The buffer is moved, not added, so the tree keeps
-# the builder's levels.
+# A level may keep each root gate's net within reach of the gate (root_gate_reach: gate name pattern
+# and distance in um), since the kit's one clock gate is weak: a tree buffer that the gate drives from
+# farther is brought to within reach, and any other load farther than that (a partition's clock pin)
+# hangs on one new buffer (cts_root_buffer) beside the gate. The builder puts a gated tree's first
+# buffer near its sinks' middle. Legalizing takes the cells to the nearest free sites.
 if {[info exists root_gate_reach]} {
+  set root_buffer_master [[ord::get_db] findMaster $cts_root_buffer]
   foreach inst [$block getInsts] {
     set gate_name [string map {\\ {}} [$inst getName]]
     set reach ""
@@ -194,22 +195,47 @@ if {[info exists root_gate_reach]} {
       utl::error FLW 188 "Root gate $gate_name drives no net."
     }
     lassign [$inst getLocation] gx gy
+    set far {}
     foreach iterm [$out getITerms] {
       set load [$iterm getInst]
-      if {$load eq $inst || [[$load getMaster] getName] ni $cts_buffers} {
+      if {$load eq $inst} {
         continue
       }
-      lassign [$load getLocation] bx by
-      set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
+      lassign [$iterm getAvgXY] ok lx ly
+      if {!$ok} {
+        lassign [$load getLocation] lx ly
+      }
+      set distance [expr {abs($lx - $gx) + abs($ly - $gy)}]
       if {$distance <= [dbu $reach]} {
         continue
       }
-      set fraction [expr {[dbu $reach] / double($distance)}]
-      $load setLocation [expr {round($gx + ($bx - $gx) * $fraction)}] \
-        [expr {round($gy + ($by - $gy) * $fraction)}]
-      utl::info FLW 189 [format "Tree buffer %s moved from %.0f um to %.0f um of root gate %s." \
-        [$load getName] [um $distance] $reach $gate_name]
+      if {[[$load getMaster] getName] in $cts_buffers} {
+        lassign [$load getLocation] bx by
+        set fraction [expr {[dbu $reach] / double($distance)}]
+        $load setLocation [expr {round($gx + ($bx - $gx) * $fraction)}] \
+          [expr {round($gy + ($by - $gy) * $fraction)}]
+        utl::info FLW 189 [format "Tree buffer %s moved from %.0f um to %.0f um of root gate %s." \
+          [$load getName] [um $distance] $reach $gate_name]
+      } else {
+        lappend far $iterm
+      }
     }
+    if {[llength $far] == 0} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9_]} "${gate_name}_root_buffer" _ buffer_name
+    set buffer [odb::dbInst_create $block $root_buffer_master $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $out
+    [$buffer findITerm X] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $gx [expr {$gy + [dbu 8.0]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 191 "[llength $far] loads of root gate $gate_name beyond $reach um hang on $buffer_name beside it."
   }
 }
 global_connect

@@ -13,11 +13,15 @@ set gated_roots {u_clock_reset.u_top_gate.u_icg u_clock_reset.g_channel_gate*.u_
 # mended that, and spread the tree: the first started the slow hold repair from -0.835 ns and was
 # stopped at its first global route (setup -0.669 ns); the second routed, and sign-off read port
 # skew 0.613 ns against 0.5 ns and setup -0.060 ns after the routed ECO (runs/closure_seventh_steps.rst).
-# No cell is added: the builder's first buffer of the register tree (clkbuf_regs_1_clk, at 640 um)
-# is brought to within 50 um of the top gate once the tree is built, ahead of the tree pad, which
-# then pads the earlier registers as before (cts.tcl). The channel gates need no move: the tree
-# pad's cells stand within 25 um of each of them and take the span.
-set root_gate_reach {u_clock_reset.u_top_gate.u_icg 50}
+# Once the tree is built, each root gate's net is kept within 50 um (cts.tcl): the builder's first
+# register buffer of the top gate (clkbuf_regs_1_clk, at 710 um) is brought beside it, ahead of the
+# tree pad, which then padded the earlier registers from a delay cell beside the gate (thirtieth
+# run). With the partitions' views written without a driving cell (thirty-first run) the tree pad
+# put no cell beside the channel gates, which drove 220 to 370 um to their repeaters and one
+# partition's clock pin directly (u_channel2/clk, 1.012 ns of slew at the slow corner on the routed
+# extraction): their repeaters are brought beside them too, and a partition pin hangs on a new
+# buffer beside its gate.
+set root_gate_reach {u_clock_reset.u_top_gate.u_icg 50 u_clock_reset.g_channel_gate*.u_gate.u_icg 50}
 set balanced_clocks {clk aclk}
 # the builder keeps the gated and the free branches at similar depths
 set cts_balance_levels 1
