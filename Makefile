@@ -24,6 +24,12 @@ HOLD_LIST_MODES := func shift mbist
 # of a changed cell and none farther than 191 um, and the limit was raised from 1% to 3% then.
 sfc_channel_ECO_REROUTED := 0.01
 ramus_sfc_ECO_REROUTED := 0.03
+# Rounds of the routed ECO. The top's first round reroutes nets beside the ones it changes, and on
+# the twenty-seventh closure run that left eight pins over the slew limit that it had read within it
+# (net12043 gained 23% of capacitance from a rerouted neighbour); a second round times the first
+# round's routing from its own extraction and mends what is left.
+sfc_channel_ECO_ROUNDS := 1
+ramus_sfc_ECO_ROUNDS := 2
 
 # A stage reruns when the content of its inputs changes, not their dates. The digest file is
 # rewritten only when the sha256 sums differ, so make sees a newer prerequisite only then.
@@ -39,6 +45,24 @@ define run_stage
 	@start=$$(date +%s); \
 	BLOCK=$(BLOCK_NAME) $(2) $(OPENROAD) $(3) 2>&1 | tee build/$(BLOCK_NAME)/logs/$(1).log && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> build/$(BLOCK_NAME)/logs/runtime.txt
+endef
+
+# One round of the routed ECO on level $(1): from stage $(2), under the prefix $(3), saved as $(4);
+# the wire check compares the round's DEF with its start's
+define eco_round
+	$(call run_stage,$(3)_eco_extract,ECO_IN=$(2) ECO_TAG=$(3),flow/lib/eco_extract.tcl)
+	@echo "$(1) $(3)_hold lists"
+	@pids=; for corner in $(HOLD_LIST_CORNERS); do \
+	  ( for mode in $(HOLD_LIST_MODES); do \
+	      BLOCK=$(1) ECO_IN=$(2) ECO_TAG=$(3) HOLD_CORNER=$$corner HOLD_MODE=$$mode \
+	        $(OPENROAD) flow/lib/eco_hold_list.tcl > build/$(1)/logs/$(3)_hold_$${corner}_$$mode.log 2>&1 || exit 1; \
+	    done ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "A hold list session failed, see build/$(1)/logs."; exit 1; fi
+	$(call run_stage,$(4),ECO_IN=$(2) ECO_TAG=$(3) ECO_OUT=$(4),flow/lib/finish.tcl)
+	eco=build/$(1)/reports/$(3)_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/$(2).def \
+	  build/$(1)/$(4).def $$([ -f $$eco ] && echo --eco $$eco) --max-rerouted $($(1)_ECO_REROUTED) \
+	  --out build/$(1)/reports/$(3)_eco_wires.rpt
 endef
 
 define block_rules
@@ -112,7 +136,7 @@ build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 	$$(call run_stage,6_2_route,,flow/lib/route.tcl)
 
 build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_extract.tcl \
-    flow/lib/eco_hold_list.tcl scripts/eco_wire_check.py \
+    flow/lib/eco_hold_list.tcl flow/lib/eco_round.tcl scripts/eco_wire_check.py \
     flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl $$(wildcard constraints/$(1)_*.sdc) \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
@@ -121,21 +145,11 @@ build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl 
 build/$(1)/6_final.odb: BLOCK_NAME := $(1)
 # the routed database's extraction in a session of its own, the hold endpoints one corner and one
 # mode a session (the corners side by side; a level without a hold ECO leaves each session at once),
-# then the ECO scripts, fill and the views
+# then the ECO scripts, fill and the views; a level with two rounds saves the first as 6_3_eco and
+# runs the second on it under 6_4
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
-	$$(call run_stage,6_3_eco_extract,,flow/lib/eco_extract.tcl)
-	@echo "$(1) 6_3_hold lists"
-	@pids=; for corner in $(HOLD_LIST_CORNERS); do \
-	  ( for mode in $(HOLD_LIST_MODES); do \
-	      BLOCK=$(1) HOLD_CORNER=$$$$corner HOLD_MODE=$$$$mode $(OPENROAD) flow/lib/eco_hold_list.tcl \
-	        > build/$(1)/logs/6_3_hold_$$$${corner}_$$$$mode.log 2>&1 || exit 1; \
-	    done ) & pids="$$$$pids $$$$!"; \
-	done; status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
-	if [ $$$$status -ne 0 ]; then echo "A hold list session failed, see build/$(1)/logs."; exit 1; fi
-	$$(call run_stage,6_final,,flow/lib/finish.tcl)
-	eco=build/$(1)/reports/6_3_eco.rpt; python3 scripts/eco_wire_check.py build/$(1)/6_2_route.def \
-	  build/$(1)/6_final.def $$$$([ -f $$$$eco ] && echo --eco $$$$eco) --max-rerouted $$($(1)_ECO_REROUTED) \
-	  --out build/$(1)/reports/6_3_eco_wires.rpt
+	$$(call eco_round,$(1),6_2_route,6_3,$$(if $$(filter 2,$$($(1)_ECO_ROUNDS)),6_3_eco,6_final))
+	$$(if $$(filter 2,$$($(1)_ECO_ROUNDS)),$$(call eco_round,$(1),6_3_eco,6_4,6_final))
 
 build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Wires and cells after the ECO stage, against the routed database before it.
 
-Reads the DEF written before the ECO (6_2_route.def), the final DEF (6_final.def) and the ECO's
-report (6_3_eco.rpt, one name a line; absent when no ECO ran). Every net outside the ECO whose
-routing changed is listed with the distance of its changed segments from the nearest changed
-cell. The check fails when
+Reads the DEF written before an ECO round (6_2_route.def, or 6_3_eco.def before a second round),
+the DEF after it (6_3_eco.def or 6_final.def) and the round's report (6_3_eco.rpt or 6_4_eco.rpt,
+one name a line; absent when no ECO ran). Fill cells before the round are left aside, since the
+stage places the fill again. Every net outside the ECO whose routing changed is listed with the
+distance of its changed segments from the nearest changed cell. The check fails when
 
   * a cell other than the ECO's changed place or orientation, or a cell disappeared;
   * a net other than the ECO's changed its connections, or disappeared;
@@ -156,7 +157,8 @@ def main():
 
     moved = []
     for name, (master, x, y, orient) in cells_before.items():
-        if name in changed_cells:
+        # a second round starts from a filled layout, whose fill the stage places again
+        if name in changed_cells or master.startswith("sg13g2_fill"):
             continue
         if name not in cells_after:
             moved.append(f"{name} removed")

@@ -5,12 +5,13 @@
 # (eco_hold_list.tcl) and the ECO's slew and capacitance checks.
 source flow/lib/common.tcl
 source flow/$block/eco.tcl
+source flow/lib/eco_round.tcl
 
-load_stage 6_2_route
-# the wires before any ECO, for the comparison after it (scripts/eco_wire_check.py)
-write_def $build_dir/6_2_route.def
+load_stage $eco_in
+# the wires before this round, for the comparison after it (scripts/eco_wire_check.py)
+write_def $build_dir/$eco_in.def
 extract_layout
-write_spef $build_dir/6_2_route.spef
+write_spef $build_dir/$eco_in.spef
 if {[info exists eco_corner_parasitics] && $eco_corner_parasitics} {
-  write_corner_spefs $build_dir/6_3_route
+  write_corner_spefs $build_dir/${eco_tag}_route
 }

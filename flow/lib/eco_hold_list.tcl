@@ -10,21 +10,22 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
 source flow/$block/eco.tcl
+source flow/lib/eco_round.tcl
 
 set corner $::env(HOLD_CORNER)
 set mode $::env(HOLD_MODE)
-set out $build_dir/6_3_hold_${corner}_$mode.txt
+set out $build_dir/${eco_tag}_hold_${corner}_$mode.txt
 file delete -force $out
 if {![info exists eco_hold_cell]} {
   utl::info FLW 150 "No hold ECO at this level."
   exit
 }
 
-set spef $build_dir/6_3_route_$corner.spef
+set spef $build_dir/${eco_tag}_route_$corner.spef
 if {![file exists $spef]} {
   utl::error FLW 175 "No $corner extraction of the routed database, $spef."
 }
-load_stage 6_2_route [list $corner]
+load_stage $eco_in [list $corner]
 set ::clock_tree_built 1
 # the SDC picks the port budgets' reference register when it is read, so it is read on the
 # extraction, and the extraction again, since a port load that the SDC sets after the parasitics

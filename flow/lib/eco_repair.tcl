@@ -90,10 +90,10 @@ set block [ord::get_db_block]
 if {[info exists eco_corner_parasitics] && $eco_corner_parasitics} {
   set eco_spefs {}
   foreach corner $loaded_corners {
-    lappend eco_spefs $corner $build_dir/6_3_route_$corner.spef
+    lappend eco_spefs $corner $build_dir/${eco_tag}_route_$corner.spef
   }
 } else {
-  set eco_spefs [list {} $build_dir/6_2_route.spef]
+  set eco_spefs [list {} $build_dir/$eco_in.spef]
 }
 foreach {corner spef} $eco_spefs {
   if {![file exists $spef]} {
@@ -212,7 +212,7 @@ proc antenna_violators {path} {
   return $found
 }
 if {[info exists eco_antenna_sizing] && $eco_antenna_sizing} {
-  foreach name [antenna_violators $report_dir/6_3_antennas_routed.rpt] {
+  foreach name [antenna_violators $report_dir/${eco_tag}_antennas_routed.rpt] {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       utl::warn FLW 178 "Antenna pin $name is no cell pin; left as it is."
@@ -416,7 +416,7 @@ if {[info exists eco_hold_cell]} {
   set room [dict create]
   foreach corner $eco_hold_corners {
     foreach mode $eco_hold_modes {
-      set path $build_dir/6_3_hold_${corner}_$mode.txt
+      set path $build_dir/${eco_tag}_hold_${corner}_$mode.txt
       if {![file exists $path]} {
         utl::error FLW 153 "No hold list $path."
       }
@@ -511,7 +511,7 @@ if {[llength $changed_insts] == 0} {
   # own; should the router still refuse a wire, that net is routed again too.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 \
+    set failed [catch {detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 \
       -or_seed 42 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
@@ -548,10 +548,10 @@ if {[llength $changed_insts] == 0} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas -ratio_margin 30
-    detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds
   }
-  check_antennas -report_file $report_dir/6_3_eco_antennas.rpt
+  check_antennas -report_file $report_dir/${eco_tag}_eco_antennas.rpt
   set diodes 0
   foreach inst [$block getInsts] {
     if {![dict exists $present [$inst getName]]} {
@@ -587,7 +587,7 @@ foreach inst [$block getInsts] {
   }
 }
 # one name a line, as the DEF spells it, for the wire comparison
-set report [open $report_dir/6_3_eco.rpt w]
+set report [open $report_dir/${eco_tag}_eco.rpt w]
 foreach {title names} [list changed_cells $changed_insts changed_nets $changed_nets \
     moved_cells $moved_cells unreadable_nets_rerouted $unreadable] {
   puts $report "$title [llength $names]"

@@ -1,16 +1,21 @@
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
 source flow/$block/eco.tcl
+source flow/lib/eco_round.tcl
 
-load_stage 6_2_route
+load_stage $eco_in
 set ::clock_tree_built 1
 read_constraints $sdc_flow
 route_setup
+# a second round starts from a filled layout: the fill goes and is placed again at the end
+if {$eco_in ne "6_2_route"} {
+  remove_fillers
+}
 
 # ECO scripts on the routed database, in order
 define_process_corner -ext_model_index 0 X
 set eco_applied 0
-file delete -force $report_dir/6_3_eco.rpt
+file delete -force $report_dir/${eco_tag}_eco.rpt
 foreach script $eco_scripts {
   utl::info FLW 95 "ECO $script"
   source $script
@@ -23,26 +28,26 @@ check_placement -verbose
 
 set failed 0
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $report_dir/6_final_grid_$net.rpt} message]} {
+  if {[catch {check_power_grid -net $net -error_file $report_dir/${eco_out}_grid_$net.rpt} message]} {
     utl::warn FLW 96 "Grid check of $net failed: $message"
     set failed 1
   }
 }
 
-save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
-stage_summary 6_final
+save_stage $eco_out
+write_def $build_dir/$eco_out.def
+write_verilog $build_dir/$eco_out.v
+write_verilog -include_pwr_gnd $build_dir/${eco_out}_pg.v
+write_sdc -no_timestamp $build_dir/$eco_out.sdc
+stage_summary $eco_out
 
 # parasitics; the platform has one rule set, so every corner reads the same SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef $build_dir/$eco_out.spef
 
 # the pins still within the ECO's margins, on the final extraction
 if {$eco_applied} {
-  read_spef $build_dir/6_final.spef
+  read_spef $build_dir/$eco_out.spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators -digits 3
