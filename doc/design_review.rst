@@ -412,10 +412,15 @@ the status chapter of the README lists it as open.
        tree's first buffer: 1.101 ns of slew at the slow corner.
      - medium
      - A buffer beside the gate in the flow mended it and spread the tree
-       (port skew 0.613 ns, setup -0.060 ns after the ECO); not kept. The
-       ECO leaves the clock network alone.
-     - twenty-eighth and twenty-ninth runs; open in ``signoff/pending``
-       (electrical)
+       (port skew 0.613 ns, setup -0.060 ns after the ECO); not kept. Since
+       commit 91a0430 the tree stage brings the gate's far tree buffer to
+       within 50 um of it before the tree pad (``root_gate_reach``), and
+       since commit 0a97a1c the channel gates' too, a partition pin hanging
+       on a new buffer beside its gate.
+     - thirtieth run: the top gate's output net at 0.056 ns of slew on the
+       routed extraction; thirty-first run: ``u_channel2/clk`` at 1.012 ns
+       from its gate; thirty-second run: see
+       ``runs/closure_eighth_steps.rst``
    * - L24
      - The top's tree leaves about 0.6 ns of skew inside the builder's
        subtrees at the slow corner (the tracker's registers from 4.285 to
@@ -433,3 +438,37 @@ the status chapter of the README lists it as open.
        10% rerouted 3.1%.
      - twenty-seventh run with the ECO: 298 other nets (2.2%); accepted
        with this limit, listed in the README
+   * - L26
+     - The partition's views were written from the func SDC with its
+       driving cell on every input: the ``set_drive 0`` after it left the
+       cell in place, so each clock-to-output arc held the clock port's
+       ``sg13g2_buf_2`` (0.10 ns at the fast corner, 0.38 ns of the slow
+       view's insertion delay), and the top read hold 0.13 ns better than
+       flat timing at the distribution registers behind ``u_channel2``.
+     - high
+     - The views' SDC is read with ``set_driving_cell`` left out (commit
+       de62ce0); the ports are driven ideally.
+     - the recorded layout timed by the new views: hold -0.009 ns at the
+       fast corner (3 endpoints, ``signoff run --only slack``), as flat
+       timing reads; the thirty-first and thirty-second runs are built on
+       the new views; closed in the flow
+   * - L27
+     - The routed ECO's routing changes the coupling of long nets it does
+       not touch: ``net12043`` kept its wire and gained 0.137 pF from a
+       rerouted neighbour, 0.874 to 1.058 ns of slew at sign-off, after the
+       ECO had read it within its margin.
+     - medium
+     - The ECO runs in rounds at the top (commit fbf729a): a second round
+       times the first round's routing from its own extraction. A wider
+       margin with repeaters on long nets was tried and failed the wire
+       check (30 repeaters, 3.5% of nets rerouted).
+     - ECO trial on the recorded layout; thirty-second run
+   * - L28
+     - Flat timing read the mode SDCs, whose port budgets, read flat, count
+       from the mean of every register including the partitions' inner ones
+       (0.7 ns before the top's own registers), while the top's sign-off and
+       the hand-off SDCs count from the top's registers.
+     - medium
+     - Flat timing reads the hand-off SDCs (commit 599a8a1).
+     - the recorded layout: inputs' hold at the slow corner from -0.187 ns
+       to +0.032 ns, setup within 6 ps of sign-off's; closed

@@ -1,0 +1,104 @@
+Closure, eighth steps: the partition's views, the root gates' nets and the ECO in rounds
+=====================================================================================
+
+What the recorded layout's databases say
+----------------------------------------
+
+Readings by scratch scripts on the twenty-seventh run's databases (the
+recorded layout with the routed ECO, ``runs/closure_seventh_steps.rst``).
+
+**The ECO's own routing adds coupling on long nets it did not change.**
+``net12043``, 2.53 mm from the port strip to the spine's east end, has the
+same wire in ``6_2_route.def`` and ``6_final.def`` (Metal3 1,271.52 um,
+Metal4 1,129.38 um, Metal5 128.16 um), yet its capacitance at the rules'
+nominal went from 0.485 pF to 0.596 pF: 0.137 pF of coupling to
+``net11957``, which the ECO had changed (its driver sized) and routed
+again beside it. At sign-off's slow corner its load ``place9365/A`` went
+from 0.874 ns of slew, which the ECO read as within its 5% margin, to
+1.058 ns. The nets between the port strip and the spine's east end run
+side by side through the plain channel between SW and SC, so the ECO's
+changes on some of them move the others.
+
+**The partition's views held the clock port's driving cell.** The views are
+written from the func SDC, which sets ``sg13g2_buf_2`` as the driving cell
+of every input; the ``set_drive 0`` after it left the cell in place, since
+the timer takes a driving cell before a drive resistance (a fast view
+written with and without the derates, and the one in the build, were the
+same file byte for byte). In the channel alone at the fast corner the clock
+port then read 0.103 ns of driver delay, and the view's clock-to-output of
+``tbl_rdata[18]`` was 1.34 ns at its load, where flat timing read 1.21 ns
+from the same pin. The top timed by that view read hold +0.115 ns at
+``g_channel[2].u_distribution.tbl_rdata[18]`` at the fast corner, flat
+timing -0.014 ns. Written without the driving cell (commit de62ce0), the
+slow view's insertion delay is 1.927 ns instead of 2.308 ns, and the same
+arc at the fast corner 1.155 ns at the smallest load instead of 1.280 ns.
+
+**Flat timing counted the port budgets from another register.** The mode
+SDC read flat picks the register nearest the mean clock arrival of every
+register, the partitions' inner ones included (3.909 ns at the slow corner,
+against the top's own mean of 4.604 ns). Read with the hand-off SDCs (each
+mode's SDC as read on the top's final layout, whose port delays count from a
+named register of the top), flat timing on the recorded layout reads
+setup +0.062 ns and hold +0.032 ns at the slow corner in func and shift, and
+hold -0.014 ns at the fast corner, on the three boundary paths into the
+distribution registers named above; its setup figures are within 6 ps of
+the top's sign-off (2.765 against 2.759 ns at the fast corner, func).
+
+Changes
+-------
+
+- Views without the SDC's driving cells (``flow/lib/abstract.tcl``,
+  commit de62ce0).
+- Flat timing against the hand-off SDCs (``scripts/flat_timing.tcl``,
+  commit 599a8a1).
+- Each root gate's net kept within 50 um after the tree is built
+  (``flow/lib/cts.tcl``, ``root_gate_reach``): a tree buffer beyond reach
+  is brought beside the gate, any other load beyond it hangs on a new
+  buffer beside the gate (commits 91a0430 for the top gate, 0a97a1c for
+  all five).
+- The routed ECO in rounds (``eco_round`` in the ``Makefile``,
+  ``flow/lib/eco_round.tcl``, commit fbf729a): the top saves its first
+  round as ``6_3_eco`` and a second round under ``6_4`` times the first
+  round's routing from its own extraction; the channel keeps one round.
+  The channel's ECO stage run again with these scripts gave the same DEF,
+  netlist and ECO report byte for byte.
+
+An ECO trial on the recorded layout
+-----------------------------------
+
+A wider slew margin on long nets (20% on nets over 2 mm, their buffers
+split by a repeater halfway instead of sized; commit 91a0430) on a copy of
+the twenty-seventh run's routed database: it put 30 repeaters at the bend
+of the nets through the plain channel, 294 cells changed in all, and the
+router rerouted 479 other nets (3.5%), over the wire check's 3%. Six of the
+repeaters' input nets read 1.01 to 1.54 ns of slew on the ECO's final
+extraction. The rule was taken out again (commit 599a8a1).
+
+Thirtieth to thirty-second runs
+-------------------------------
+
+All at 8 threads.
+
+- **Thirtieth** (commit 91a0430 from the tree stage, the views as signed
+  off): the top gate's first register buffer moved from 710 um to 50 um of
+  the gate; the tree target stayed at the partitions' 4.823 ns (not
+  raised), and the tree pad put a delay cell beside the gate, so the gate's
+  output net read 0.056 ns of slew at the slow corner on the routed
+  extraction. The hold lists before the ECO named 198 endpoints at the fast
+  corner (the distribution registers' ``sample`` inputs from the ADC ports
+  down to -0.284 ns, the tracker's event registers), and the ECO (the
+  scripts of commit 599a8a1) changed 391 cells, 317 of them hold cells;
+  the router rerouted 461 other nets (3.35%) and the wire check failed it.
+- **Thirty-first** (commit de62ce0 from the floorplan, the new views; the
+  ECO scripts of commit 599a8a1): the tree target fell to 4.731 ns; the
+  tree pad put no cell beside the channel gates, and ``u_channel2/clk``,
+  driven by its gate directly, read 1.012 ns of slew on the routed
+  extraction. The routed database read setup -0.498 ns at the slow corner
+  in func on paths from ``aclk`` registers of the distribution into the
+  register file (``g_channel[0].u_distribution.tbl_we`` to
+  ``u_regs.cfg_word[1]``, 7.6 ns of logic, launched at 4.84 ns and captured
+  about 0.3 ns earlier). The ECO sized 27 drivers, put 4 buffers and 67
+  hold cells; the third antenna round's detailed routing made no progress
+  for over twenty minutes and the run was stopped.
+- **Thirty-second** (commit 0a97a1c from the tree stage, the ECO of commit
+  fbf729a): see below.
