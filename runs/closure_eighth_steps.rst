@@ -100,5 +100,28 @@ All at 8 threads.
   about 0.3 ns earlier). The ECO sized 27 drivers, put 4 buffers and 67
   hold cells; the third antenna round's detailed routing made no progress
   for over twenty minutes and the run was stopped.
-- **Thirty-second** (commit 0a97a1c from the tree stage, the ECO of commit
-  fbf729a): see below.
+- **Thirty-second** (commit 0a97a1c from the tree stage, the new views, the
+  ECO in two rounds of commit fbf729a): the five root gates' far loads
+  were brought beside them (the top gate's buffer from 720 um, the channel
+  gates' repeaters from 236, 371 and 255 um, and ``u_channel2/clk`` hung on
+  a new buffer beside its gate); the partitions' pins came earlier and the
+  tree target fell to 4.456 ns. The hold stages after the tree started from
+  -0.552 ns (slow) and -0.183 ns (fast), the fast one moved cells by 12.9 um
+  on average, and the last global route read setup -0.782 ns (flow). On the
+  routed extraction the hold lists were short (3, 14 and 56 endpoints at
+  the slow, typical and fast corners, worst -0.009 ns), but setup read
+  -0.698 ns at the slow corner in func: an event input through two of the
+  flow's hold cells (``sg13g2_dlygate4sd3_1``, one driving 0.179 pF at
+  1.135 ns of slew), and the crossings from ``aclk`` registers into the
+  register file and the distribution's request registers (-0.3 to
+  -0.6 ns). The ECO's first round changed 179 cells, its routing added 83
+  antenna diodes in three rounds, and the router rerouted 1,123 other nets
+  (8.4%); the wire check failed it. The run was not carried further.
+
+The top's clock now sits where the partitions' views, written right, put
+it: the registers' target is about 0.6 ns earlier than on the
+twenty-seventh run (5.068 ns, raised then to the 90% quantile of the
+registers), and the register interface's crossings from ``aclk``, whose
+chain of ``sg13g2_buf_2`` is balanced to the mean of ``clk``'s registers,
+lose what the later target gave them. That is the next step's subject, not
+a figure of this pass.

@@ -384,6 +384,51 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - not run
      - port skew 0.613 ns against 0.5 ns
+   * - ECO trial on the twenty-seventh run's routed layout (repeaters on nets over 2 mm, commit 91a0430)
+     - ``ramus_sfc``
+     - routed ECO; failed the wire check (3.5% of other nets rerouted)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 30 repeaters, their inputs at up to 1.54 ns of slew (ECO's extraction)
+   * - closure, thirtieth run (the top gate's tree buffer brought beside it, commit 91a0430)
+     - ``ramus_sfc``
+     - routed ECO; failed the wire check (3.35% of other nets rerouted)
+     - -0.117 (ECO's final extraction, flow SDC)
+     - not read
+     - +0.042 (ECO's final extraction, flow SDC)
+     - 0
+     - not run
+     - the gate's output net at 0.056 ns of slew; 391 ECO cells
+   * - closure, thirty-first run (the partition's views without a driving cell, commit de62ce0)
+     - ``ramus_sfc``
+     - routed ECO; stopped in its third antenna round
+     - -0.498 (routed extraction, func SDC, slow)
+     - not read
+     - not read
+     - 0
+     - not run
+     - ``u_channel2/clk`` at 1.012 ns of slew from its gate
+   * - closure, thirty-second run (all five root gates' nets within 50 um, ECO in rounds, commit fbf729a)
+     - ``ramus_sfc``
+     - routed ECO's first round; failed the wire check (8.4% of other nets rerouted)
+     - -0.698 (routed extraction, func SDC, slow)
+     - not read
+     - -0.009 (routed extraction, fast)
+     - 0
+     - not run
+     - 83 antenna diodes added by the ECO's routing
+   * - closure, twenty-seventh run with the routed ECO in two rounds (second round of commit fbf729a)
+     - ``ramus_sfc``
+     - sign-off, see ``closure_eighth_steps``
+     - SIGNOFF_SETUP
+     - 0
+     - SIGNOFF_HOLD
+     - 0
+     - SIGNOFF_DRC
+     - SIGNOFF_NOTE
 
 Records
 -------
@@ -404,3 +449,4 @@ Records
    closure_fifth_steps
    closure_sixth_steps
    closure_seventh_steps
+   closure_eighth_steps
