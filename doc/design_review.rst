@@ -385,7 +385,9 @@ the status chapter of the README lists it as open.
        driver has no larger size, legalized into the band.
      - nineteenth run: nine slew misses at sign-off, worst 1.173 ns on the
        flow's route; twenty-seventh run with the ECO: three repeaters, one
-       such net left at 1.058 ns (``place9365/A``); not closed
+       such net left at 1.058 ns (``place9365/A``), mended by sizing in the
+       second ECO round (commit d697f5b), which put one more repeater on
+       ``net9820``; closed on the recorded layout
    * - L21
      - The hold repair's own count ("Inserted 53 hold buffers") is not the
        number of cells it adds: the nineteenth and twenty-seventh runs'
@@ -450,8 +452,9 @@ the status chapter of the README lists it as open.
        de62ce0); the ports are driven ideally.
      - the recorded layout timed by the new views: hold -0.009 ns at the
        fast corner (3 endpoints, ``signoff run --only slack``), as flat
-       timing reads; the thirty-first and thirty-second runs are built on
-       the new views; closed in the flow
+       timing reads; after the second ECO round, +0.051 ns at sign-off
+       (commit d697f5b) and flat timing met in every mode and corner;
+       closed
    * - L27
      - The routed ECO's routing changes the coupling of long nets it does
        not touch: ``net12043`` kept its wire and gained 0.137 pF from a
@@ -462,7 +465,10 @@ the status chapter of the README lists it as open.
        times the first round's routing from its own extraction. A wider
        margin with repeaters on long nets was tried and failed the wire
        check (30 repeaters, 3.5% of nets rerouted).
-     - ECO trial on the recorded layout; thirty-second run
+     - the second round on the recorded layout: 37 cells, 0.5% of other
+       nets rerouted, data-net slew misses from 8 to 1 (``place7774/A`` at
+       1.005 ns, moved by the round's own routing); thirty-second run: the
+       first round failed the wire check; partly closed
    * - L28
      - Flat timing read the mode SDCs, whose port budgets, read flat, count
        from the mean of every register including the partitions' inner ones

@@ -597,9 +597,13 @@ Views
 ``make handoff`` writes the views of each level to ``build/handoff/``
 (``ramus_sfc/`` and ``sfc_channel/``). The top's LEF and Liberty are written
 from its routed layout by ``flow/lib/abstract.tcl``, one corner a session.
-The channel's views are the ones that the top was built with. Until the top
-is routed with this pass's flow, the top's views are those of the second
-pass.
+Both levels' Liberty views are written without the SDC's driving cells
+(the ports are driven ideally), so that the chip's own drivers are not
+counted twice; views written with them held the clock port's
+``sg13g2_buf_2`` in every clock-to-output arc, 0.10 ns at the fast corner.
+The channel's views are the ones that the top was signed off with; the top's
+recorded layout was built on the channel's earlier views, which held that
+driver (``runs/closure_eighth_steps.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -650,20 +654,20 @@ These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
 - The top is not signed off. Its sign-off run on the twenty-seventh closure
-  run's layout with the routed ECO meets setup and hold in every mode and
-  corner (+0.311 ns and +0.051 ns at worst) and passes DRC, LVS, antenna,
-  the drop, clock slew, port skew and the other checks; 11 slew pins at the
-  slow corner are over 1 ns (up to 1.123 ns): the top clock gate's output
-  net, which the gate drives over about 640 um, one net with six antenna
-  diodes, and one net from the port strip.
-- Flat timing of the whole block fails: setup is met (+0.062 ns at the slow
-  corner, inside a channel); hold misses by up to 0.187 ns on the top's
-  inputs, whose port budgets flat timing counts from the mean of every
-  register, the partitions' inner ones included, and the paths across a
-  partition's boundary read hold +0.032 ns at the slow corner and
-  -0.014 ns at the fast one (three endpoints of ``u_channel2``).
-- The top's hold rests on delay cells: about 1,450 after the tree and 184
-  put by the routed ECO at the inputs and register paths whose capture
+  run's layout with the routed ECO in two rounds, timed by the partition's
+  views written without a driving cell, meets setup and hold in every mode
+  and corner (+0.311 ns and +0.051 ns at worst) and passes DRC, LVS,
+  antenna, the drop, clock slew, port skew and the other checks; 4 slew
+  pins at the slow corner are over 1 ns (up to 1.105 ns): the top clock
+  gate's output net, which the gate drives over about 640 um, and one net
+  at 1.005 ns.
+- Flat timing of the whole block reads each mode's port budgets from the
+  hand-off SDC, as the top's sign-off counts them: on the recorded layout
+  it meets setup and hold in every mode at the slow, typical and fast
+  corners (hold +0.014 ns at worst, +0.050 ns on the paths across a
+  partition's boundary).
+- The top's hold rests on delay cells: about 1,450 after the tree and 221
+  put by the routed ECO's two rounds at the inputs and register paths whose capture
   registers the tree clocks late (its registers spread over about 0.6 ns at
   the slow corner).
 - The stuck-at coverage counts the chain test as detecting the shift path,

@@ -125,3 +125,70 @@ registers), and the register interface's crossings from ``aclk``, whose
 chain of ``sg13g2_buf_2`` is balanced to the mean of ``clk``'s registers,
 lose what the later target gave them. That is the next step's subject, not
 a figure of this pass.
+
+The recorded layout
+-------------------
+
+The twenty-seventh run's layout with the first ECO round of commit 5f87fd4
+(the layout recorded at commit 4e60c6c), timed by the corrected views,
+read hold -0.009 ns at the fast corner in every mode (``signoff run
+--only slack``: three distribution registers behind ``u_channel2``,
+``tbl_rdata[4]`` the worst), as flat timing had read. A second ECO round
+was run on it with the scripts of commit fbf729a: the layout was copied to
+``6_3_eco`` and the ``Makefile``'s round-two commands run by hand (the
+extraction under ``6_4``, nine hold list sessions, ``finish.tcl`` with
+``ECO_IN=6_3_eco ECO_TAG=6_4 ECO_OUT=6_final``, the wire check). The lists
+named 0, 7 and 22 endpoints within 0.05 ns at the slow, typical and fast
+corners. The round sized ``wire9821`` and ``wire12044`` (``sg13g2_buf_8``
+to ``sg13g2_buf_16``) and ``input331``, put a repeater halfway along
+``wire9821``'s 2,589 um, buffered ``u_channel1/tbl_rdata[3]`` at its pin,
+and put one hold cell at each of 17 distribution registers behind
+``u_channel2``: 37 cells in all, and the router rerouted 73 other nets
+(0.5%); the wire check passed.
+
+Sign-off (``signoff run signoff/ramus_sfc.toml --record``, 8 cores, about
+13 minutes; figures in ``runs/signoff.csv`` at commit d697f5b):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ramus_sfc (not signed off): 29 passed; open: electrical
+   PASS  slack        setup +0.311 ns (slow), hold +0.076 slow, +0.106 typical, +0.051 fast, every mode
+   PASS  clocks       clock slew 99.5 ps at typical, port skew 0.377 ns (slow, clk), 0.035 ns (aclk)
+   PASS  antenna, drc (0), lvs, ir (1.051%), routing, levels, power (392.02 mW) and the rest
+   OPEN  electrical   4 slew pins at the slow corner: clkbuf_regs_1_clk/A 1.105 ns, delaybuf_11_clk/A
+                      1.101 ns, u_clock_reset.u_top_gate.u_icg/GCLK 1.101 ns, place7774/A 1.005 ns
+
+``place7774/A`` read 0.937 ns before the round: a neighbour's reroute moved
+it, as the first round had moved ``net12043``.
+
+The project's own checks on the same netlists (``make handoff``, then each
+check with the stages' databases named old to make, since the digests of
+the top's ECO stage follow this commit's scripts): hand-off set PASS (the
+top's views and SDCs written again from this layout); flat timing PASS in
+func, shift and mbist at the slow, typical and fast corners (setup
++0.062 ns inside a channel; hold +0.076, +0.061 and +0.014 ns; paths across
+a partition's boundary +0.050 ns at worst, on ``u_channel2`` at the fast
+corner); scan shift and four-state reset PASS; memory BIST on the
+gate-level netlists PASS (10,273 and 10,265 cycles, each of the 16 lanes
+failed alone); workload power PASS (389.35 mW full load, read 14.6%, idle
+standard cells 2.9%); IR maps, bench figures, scan table (2,323 top
+flip-flops on 16 chains) and stuck-at coverage (97.36% and 98.28%) as
+before. The floorplan checks were not run again, the placement being the
+twenty-seventh run's.
+
+What is left
+------------
+
+- The top gate's output slew on the recorded layout (L23): mended in the
+  flow (thirtieth run) at the cost of an earlier register target.
+- The register interface's crossings from ``aclk`` into ``clk`` registers
+  and the event inputs through the flow's hold cells, which read -0.5 to
+  -0.7 ns on the routed extraction once the target is where the corrected
+  views put it (thirty-first and thirty-second runs): the ``aclk`` chain is
+  balanced to the mean of ``clk``'s registers, and those paths carry about
+  7.6 ns of logic.
+- The ECO's routing on a new layout: 3.35% and 8.4% of other nets rerouted
+  on the thirtieth and thirty-second runs (83 antenna diodes in the
+  latter's first round).
+- Each ECO round's routing can move a long net just under the slew limit
+  over it (``place7774/A``).

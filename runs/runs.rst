@@ -422,13 +422,13 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 83 antenna diodes added by the ECO's routing
    * - closure, twenty-seventh run with the routed ECO in two rounds (second round of commit fbf729a)
      - ``ramus_sfc``
-     - sign-off, see ``closure_eighth_steps``
-     - SIGNOFF_SETUP
+     - sign-off, SIGNOFF OPEN (electrical only, 4 slew pins)
+     - +0.311 (sign-off)
      - 0
-     - SIGNOFF_HOLD
+     - +0.051 (sign-off, on the corrected views)
      - 0
-     - SIGNOFF_DRC
-     - SIGNOFF_NOTE
+     - 0 (sign-off)
+     - 300,809 um2 of cells (sign-off); 37 cells in the second round
 
 Records
 -------
