@@ -180,7 +180,16 @@ What is left
 ------------
 
 - The top gate's output slew on the recorded layout (L23): mended in the
-  flow (thirtieth run) at the cost of an earlier register target.
+  flow (thirtieth run) at the cost of an earlier register target. On the
+  recorded layout, a session with placement estimates (``Metal5`` for the
+  clock wires) read the gate's output at 0.561 ns of slew and
+  ``tree_pad_13_0/X`` at 1.542 ns; with ``clkbuf_regs_1_clk`` moved half
+  way to the gate, 0.392 ns and 1.381 ns; moved to 50 um, 0.246 ns and
+  1.243 ns. Every register below the top gate would come about 0.3 ns
+  earlier on those estimates (more on the routes, where the slew is
+  1.10 ns), and ``delaybuf_11_clk``'s branch 0.2 ns earlier, so a move on
+  the routed layout needs a delay after the buffer that keeps the arrivals;
+  not tried.
 - The register interface's crossings from ``aclk`` into ``clk`` registers
   and the event inputs through the flow's hold cells, which read -0.5 to
   -0.7 ns on the routed extraction once the target is where the corrected

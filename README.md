@@ -102,7 +102,8 @@ Closed:
   the clock gates' latches, the banks and the four lockup latches
   (`make scan-table`, `doc/test.rst`).
 
-Open, each in `signoff/pending` with its figure and attempts:
+Open (the electrical check in `signoff/pending` with its figure and
+attempts):
 
 - the top's electrical limits: 4 slew pins at the slow corner, none at the
   typical and fast ones: the top clock gate's output net (the kit's one
@@ -112,7 +113,8 @@ Open, each in `signoff/pending` with its figure and attempts:
 - the flow at this commit does not close the top: the thirty-second run
   (corrected views, root gates' nets within 50 um, ECO in rounds) read
   setup -0.698 ns on its routed extraction and its first ECO round
-  rerouted 8.4% of the other nets;
+  rerouted 8.4% of the other nets, so `make signoff` from a clean clone
+  would stop at the top's ECO wire check as the flow stands;
 - release 1.0 is not cut: the top is not signed off, and no release run of
   `make signoff` from a clean clone has been made.
 
