@@ -122,35 +122,35 @@ Verdict: OPEN.
      - slow_1p08V_125C
      - +0.311
      - 0.000
-     - +0.073
+     - +0.076
      - 0.000
    * - func
      - typ_1p20V_25C
-     - +1.939
+     - +1.941
      - 0.000
-     - +0.105
+     - +0.106
      - 0.000
    * - func
      - fast_1p32V_m40C
-     - +2.759
+     - +2.831
      - 0.000
      - +0.051
      - 0.000
    * - shift
      - slow_1p08V_125C
-     - +14.855
+     - +14.875
      - 0.000
-     - +0.073
+     - +0.076
      - 0.000
    * - shift
      - typ_1p20V_25C
-     - +16.983
+     - +16.993
      - 0.000
-     - +0.105
+     - +0.106
      - 0.000
    * - shift
      - fast_1p32V_m40C
-     - +18.184
+     - +18.190
      - 0.000
      - +0.051
      - 0.000
@@ -158,17 +158,17 @@ Verdict: OPEN.
      - slow_1p08V_125C
      - +0.311
      - 0.000
-     - +0.073
+     - +0.076
      - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +1.939
+     - +1.941
      - 0.000
-     - +0.105
+     - +0.106
      - 0.000
    * - mbist
      - fast_1p32V_m40C
-     - +2.759
+     - +2.831
      - 0.000
      - +0.051
      - 0.000
@@ -181,15 +181,15 @@ Verdict: OPEN.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 300,327
+     - 300,809
    * - utilization (%)
-     - 59.064
+     - 59.068
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 13936
+     - 13970
    * - full-load power (mW)
-     - 392.023
+     - 392.022
    * - worst static drop (%)
      - 1.051
    * - DRC violations
@@ -197,6 +197,6 @@ Verdict: OPEN.
    * - router markers
      - 0
    * - wire length (um)
-     - 2,465,118
+     - 2,466,660
 
-Drop per rail: ``drop/VDD``: 1.0508 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0123 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
+Drop per rail: ``drop/VDD``: 1.0507 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0123 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
