@@ -570,16 +570,16 @@ grid up to the taps, and the project has no figure for that share.
      - Source
    * - Drop in the top, ``VDD``
      - 1.051% (12.61 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO
+     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
    * - Drop in the top, ``VSS``
      - 1.012% (12.15 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO
+     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 389.36 mW (392.02 mW by sign-off's own count)
-     - the README's targets table, twenty-seventh closure run with the ECO
+     - 389.35 mW (392.02 mW by sign-off's own count)
+     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
 
 The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
 straps 28 um wide over the partitions and jumpers as wide, and sit at
