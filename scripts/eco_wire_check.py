@@ -24,6 +24,8 @@ import sys
 
 SEGMENT = re.compile(r"(?:\+ ROUTED|NEW)\s+(.*)")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+# the stage's fill: placed again by each round, and never one of the ECO's cells
+FILL_PREFIX = "sg13g2_fill"
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -158,7 +160,7 @@ def main():
     moved = []
     for name, (master, x, y, orient) in cells_before.items():
         # a second round starts from a filled layout, whose fill the stage places again
-        if name in changed_cells or master.startswith("sg13g2_fill"):
+        if name in changed_cells or master.startswith(FILL_PREFIX):
             continue
         if name not in cells_after:
             moved.append(f"{name} removed")
@@ -166,7 +168,7 @@ def main():
             moved.append(f"{name} from {x / dbu:.3f} {y / dbu:.3f} {orient}")
     # fillers are added by the stage; any other new cell must be the ECO's
     added = [name for name in cells_after if name not in cells_before and name not in changed_cells
-             and not cells_after[name][0].startswith("sg13g2_fill")]
+             and not cells_after[name][0].startswith(FILL_PREFIX)]
     if moved or added:
         failed = True
         lines.append(f"FAIL cells: {len(moved)} moved or removed outside the ECO, {len(added)} added: "

@@ -31,8 +31,10 @@ set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 # top's sign-off counts them. The mode SDC itself, read flat, counts them from the register nearest
 # the mean arrival of every register, the partitions' inner ones included: 3.909 ns at the slow
 # corner on the twenty-seventh closure run, where the top's own registers average 4.604 ns, and its
-# inputs then read hold -0.187 ns against the top's sign-off's +0.073 ns. The two SDCs' exceptions
-# are the same: the reset bounds, which both give the partitions' reset pins and the top's registers.
+# inputs then read hold -0.187 ns against the top's sign-off's +0.073 ns. The exceptions differ in
+# one place: the hand-off SDC names the reset bounds' endpoints by the top's pins, so the partitions'
+# inner registers, which the mode SDC's all_registers adds when read flat, are timed from the reset
+# ports as ordinary paths. With test_mode low the resets reach only the synchronizers.
 set sdc [string map [list "{mode}" $mode] [setting FLAT_SDC "build/handoff/${top}/${top}_{mode}.sdc"]]
 
 set name ${mode}_$corner

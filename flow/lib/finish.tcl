@@ -8,8 +8,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 route_setup
 # a second round starts from a filled layout: the fill goes and is placed again at the end
-if {$eco_in ne "6_2_route"} {
-  remove_fillers
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    remove_fillers
+    break
+  }
 }
 
 # ECO scripts on the routed database, in order
