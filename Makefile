@@ -28,8 +28,15 @@ ramus_sfc_ECO_REROUTED := 0.03
 # the twenty-seventh closure run that left eight pins over the slew limit that it had read within it
 # (net12043 gained 23% of capacitance from a rerouted neighbour); a second round times the first
 # round's routing from its own extraction and mends what is left.
+# A third round takes what the second round's routing moved (place7774/A went from 0.937 to
+# 1.005 ns of slew on the recorded layout) and puts the top gate's chain (flow/ramus_sfc/eco.tcl);
+# a fourth times the chain: the registers below the gate came 0.07 ns later at the fast corner, and
+# five distribution registers behind u_channel2 missed hold by up to 0.021 ns.
 sfc_channel_ECO_ROUNDS := 1
-ramus_sfc_ECO_ROUNDS := 2
+ramus_sfc_ECO_ROUNDS := 4
+# round $(2) of level $(1) runs, and what it saves: the last round saves 6_final
+eco_has = $(filter $(2),$(wordlist 1,$($(1)_ECO_ROUNDS),1 2 3 4))
+eco_out = $(if $(filter $(2),$($(1)_ECO_ROUNDS)),6_final,6_$(word $(2),3 4 5 6)_eco)
 
 # A stage reruns when the content of its inputs changes, not their dates. The digest file is
 # rewritten only when the sha256 sums differ, so make sees a newer prerequisite only then.
@@ -145,11 +152,13 @@ build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl 
 build/$(1)/6_final.odb: BLOCK_NAME := $(1)
 # the routed database's extraction in a session of its own, the hold endpoints one corner and one
 # mode a session (the corners side by side; a level without a hold ECO leaves each session at once),
-# then the ECO scripts, fill and the views; a level with two rounds saves the first as 6_3_eco and
-# runs the second on it under 6_4
+# then the ECO scripts, fill and the views; a level with more rounds saves round N under the prefix
+# 6_(N+2) as 6_(N+2)_eco, and the next round starts from it
 build/$(1)/6_final.odb: build/$(1)/6_final.sha
-	$$(call eco_round,$(1),6_2_route,6_3,$$(if $$(filter 2,$$($(1)_ECO_ROUNDS)),6_3_eco,6_final))
-	$$(if $$(filter 2,$$($(1)_ECO_ROUNDS)),$$(call eco_round,$(1),6_3_eco,6_4,6_final))
+	$$(call eco_round,$(1),6_2_route,6_3,$$(call eco_out,$(1),1))
+	$$(if $$(call eco_has,$(1),2),$$(call eco_round,$(1),6_3_eco,6_4,$$(call eco_out,$(1),2)))
+	$$(if $$(call eco_has,$(1),3),$$(call eco_round,$(1),6_4_eco,6_5,$$(call eco_out,$(1),3)))
+	$$(if $$(call eco_has,$(1),4),$$(call eco_round,$(1),6_5_eco,6_6,$$(call eco_out,$(1),4)))
 
 build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \

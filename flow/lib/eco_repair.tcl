@@ -472,6 +472,56 @@ if {[info exists eco_hold_cell]} {
     utl::info FLW 158 "$cells hold cells at $name."
   }
 }
+
+# A clock gate of the kit's one size that drives its net over the slew margin: a level names the
+# gate and a chain of cells (eco_gate_chains), whose last cell takes all the gate's loads and whose
+# earlier cells, delay cells, stand in for the delay that the gate's slow edge gave the registers
+# below it. The chain is put beside the gate, and only when the report names a pin of its net. It
+# comes after the hold cells, whose setup room is read in this session, since the gate's net then
+# holds parasitics for pins that are no longer on it.
+if {[info exists eco_gate_chains]} {
+  set named_nets [dict create]
+  foreach item [eco_violators] {
+    set driver [driver_of [lindex $item 0]]
+    if {$driver ne ""} {
+      dict set named_nets [get_full_name [get_nets -of_objects $driver]] [lindex $item 2]
+    }
+  }
+  foreach {gate_name masters} $eco_gate_chains {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+      utl::error FLW 191 "No clock gate $gate_name for the ECO's gate chain."
+    }
+    set out ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set out $iterm
+      }
+    }
+    if {$out eq ""} {
+      utl::error FLW 192 "The clock gate $gate_name drives no net."
+    }
+    set out_pin [get_pins $gate_name/[[$out getMTerm] getName]]
+    set net_name [get_full_name [get_nets -of_objects $out_pin]]
+    if {![dict exists $named_nets $net_name]} {
+      utl::info FLW 193 "The net of $gate_name is within the margins; no chain."
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    lassign [pin_location $out_pin] x y
+    set stage [llength $masters]
+    foreach master [lreverse $masters] {
+      incr stage -1
+      set cell [insert_one $master $loads [um $x] [um $y] eco_gate_${stage} eco_gate_${stage}_net]
+      [[$cell findITerm X] getNet] setSigType CLOCK
+      lappend changed_insts [$cell getName]
+      lappend changed_nets {*}[net_names_of $cell]
+      set loads [get_pins [$cell getName]/A]
+    }
+    utl::info FLW 194 [format "%s's net read %.3f ns of slew; chain %s put beside the gate." \
+      $gate_name [dict get $named_nets $net_name] $masters]
+  }
+}
 set changed_nets [lsort -unique $changed_nets]
 set unreadable {}
 

@@ -58,3 +58,12 @@ set eco_hold_setup_margin 0.1
 # exceeds its capacity in places; its rounds to clear that overflow ran past eight minutes in maze
 # routing on the fifteenth closure run. The changed nets' overflow is left to the detailed router.
 set eco_route_args {-allow_congestion -congestion_iterations 5}
+
+# The top gate (sg13g2_slgcp_1, the kit's one size) drove its tree's first two buffers over 0.174 pF
+# on the recorded layout, 1.101 to 1.105 ns of slew at sign-off's slow corner. Its loads go to an
+# sg13g2_buf_16 beside it, behind a delay cell that keeps the registers below it where they were.
+# Trials of the third round on the recorded layout (nominal extraction, slow corner; 1,217 and 683
+# registers below the gate's two loads, at 4.486 and 4.932 ns on average before): the buffer alone
+# brought them 0.61 ns earlier, behind sg13g2_dlygate4sd1_1 0.38 ns earlier, and behind
+# sg13g2_dlygate4sd3_1 0.03 ns later, with the gate's output at 0.087 ns of slew (eco_repair.tcl).
+set eco_gate_chains {u_clock_reset.u_top_gate.u_icg {sg13g2_dlygate4sd3_1 sg13g2_buf_16}}
