@@ -407,6 +407,38 @@ dict for {name driver} $to_buffer {
   lappend changed_nets {*}[net_names_of $buffer]
 }
 
+# Setup: a level may size up the cells of the paths that miss setup by the margin on the routed
+# extraction (eco_setup_sizing, eco_setup_margin), with sizing as the only move, so that no cell is
+# added and only the sized cells' nets are routed again. The repair's own choice of a larger cell
+# of the same function takes a delay cell to a buffer where setup binds; the next round's hold lists
+# then time the endpoint again. On a copy of the thirty-second closure run's routed database it
+# sized 23 cells (seven of them the flow's sg13g2_dlygate4sd3_1 hold cells, taken to sg13g2_buf_1
+# and sg13g2_buf_2) and took setup from -0.689 to -0.111 ns, in one second.
+if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_worst_slack -max -digits 3
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+  set sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 195 "The setup sizing added $name; it may only size."
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      utl::info FLW 196 "Sized $name from [dict get $masters $name] to [[$inst getMaster] getName] for setup."
+      lappend changed_insts $name
+      lappend changed_nets {*}[net_names_of $inst]
+      incr sized
+    }
+  }
+  utl::info FLW 197 "$sized cells sized for setup."
+  report_worst_slack -max -digits 3
+}
+
 # Hold: each endpoint that the sessions of each corner and mode list (eco_hold_list.tcl) gets a
 # chain of delay cells at its pin, as long as the worst corner needs and no longer than setup at the
 # slow corner, in every mode, allows. The cells' delays are the kit's at a light load, per corner
@@ -595,8 +627,11 @@ if {[llength $changed_insts] == 0} {
   foreach inst [$block getInsts] {
     dict set present [$inst getName] 1
   }
+  # Up to six rounds of diodes, as after detailed routing (route.tcl): the fourth round on the
+  # recorded top layout left ch_bist_addr[23] at 409 on Metal2 into hold11404/A after its third,
+  # with one more diode in each of the second and third.
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {[check_antennas] && $rounds < 6} {
     repair_antennas -ratio_margin 30
     detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds

@@ -67,3 +67,12 @@ set eco_route_args {-allow_congestion -congestion_iterations 5}
 # brought them 0.61 ns earlier, behind sg13g2_dlygate4sd1_1 0.38 ns earlier, and behind
 # sg13g2_dlygate4sd3_1 0.03 ns later, with the gate's output at 0.087 ns of slew (eco_repair.tcl).
 set eco_gate_chains {u_clock_reset.u_top_gate.u_icg {sg13g2_dlygate4sd3_1 sg13g2_buf_16}}
+
+# Setup on the routed extraction, by sizing alone (eco_repair.tcl). The thirty-second closure run's
+# routed database read -0.698 ns at the slow corner, on an event input through two of the flow's
+# delay cells driving long wires and on the crossings from aclk through an sg13g2_nand2_1 that
+# drove 0.150 pF (1.301 ns); the flow's last global route had read -0.782 ns after its repairs had
+# met setup on the route before it. The margin leaves room for the mode SDCs' port budgets, which
+# the flow SDC counts from another register.
+set eco_setup_sizing 1
+set eco_setup_margin 0.1
