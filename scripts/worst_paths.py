@@ -11,7 +11,7 @@ import argparse
 import re
 import sys
 
-TREE_CELL = re.compile(r'(clkbuf_|delaybuf_|tree_pad_|clkload|aclk_balance_)\S*/[XY] ')
+TREE_CELL = re.compile(r'(clkbuf_|delaybuf_|tree_pad_|clkload|aclk_balance_|eco_gate_)\S*/[XY] ')
 
 
 def worst(path, group):
