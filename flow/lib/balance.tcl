@@ -104,11 +104,10 @@ proc remove_clock_chain {port_name prefix} {
   }
 }
 
-# The follower's registers end lead ns before the reference's on average (a level's balance_lead).
-proc balance_clocks {reference follower skip_patterns master_name {lead 0.0}} {
+proc balance_clocks {reference follower skip_patterns master_name} {
   set prefix ${follower}_balance
-  set before [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns] - $lead}]
-  utl::info FLW 121 [format "Mean arrival of %s is %.3f ns after %s's, %.3f ns lead aside." $reference $before $follower $lead]
+  set before [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
+  utl::info FLW 121 [format "Mean arrival of %s is %.3f ns after %s's." $reference $before $follower]
   if {$before <= 0.05} {
     return
   }
@@ -116,7 +115,7 @@ proc balance_clocks {reference follower skip_patterns master_name {lead 0.0}} {
   set trial 8
   insert_clock_chain $follower $master_name $trial $prefix
   estimate_parasitics -placement
-  set after [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns] - $lead}]
+  set after [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
   set stage_delay [expr {($before - $after) / $trial}]
   remove_clock_chain $follower $prefix
   if {$stage_delay <= 0.0} {
@@ -139,7 +138,7 @@ proc balance_clocks {reference follower skip_patterns master_name {lead 0.0}} {
     insert_clock_chain $follower $master_name $stages $prefix
     detailed_placement -max_displacement $::legalize_displacement
     estimate_parasitics -placement
-    set left [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns] - $lead}]
+    set left [expr {[mean_clock_arrival_at $reference $skip_patterns] - [mean_clock_arrival_at $follower $skip_patterns]}]
     if {$last ne {} && [lindex $last 0] != $stages} {
       set secant [expr {([lindex $last 1] - $left) / double($stages - [lindex $last 0])}]
       if {$secant > 0.0} {
@@ -147,7 +146,7 @@ proc balance_clocks {reference follower skip_patterns master_name {lead 0.0}} {
       }
     }
     set last [list $stages $left]
-    utl::info FLW 123 [format "%d stages of %s on %s (%.3f ns each); %s now %.3f ns after %s, lead aside, placed." \
+    utl::info FLW 123 [format "%d stages of %s on %s (%.3f ns each); %s now %.3f ns after %s, placed." \
       $stages $master_name $follower $stage_delay $reference $left $follower]
     lappend tried $stages
     set change [expr {int(round($left / $stage_delay))}]

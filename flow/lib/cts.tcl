@@ -301,8 +301,7 @@ if {[info exists tree_pad] && $tree_pad} {
 if {[info exists balanced_clocks] && [llength $balanced_clocks] == 2} {
   set skip_patterns [lmap {pattern gate_format} $early_registers {set pattern}]
   estimate_parasitics -placement
-  balance_clocks {*}$balanced_clocks $skip_patterns $balance_cell \
-    [expr {[info exists balance_lead] ? $balance_lead : 0.0}]
+  balance_clocks {*}$balanced_clocks $skip_patterns $balance_cell
   detailed_placement -max_displacement $legalize_displacement
   estimate_parasitics -placement
   report_clock_skew -digits 3

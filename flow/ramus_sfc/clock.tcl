@@ -30,17 +30,8 @@ set cts_balance_levels 1
 # (GRT-0273, clknet_1_1_0__2800_). The tree is built without non-default rules; its long nets
 # may use TopMetal1.
 set cts_apply_ndr none
-# aclk's registers are brought to clk's by a chain of buffers at aclk's root (balance.tcl), to
-# balance_lead ns before clk's mean on placement estimates. The crossings are lopsided: on the
-# thirty-second closure run's routed extraction at the slow corner, aclk to clk read setup -0.618 ns
-# (7.4 ns of logic from the distribution's table write register) and hold +0.961 ns (fast +0.164),
-# clk to aclk setup +2.856 ns and hold +0.648 ns (fast +0.319). Its chain of sg13g2_buf_2 was
-# balanced to within 0.033 ns on placement estimates, and the routed extraction read aclk's
-# registers 0.215 ns after clk's on average (4.713 against 4.498 ns): the estimates time the chain
-# 0.1 ns fast and clk's tree 0.07 ns slow. A lead of 0.4 ns on estimates puts aclk about 0.2 ns
-# ahead once routed.
+# aclk's registers are brought to clk's by a chain of buffers at aclk's root (balance.tcl)
 set balance_cell sg13g2_buf_2
-set balance_lead 0.4
 set bank_clock_pins {}
 set bank_clock_buffer sg13g2_buf_4
 
