@@ -630,9 +630,13 @@ if {[llength $changed_insts] == 0} {
   # Up to six rounds of diodes, as after detailed routing (route.tcl): the fourth round on the
   # recorded top layout left ch_bist_addr[23] at 409 on Metal2 into hold11404/A after its third,
   # with one more diode in each of the second and third.
+  # The diodes' incremental route leaves its overflow to the detailed router as the ECO's own route
+  # does (eco_route_args): without it the thirty-fourth run's first round put 83 diodes and the
+  # router then stopped (DRT-0352, the guides marked congested).
+  set antenna_args [expr {"-allow_congestion" in $eco_route_args ? "-allow_congestion" : ""}]
   set rounds 0
   while {[check_antennas] && $rounds < 6} {
-    repair_antennas -ratio_margin 30
+    repair_antennas -ratio_margin 30 {*}$antenna_args
     detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds
   }
