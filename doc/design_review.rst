@@ -422,7 +422,13 @@ the status chapter of the README lists it as open.
      - thirtieth run: the top gate's output net at 0.056 ns of slew on the
        routed extraction; thirty-first run: ``u_channel2/clk`` at 1.012 ns
        from its gate; thirty-second run: see
-       ``runs/closure_eighth_steps.rst``
+       ``runs/closure_eighth_steps.rst``. On the recorded layout the routed
+       ECO's third round puts ``sg13g2_dlygate4sd3_1`` and
+       ``sg13g2_buf_16`` beside the gate (``eco_gate_chains``, commit
+       e174ec5; the delay cell keeps the registers below it within 0.03 ns
+       of their arrivals at the slow corner), and a fourth round times the
+       chain: sign-off's electrical check passes (commit 1d72329,
+       ``runs/closure_ninth_steps.rst``); closed on the recorded layout
    * - L24
      - The top's tree leaves about 0.6 ns of skew inside the builder's
        subtrees at the slow corner (the tracker's registers from 4.285 to
@@ -478,3 +484,46 @@ the status chapter of the README lists it as open.
      - Flat timing reads the hand-off SDCs (commit 599a8a1).
      - the recorded layout: inputs' hold at the slow corner from -0.187 ns
        to +0.032 ns, setup within 6 ps of sign-off's; closed
+   * - L29
+     - The routed ECO's own routing left a gate over the antenna ratio after
+       its three diode rounds: ``ch_bist_addr[23]`` at 409 on Metal2 into
+       ``hold11404/A`` in the recorded layout's fourth round, with one diode
+       added in each of the second and third rounds. The stage passed, and
+       sign-off's antenna check failed the layout.
+     - medium
+     - Up to six diode rounds in the ECO, as after detailed routing (commit
+       0419bf6).
+     - the fourth round again: the fourth diode round cleared it, and
+       sign-off's antenna check passes (commit 1d72329); closed
+   * - L30
+     - aclk's chain of ``sg13g2_buf_2`` is balanced to clk's registers on
+       placement estimates, which time the chain 0.1 ns fast and clk's tree
+       0.07 ns slow: the thirty-second run's routed extraction read aclk's
+       registers 0.215 ns after clk's, and the crossings from aclk, with
+       7.4 ns of logic, missed setup by up to 0.618 ns, while the crossings
+       the other way had 2.856 ns to spare.
+     - high
+     - aclk's registers were balanced to 0.4 ns before clk's on estimates
+       (``balance_lead``, commit 5bc0dc4); taken out again (commit
+       ba97893).
+     - thirty-fourth run (``runs/closure_ninth_steps.rst``): aclk's table
+       write register 0.33 ns earlier, but the hold repair put delay cells
+       on the crossings' shared segments and ``u_regs.cfg_word`` read
+       -0.61 ns; open
+   * - L31
+     - The flow's hold repair after the tree spent 2.9 ns of delay at the
+       slow corner on an event input that missed hold by 0.17 ns on its
+       global route: two ``sg13g2_dlygate4sd3_1``, one of them driving
+       0.179 pF. The input then missed setup by 0.698 ns on the routed
+       extraction and passed hold by 1.033 ns at the fast corner.
+     - high
+     - Keeping the two longer delay cells out of the repair (thirty-third
+       run) added about 950 cells and 35% of wire, and its last global
+       route read setup -3.184 ns: not kept. The routed ECO sizes for setup
+       on its extraction (``eco_setup_sizing``, commit 0419bf6), which
+       takes such delay cells to buffers where setup binds, and its next
+       round times hold again.
+     - thirty-second run's routed copy: setup -0.689 to -0.111 ns with 23
+       cells sized; thirty-fourth run's first ECO round: 17 cells sized,
+       -0.985 to +0.025 ns in the session (flow SDC); open until a routed
+       run passes sign-off

@@ -10,11 +10,11 @@ widths, as derived in the specification, section Floorplan, and is frozen
 with the RTL. The block routes its signals and its own supply grid on Metal1
 to TopMetal1, so the chip has TopMetal2 over it.
 
-The block is not signed off as a whole. Each of its four partitions
-(``sfc_channel``) passes sign-off; the top's sign-off run on the layout of
-the twenty-seventh closure run with the routed ECO reads SIGNOFF OPEN, with
-the electrical limits open: 11 slew pins at the slow corner (the README,
-Status). The top's figures below are
+Both levels pass sign-off on their recorded layouts: the partition
+(``sfc_channel``), and the top on the layout of the twenty-seventh closure
+run with the routed ECO in four rounds (the README, Status). That top
+layout is not what the flow at the README's commit builds from a clean
+clone. The top's figures below are
 constraints, positions set by the floorplan script, or figures of that run
 or of earlier runs, and each is named as such. Known limitations lists what
 is still open.
@@ -570,16 +570,16 @@ grid up to the taps, and the project has no figure for that share.
      - Source
    * - Drop in the top, ``VDD``
      - 1.051% (12.61 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
+     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
    * - Drop in the top, ``VSS``
      - 1.012% (12.15 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
+     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 389.35 mW (392.02 mW by sign-off's own count)
-     - the README's targets table, twenty-seventh closure run with the ECO in two rounds
+     - 389.38 mW (392.04 mW by sign-off's own count)
+     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
 
 The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
 straps 28 um wide over the partitions and jumpers as wide, and sit at
@@ -653,21 +653,22 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top is not signed off. Its sign-off run on the twenty-seventh closure
-  run's layout with the routed ECO in two rounds, timed by the partition's
-  views written without a driving cell, meets setup and hold in every mode
-  and corner (+0.311 ns and +0.051 ns at worst) and passes DRC, LVS,
-  antenna, the drop, clock slew, port skew and the other checks; 4 slew
-  pins at the slow corner are over 1 ns (up to 1.105 ns): the top clock
-  gate's output net, which the gate drives over about 640 um, and one net
-  at 1.005 ns.
+- The top's signed-off layout (the twenty-seventh closure run's with the
+  routed ECO in four rounds, timed by the partition's views written
+  without a driving cell; setup +0.325 ns and hold +0.050 ns at worst) was
+  assembled from stages of earlier flow commits and ECO rounds run by hand;
+  the flow at the README's commit does not rebuild it from a clean clone.
+- The top clock gate drives its tree through a delay cell and a buffer put
+  beside it by the routed ECO, chosen so that the registers below it kept
+  their arrivals at the slow corner; at the fast corner they come about
+  0.07 ns later.
 - Flat timing of the whole block reads each mode's port budgets from the
   hand-off SDC, as the top's sign-off counts them: on the recorded layout
   it meets setup and hold in every mode at the slow, typical and fast
   corners (hold +0.014 ns at worst, +0.050 ns on the paths across a
   partition's boundary).
-- The top's hold rests on delay cells: about 1,450 after the tree and 221
-  put by the routed ECO's two rounds at the inputs and register paths whose capture
+- The top's hold rests on delay cells: about 1,450 after the tree and 222
+  put by the routed ECO's four rounds at the inputs and register paths whose capture
   registers the tree clocks late (its registers spread over about 0.6 ns at
   the slow corner).
 - The stuck-at coverage counts the chain test as detecting the shift path,

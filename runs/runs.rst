@@ -429,6 +429,42 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 0 (sign-off)
      - 300,809 um2 of cells (sign-off); 37 cells in the second round
+   * - closure, thirty-third run (flow of commit 5bc0dc4 with sg13g2_dlygate4sd2_1 and sd3_1 kept out of the hold repair, from the tree stage)
+     - ``ramus_sfc``
+     - last global route; stopped
+     - -3.184 (flow SDC, global route)
+     - -32.413
+     - -0.128 (flow, global route)
+     - 0
+     - not run
+     - about 950 more cells than the thirty-second run after the tree, 3.80 m of wire against 2.81 m
+   * - closure, twenty-seventh run with the routed ECO in four rounds (third and fourth of commit 0419bf6, eco_setup_sizing 0)
+     - ``ramus_sfc``
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +0.325 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 301,192 um2 of cells (sign-off); 5 cells in the third round, 26 in the fourth
+   * - closure, thirty-fourth run (commit 5bc0dc4, aclk lead 0.4 ns, from the tree stage)
+     - ``ramus_sfc``
+     - routed ECO's first round; stopped in detailed routing after 83 diodes (DRT-0352)
+     - -0.845 (routed extraction, func SDC, slow)
+     - -18.382
+     - -0.046 (routed extraction, fast)
+     - 0
+     - not run
+     - 287,343 um2 of cells after routing; 265 pins within the ECO's slew margin
+   * - release candidate, make signoff from a clean clone of commit 5bc0dc4
+     - both
+     - channel byte for byte as signed off; top stopped at its first ECO round (DRT-0352)
+     - as the thirty-fourth run
+     - not read
+     - not read
+     - not read
+     - not run
+     - 82 minutes to the stop
 
 Records
 -------
@@ -450,3 +486,5 @@ Records
    closure_sixth_steps
    closure_seventh_steps
    closure_eighth_steps
+   closure_ninth_steps
+   release_candidate_first

@@ -107,7 +107,7 @@ Drop per rail: ``drop/VDD``: 0.06475 % (at most 0.5), 0.777 mV at clkbuf_4_13_0_
 ramus_sfc
 ---------
 
-Verdict: OPEN.
+Verdict: PASS.
 
 .. list-table::
    :header-rows: 1
@@ -120,57 +120,57 @@ Verdict: OPEN.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - +0.311
+     - +0.325
      - 0.000
-     - +0.076
+     - +0.105
      - 0.000
    * - func
      - typ_1p20V_25C
-     - +1.941
+     - +1.920
      - 0.000
-     - +0.106
+     - +0.085
      - 0.000
    * - func
      - fast_1p32V_m40C
-     - +2.831
+     - +2.811
      - 0.000
-     - +0.051
+     - +0.050
      - 0.000
    * - shift
      - slow_1p08V_125C
-     - +14.875
+     - +14.878
      - 0.000
-     - +0.076
+     - +0.105
      - 0.000
    * - shift
      - typ_1p20V_25C
-     - +16.993
+     - +16.996
      - 0.000
-     - +0.106
+     - +0.085
      - 0.000
    * - shift
      - fast_1p32V_m40C
-     - +18.190
+     - +18.191
      - 0.000
-     - +0.051
+     - +0.050
      - 0.000
    * - mbist
      - slow_1p08V_125C
-     - +0.311
+     - +0.325
      - 0.000
-     - +0.076
+     - +0.105
      - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +1.941
+     - +1.920
      - 0.000
-     - +0.106
+     - +0.085
      - 0.000
    * - mbist
      - fast_1p32V_m40C
-     - +2.831
+     - +2.811
      - 0.000
-     - +0.051
+     - +0.050
      - 0.000
 
 .. list-table::
@@ -181,15 +181,15 @@ Verdict: OPEN.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 300,809
+     - 301,192
    * - utilization (%)
-     - 59.068
+     - 59.072
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 13970
+     - 14000
    * - full-load power (mW)
-     - 392.022
+     - 392.037
    * - worst static drop (%)
      - 1.051
    * - DRC violations
@@ -197,6 +197,6 @@ Verdict: OPEN.
    * - router markers
      - 0
    * - wire length (um)
-     - 2,466,660
+     - 2,468,070
 
 Drop per rail: ``drop/VDD``: 1.0507 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0123 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
