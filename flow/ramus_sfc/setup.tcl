@@ -94,14 +94,17 @@ set max_signal_layer TopMetal1
 # arrivals were up to 0.7 ns off their routed ones (0.37 ns standard deviation). On the global route
 # with the fitted values that error fell to 0.105 ns, the worst 0.17.
 set parasitics_on_route 1
-# fitted by scripts/fit_layer_rc.py to the fifteenth closure run's routed DEF and nominal extraction
-# (10,714 nets): layer, fF/um, ohm/um (vias lumped into the resistance)
+# fitted by scripts/fit_layer_rc.py to the thirty-fourth closure run's routed DEF and nominal
+# extraction (9,843 nets; 498.83 pF fitted against 504.87 pF): layer, fF/um, ohm/um (vias lumped
+# into the resistance). The fifteenth run's fit (Metal2 0.1504, Metal3 0.1713, Metal5 0.1952 fF/um)
+# read the thirty-fourth run's wires 8 to 10% light: the flow's repairs aimed at 80% of the slew
+# limit on its global routes, and the routed extraction put 265 pins within 5% of it.
 set layer_rc {
-  Metal2 0.1504 1.2773
-  Metal3 0.1713 0.4827
-  Metal4 0.1819 1.0735
-  Metal5 0.1952 0.6902
-  TopMetal1 0.1145 0.3703
+  Metal2 0.1635 1.0020
+  Metal3 0.1873 0.7639
+  Metal4 0.1861 0.8200
+  Metal5 0.2154 0.8580
+  TopMetal1 0.1129 0.4448
 }
 # The register-interface and test nets of the south pins reach the spine through the 36 um plain
 # channel between SW and SC, the only vertical passage there besides the die's edge margins, or
