@@ -238,7 +238,81 @@ own incremental route leaves the overflow to the detailed router
 (commit 9a4fa43).
 
 The first round was started again on the same routed database with the
-scripts of commit 9a4fa43. Its diode round went through, and the detailed
-route after the diodes had 87 violations left after four guide-tile
-iterations when this record was written; its result is not part of this
-record.
+scripts of commit 9a4fa43. Its diode round went through, but the detailed
+route after the diodes was still at 87 violations after four guide-tile
+iterations, and wrote nothing for 16 minutes in the fifth; it was stopped.
+
+Thirty-fifth run
+----------------
+
+From the floorplan at 8 threads, the flow of commit 77554c5: aclk balanced
+to clk's mean again, and the top's layer values fitted again by
+``scripts/fit_layer_rc.py`` to the thirty-fourth run's routed DEF and
+nominal extraction (9,843 nets; 498.83 pF fitted against 504.87 pF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fifteenth run's fit (fF/um, ohm/um)
+     - Thirty-fourth run's fit
+   * - Metal2
+     - 0.1504, 1.2773
+     - 0.1635, 1.0020
+   * - Metal3
+     - 0.1713, 0.4827
+     - 0.1873, 0.7639
+   * - Metal4
+     - 0.1819, 1.0735
+     - 0.1861, 0.8200
+   * - Metal5
+     - 0.1952, 0.6902
+     - 0.2154, 0.8580
+   * - TopMetal1
+     - 0.1145, 0.3703
+     - 0.1129, 0.4448
+
+The tree target was 4.490 ns (partition pins plus the view's 1.927 ns), the
+balance put 28 stages on aclk. The first global route read setup -2.293 ns
+before its repairs and -0.683 ns after them; the last one -0.747 ns with tns
+-0.763 ns on two endpoints only (the thirty-second run -0.782 and -9.146 ns):
+the scan input of ``u_clock_reset.g_channel_gate[0].u_gate.enable`` and
+``scan_out[13]``. Detailed routing took 27 minutes and left no antenna
+fault; the level holds 13,294 cells.
+
+On the routed extraction (the ECO's hold-list sessions): setup -0.212 ns at
+the slow corner in func, hold +0.025 ns slow and -0.013 ns fast, 5, 20 and
+60 hold endpoints within 0.05 ns at the slow, typical and fast corners. The
+func setup misses: ``scan_in[10]`` into the enable register of channel 0's
+gate at its scan input (-0.212 ns), an event input (-0.109 ns) and four
+crossings into ``u_regs.cfg_word`` (-0.054 ns at worst). The first is
+structural: that enable register is clocked at its gate's clock pin, about
+3 ns before the top's registers, and stands first on chain 10, so the
+scan input's budget (4.3 ns from the reference register, as every input's)
+leaves 0.9 ns for the 1.1 ns of wire from the port strip; the flow's stitch
+puts early registers wherever their location falls on a chain.
+
+The ECO's first round (commit 77554c5's scripts): 53 pins within its slew
+and capacitance margins (the thirty-fourth run 265), 61 hold cells, 3 cells
+sized for setup (the session's worst stayed at -0.201 ns, the scan input
+above), 2 repeaters and 2 buffers at partition pins, and 59 antenna diodes
+in five diode rounds (11, 13, 5, 2 and 2 nets): 149 cells and 209 nets. Its
+final extraction read setup -0.439 ns and hold +0.067 ns on the flow SDC,
+and 33 pins still within the margins. The wire check failed it: 714 of
+13,344 other nets rerouted (5.35%, over 3%). The run stops there.
+
+What the three runs leave for the next:
+
+- the layer values of the thirty-fourth run's fit brought the routed
+  extraction near the flow's last global route (-0.212 against -0.747 ns
+  on the same scan-input path, and 53 pins within the ECO's slew margin
+  instead of 265); they stay;
+- the routed ECO's first round on a fresh top layout rerouted 3.35%,
+  8.4% and 5.35% of the other nets (thirtieth, thirty-second and
+  thirty-fifth runs); the thirty-fifth run's round routed six times, once
+  for its changes and five times for its diodes, and how the reroutes
+  split between those passes was not measured;
+- an early register first on a chain after a scan input, or after a late
+  register, needs a place in the chain where its scan input has the time
+  of an early capture.
+

@@ -465,6 +465,15 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not read
      - not run
      - 82 minutes to the stop
+   * - closure, thirty-fifth run (commit 77554c5: layer values fitted to the thirty-fourth run, from the floorplan)
+     - ``ramus_sfc``
+     - routed ECO's first round; failed the wire check (714 other nets, 5.35%)
+     - -0.212 (routed extraction, func SDC, slow)
+     - not read
+     - -0.013 (routed extraction, fast)
+     - 0
+     - not run
+     - 286,866 um2 of cells after routing; 53 pins within the ECO's slew margin
 
 Records
 -------

@@ -38,7 +38,9 @@ channel's in `runs/sfc_channel_worst_paths.txt`.
 The flow at this commit does not rebuild the top's recorded layout: its
 stages up to routing build on the corrected views and keep the root gates'
 nets short (thirtieth to thirty-fourth runs), and the recorded layout's last
-three ECO rounds were run by hand. The thirty-fourth run (the flow of
+three ECO rounds were run by hand; the thirty-fifth run, with this commit's
+flow, stopped at its first ECO round's wire check (Open, below). The
+thirty-fourth run (the flow of
 commit 5bc0dc4 from the tree stage, aclk balanced 0.4 ns ahead of clk) read
 setup -0.845 ns on its routed extraction, and its first ECO round stopped in
 detailed routing after 83 antenna diodes (DRT-0352, mended by commit
@@ -77,7 +79,13 @@ What this pass changed and what it gained (`runs/closure_ninth_steps.rst`):
   stopped after 83 diodes (DRT-0352);
 - keeping the longer delay cells out of the flow's hold repair was tried
   (thirty-third run): about 950 more cells, 35% more wire and setup
-  -3.184 ns on the last global route; not kept.
+  -3.184 ns on the last global route; not kept;
+- the top's layer values are fitted again, to the thirty-fourth run's
+  routed extraction (Metal2, Metal3 and Metal5 8 to 10% heavier): on the
+  thirty-fifth run the last global route read -0.747 ns on two endpoints
+  (tns -0.763 ns) and the routed extraction -0.212 ns on the same path,
+  with 53 pins within the ECO's slew margin where the thirty-fourth run
+  had 265.
 
 The project's own checks on the final netlists (the signed-off channel and
 the recorded top above), this pass: hand-off set PASS (`make handoff`);
@@ -112,11 +120,14 @@ Open:
 
 - the flow at this commit does not rebuild the top's recorded layout, so
   `make signoff` from a clean clone does not reproduce the top's figures
-  above: the thirty-second and thirty-fourth runs read setup -0.698 and
-  -0.845 ns on their routed extractions (event inputs through the flow's
-  hold cells and the crossings from `aclk`), and their first ECO rounds
-  did not pass (8.4% of other nets rerouted; the router stopped after the
-  round's diodes);
+  above. The thirty-fifth run (this commit's flow, with the layer values
+  fitted again to the thirty-fourth run's routed extraction) read setup
+  -0.212 ns on its routed extraction (the thirty-second and thirty-fourth
+  runs -0.698 and -0.845 ns), on the scan input of a channel gate's enable
+  register, which is clocked about 3 ns early and stands first on its
+  chain; its first ECO round rerouted 5.35% of the other nets and failed
+  the wire check (3%), as the thirtieth and thirty-second runs' did (3.35%
+  and 8.4%);
 - release 1.0 is not cut: no release run of `make signoff` from a clean
   clone has reproduced both levels' signed-off figures.
 
