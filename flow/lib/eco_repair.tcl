@@ -555,6 +555,73 @@ if {[info exists eco_gate_chains]} {
   }
 }
 set changed_nets [lsort -unique $changed_nets]
+
+# Diodes ahead of the route: a level may put an antenna diode beside each gate pin of a changed net
+# that lies farther than eco_diode_reach um from the net's driver (eco_diode_cell), so that the
+# changed nets are routed with their diodes in one pass. On the thirty-fifth closure run's routed
+# database the first round routed its 90 cells with 113 other nets rerouted (0.85%) and left 11
+# nets over the antenna ratio; the diode rounds after it (five, 59 diodes) took the rerouted nets
+# to 714 (5.35%), since each round is a detailed route that rips up neighbours. With 92 diodes put
+# ahead at 100 um, 9 nets were left over the ratio, three diode rounds (21 diodes) cleared them,
+# and 377 other nets (2.83%) were rerouted.
+if {[info exists eco_diode_reach] && [llength $changed_insts]} {
+  set diode_master [[ord::get_db] findMaster $eco_diode_cell]
+  set reach [dbu $eco_diode_reach]
+  set added 0
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} {
+      continue
+    }
+    set guarded {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $eco_diode_cell} {
+        lappend guarded [lrange [[$iterm getInst] getLocation] 0 1]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+          || [[$inst getMaster] getName] eq $eco_diode_cell} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok lx ly
+      if {!$ok || abs($lx - $dx) + abs($ly - $dy) <= $reach} {
+        continue
+      }
+      set near 0
+      foreach spot $guarded {
+        if {abs([lindex $spot 0] - $lx) + abs([lindex $spot 1] - $ly) <= [dbu 10.0]} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master eco_diode_[incr added]]
+      [$diode findITerm A] connect $net
+      $diode setLocation $lx $ly
+      $diode setPlacementStatus PLACED
+      lappend guarded [list $lx $ly]
+      lappend changed_insts [$diode getName]
+    }
+  }
+  global_connect
+  utl::info FLW 198 "$added antenna diodes put beside the changed nets' far gate pins."
+}
 set unreadable {}
 
 if {[llength $changed_insts] == 0} {

@@ -76,3 +76,7 @@ set eco_gate_chains {u_clock_reset.u_top_gate.u_icg {sg13g2_dlygate4sd3_1 sg13g2
 # the flow SDC counts from another register.
 set eco_setup_sizing 1
 set eco_setup_margin 0.1
+
+# Antenna diodes beside the far gate pins of the changed nets, ahead of their route (eco_repair.tcl)
+set eco_diode_cell sg13g2_antennanp
+set eco_diode_reach 100
