@@ -611,7 +611,11 @@ if {[info exists eco_diode_reach] && [llength $changed_insts]} {
       if {$near} {
         continue
       }
-      set diode [odb::dbInst_create $block $diode_master eco_diode_[incr added]]
+      # the round's tag in the name: a name taken by an earlier round makes no instance
+      set diode [odb::dbInst_create $block $diode_master eco_diode_${eco_tag}_[incr added]]
+      if {$diode eq "NULL"} {
+        utl::error FLW 199 "No diode instance eco_diode_${eco_tag}_$added."
+      }
       [$diode findITerm A] connect $net
       $diode setLocation $lx $ly
       $diode setPlacementStatus PLACED
