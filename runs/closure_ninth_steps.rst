@@ -301,6 +301,92 @@ final extraction read setup -0.439 ns and hold +0.067 ns on the flow SDC,
 and 33 pins still within the margins. The wire check failed it: 714 of
 13,344 other nets rerouted (5.35%, over 3%). The run stops there.
 
+**The first round's reroutes, taken apart** (copies of the thirty-fifth
+run's routed database, the first round again with changed scripts, 8
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First round
+     - Cells
+     - Nets over the antenna ratio after the first route
+     - Diode rounds, diodes
+     - Other nets rerouted
+   * - as the run had it (commit 77554c5)
+     - 149
+     - 11
+     - five, 59
+     - 714 (5.35%), wire check fails
+   * - no diode round (a scratch change)
+     - 90
+     - 11, left over the ratio
+     - none
+     - 113 (0.85%)
+   * - a diode ahead at each gate pin of a changed net over 100 um from
+       its driver (commit 9e78c35)
+     - 203
+     - 9
+     - three, 21 (92 put ahead)
+     - 377 (2.83%), wire check passes
+
+Whether the nets left over the ratio after the first route were the
+round's own or rerouted neighbours was not separated. The third row's round was kept as the
+thirty-fifth run's first round, and rounds two to four ran on it with the
+scripts of commit 9e78c35 (``Makefile`` round commands by hand).
+
+Rounds two to four (``Makefile`` round commands by hand; round two first
+stopped with ``invalid command name "NULL"``, since the diodes put ahead
+were named without the round and odb made no instance for a taken name;
+commit a67d0ae names them by the round, and round two was run again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Sized for setup
+     - Diodes ahead, diodes after
+     - Cells, nets
+     - Other nets rerouted
+     - Pins within the margins after
+   * - second
+     - 22
+     - 85, 11
+     - 136, 81
+     - 75 (0.56%)
+     - 29
+   * - third
+     - not read
+     - 32, 44 (six diode rounds, 9 nets down to 0)
+     - 83, 29
+     - 167 (1.24%)
+     - 51
+   * - fourth
+     - 14
+     - 39, 10
+     - 80, 59
+     - 110 (0.82%)
+     - 20
+
+Every round passed the wire check. ``signoff run signoff/ramus_sfc.toml``
+on the result (a worktree's build, 12 cores; stopped after the gate-level
+simulation, before DRC, LVS and the drop) read:
+
+.. code-block:: text
+
+   FAIL  slack        setup -1.3383 ns (slow, func and mbist), g_channel[0].u_distribution.tbl_we to
+                      u_mbist.element[2]; 116 of 5258 endpoints miss, by 103.9 ns in all
+   FAIL  electrical   30 slew pins at the slow corner, worst ANTENNA_479/A 1.425 ns (a diode of the
+                      router's rounds); 11 at the typical corner, 3 at the fast one
+   FAIL  clocks       port skew 2.616 ns (slow, clk): u_clock_reset.g_channel_gate[0].u_gate.enable
+                      at 1.51 ns, counted as a port register since scan_in[10] feeds it; clock slew
+                      187.44 ps at ch_bc_phase[40]/CLK (typical)
+   PASS  antenna, placement, grid, structure, crossings, corners, equiv, sdc and the others run
+
+The routed extraction before the ECO had read setup -0.212 ns; the ECO's
+rounds took it to -1.338 ns, and which of their changes did so was not
+traced. The first round put 61 hold cells, the later ones 1.
+
 What the three runs leave for the next:
 
 - the layer values of the thirty-fourth run's fit brought the routed
@@ -309,10 +395,14 @@ What the three runs leave for the next:
   instead of 265); they stay;
 - the routed ECO's first round on a fresh top layout rerouted 3.35%,
   8.4% and 5.35% of the other nets (thirtieth, thirty-second and
-  thirty-fifth runs); the thirty-fifth run's round routed six times, once
-  for its changes and five times for its diodes, and how the reroutes
-  split between those passes was not measured;
+  thirty-fifth runs); most of the thirty-fifth run's came from its diode
+  rounds, each a detailed route that rips up neighbours, and diodes put
+  ahead of the route took it to 2.83%, close under the check's 3%;
 - an early register first on a chain after a scan input, or after a late
   register, needs a place in the chain where its scan input has the time
-  of an early capture.
+  of an early capture; as the first register of a chain it is also
+  counted as a port register, and port skew fails on it;
+- the routed ECO's rounds on a fresh layout do not converge: the pins
+  within the slew margin went 53, 29, 51, 20 over four rounds, and setup
+  fell from -0.212 to -1.338 ns.
 

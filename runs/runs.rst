@@ -467,13 +467,13 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 82 minutes to the stop
    * - closure, thirty-fifth run (commit 77554c5: layer values fitted to the thirty-fourth run, from the floorplan)
      - ``ramus_sfc``
-     - routed ECO's first round; failed the wire check (714 other nets, 5.35%)
-     - -0.212 (routed extraction, func SDC, slow)
+     - routed ECO's first round failed the wire check (714 other nets, 5.35%); with diodes put ahead (commit 9e78c35) four rounds passed it; sign-off FAIL (slack, electrical, clocks)
+     - -0.212 (routed extraction, func SDC, slow); -1.338 (sign-off after four rounds)
      - not read
      - -0.013 (routed extraction, fast)
      - 0
-     - not run
-     - 286,866 um2 of cells after routing; 53 pins within the ECO's slew margin
+     - not run (sign-off stopped before DRC)
+     - 286,866 um2 of cells after routing; 53 pins within the ECO's slew margin; 30 slew pins at sign-off
 
 Records
 -------

@@ -39,7 +39,7 @@ The flow at this commit does not rebuild the top's recorded layout: its
 stages up to routing build on the corrected views and keep the root gates'
 nets short (thirtieth to thirty-fourth runs), and the recorded layout's last
 three ECO rounds were run by hand; the thirty-fifth run, with this commit's
-flow, stopped at its first ECO round's wire check (Open, below). The
+flow, does not pass sign-off (Open, below). The
 thirty-fourth run (the flow of
 commit 5bc0dc4 from the tree stage, aclk balanced 0.4 ns ahead of clk) read
 setup -0.845 ns on its routed extraction, and its first ECO round stopped in
@@ -77,6 +77,10 @@ What this pass changed and what it gained (`runs/closure_ninth_steps.rst`):
 - the diode rounds of the ECO leave their overflow to the detailed router,
   as its own route does: without it the thirty-fourth run's first round
   stopped after 83 diodes (DRT-0352);
+- the ECO puts an antenna diode beside each gate pin of a changed net over
+  100 um from its driver before it routes (`eco_diode_reach`): on the
+  thirty-fifth run's first round the diode rounds fell from five to three
+  and the other nets rerouted from 714 (5.35%) to 377 (2.83%);
 - keeping the longer delay cells out of the flow's hold repair was tried
   (thirty-third run): about 950 more cells, 35% more wire and setup
   -3.184 ns on the last global route; not kept;
@@ -127,7 +131,10 @@ Open:
   register, which is clocked about 3 ns early and stands first on its
   chain; its first ECO round rerouted 5.35% of the other nets and failed
   the wire check (3%), as the thirtieth and thirty-second runs' did (3.35%
-  and 8.4%);
+  and 8.4%). With diodes put ahead of the ECO's route, four rounds passed
+  the wire check, but sign-off read setup -1.338 ns, 30 slew pins and port
+  skew 2.616 ns (the early enable register first on chain 10 counts as a
+  port register): the ECO's rounds do not converge on a fresh layout;
 - release 1.0 is not cut: no release run of `make signoff` from a clean
   clone has reproduced both levels' signed-off figures.
 
