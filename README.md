@@ -39,7 +39,7 @@ The flow at this commit does not rebuild the top's recorded layout: its
 stages up to routing build on the corrected views and keep the root gates'
 nets short (thirtieth to thirty-fourth runs), and the recorded layout's last
 three ECO rounds were run by hand; the thirty-fifth run, with this commit's
-flow, does not pass sign-off (Open, below). The
+flow to routing, does not pass sign-off (Open, below). The
 thirty-fourth run (the flow of
 commit 5bc0dc4 from the tree stage, aclk balanced 0.4 ns ahead of clk) read
 setup -0.845 ns on its routed extraction, and its first ECO round stopped in
@@ -124,8 +124,10 @@ Open:
 
 - the flow at this commit does not rebuild the top's recorded layout, so
   `make signoff` from a clean clone does not reproduce the top's figures
-  above. The thirty-fifth run (this commit's flow, with the layer values
-  fitted again to the thirty-fourth run's routed extraction) read setup
+  above. The thirty-fifth run (stages to routing by the flow of commit
+  77554c5, which this commit keeps, with the layer values fitted again to
+  the thirty-fourth run's routed extraction; ECO rounds by the scripts of
+  commits 9e78c35 and a67d0ae, run by hand) read setup
   -0.212 ns on its routed extraction (the thirty-second and thirty-fourth
   runs -0.698 and -0.845 ns), on the scan input of a channel gate's enable
   register, which is clocked about 3 ns early and stands first on its
