@@ -527,3 +527,26 @@ the status chapter of the README lists it as open.
        cells sized; thirty-fourth run's first ECO round: 17 cells sized,
        -0.985 to +0.025 ns in the session (flow SDC); open until a routed
        run passes sign-off
+   * - L32
+     - An early register (a channel gate's enable register, clocked at its
+       gate's clock pin about 3 ns before the top's registers) stands first
+       on a scan chain: its scan input carries the input budget of every
+       port (4.3 ns from the reference register), which leaves 0.9 ns for
+       the wire from the port strip, and sign-off counts it as a port
+       register, 2.6 ns from the port registers' mean.
+     - high
+     - Not mended: the stitch orders chains by location and places early
+       registers wherever they fall. A rule that keeps them off a chain's
+       first place, behind a register of the top's tree, is the next step.
+     - thirty-fifth run: setup -0.212 ns at ``scan_in[10]`` into
+       ``u_clock_reset.g_channel_gate[0].u_gate.enable`` on the routed
+       extraction, port skew 2.616 ns at sign-off; open
+   * - L33
+     - The routed ECO's rounds do not converge on a fresh top layout: on
+       the thirty-fifth run the pins within its slew margin went 53, 29, 51
+       and 20 over four rounds, and setup fell from -0.212 to -1.338 ns,
+       while each round passed the wire check.
+     - high
+     - Not mended; which of the rounds' changes cost the setup was not
+       traced.
+     - thirty-fifth run (``runs/closure_ninth_steps.rst``); open
