@@ -376,8 +376,9 @@ arcs.
      - 2.208
 
 Sign-off holds the port registers of each clock within 0.5 ns of their
-mean arrival. The twenty-seventh closure run's top with the routed ECO
-meets it: 0.376 ns at the worst (sign-off's port skew figure; the
+mean arrival. The twenty-seventh closure run's top with the routed ECO in
+four rounds meets it: 0.402 ns at the worst (sign-off's port skew figure,
+recorded at commit 1d72329; the
 nineteenth run read 0.442 ns for ``clk``, the fifteenth run's missed it by
 0.105 ns).
 
