@@ -109,8 +109,10 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # placement before the change; the wires are compared in DEF after the stage (eco_wire_check.py)
 set before_place [dict create]
+set before_master [dict create]
 foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
 }
 proc net_names_of {inst} {
   set names {}
@@ -564,6 +566,7 @@ set changed_nets [lsort -unique $changed_nets]
 # to 714 (5.35%), since each round is a detailed route that rips up neighbours. With 92 diodes put
 # ahead at 100 um, 9 nets were left over the ratio, three diode rounds (21 diodes) cleared them,
 # and 377 other nets (2.83%) were rerouted.
+set diode_spots [dict create]
 if {[info exists eco_diode_reach] && [llength $changed_insts]} {
   set diode_master [[ord::get_db] findMaster $eco_diode_cell]
   set reach [dbu $eco_diode_reach]
@@ -618,6 +621,7 @@ if {[info exists eco_diode_reach] && [llength $changed_insts]} {
       }
       [$diode findITerm A] connect $net
       $diode setLocation $lx $ly
+      dict set diode_spots [$diode getName] [list $lx $ly]
       $diode setPlacementStatus PLACED
       lappend guarded [list $lx $ly]
       lappend changed_insts [$diode getName]
@@ -627,6 +631,104 @@ if {[info exists eco_diode_reach] && [llength $changed_insts]} {
   utl::info FLW 198 "$added antenna diodes put beside the changed nets' far gate pins."
 }
 set unreadable {}
+
+# A level may bound how far legalizing takes a changed cell (eco_move_limit, um). Where the rows are
+# full, the legalizer takes a sized cell to the nearest gap wide enough: on the thirty-fifth closure
+# run's top the four rounds took 20 sized cells 100 to 735 um away (place7570 618 um, and its
+# path from -0.162 to -1.338 ns), and their nets then ran there and back. A sized cell taken
+# farther than the limit gets its former cell and place back, a diode put ahead is taken out, and
+# the new cells that stand farther than the limit from every cell they connect are counted.
+proc moved_from {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+proc eco_keep_in_reach {} {
+  upvar #0 changed_insts changed_insts block block
+  set limit [dbu $::eco_move_limit]
+  set reverted {}
+  set dropped 0
+  foreach name $changed_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[dict exists $::before_place $name]} {
+      lassign [dict get $::before_place $name] x y orient
+      set master [dict get $::before_master $name]
+      if {[moved_from $inst $x $y] > $limit} {
+        utl::info FLW 200 [format "%s (%s) kept as %s: legalizing took it %.0f um away." $name \
+          [[$inst getMaster] getName] $master [um [moved_from $inst $x $y]]]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        lappend reverted $inst
+      }
+    } elseif {[dict exists $::diode_spots $name]} {
+      if {[moved_from $inst {*}[dict get $::diode_spots $name]] > $limit} {
+        odb::dbInst_destroy $inst
+        set changed_insts [lsearch -all -inline -exact -not $changed_insts $name]
+        incr dropped
+      }
+    }
+  }
+  utl::info FLW 201 "[llength $reverted] sized cells kept at their former size and place, $dropped\
+    diodes put ahead taken out, beyond $::eco_move_limit um."
+  if {[llength $reverted]} {
+    # the former places again, with every other cell held
+    set held {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $reverted && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement -max_displacement $::legalize_displacement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    # a new cell may have taken a former place in the first pass
+    foreach inst $reverted {
+      lassign [dict get $::before_place [$inst getName]] x y
+      set distance [moved_from $inst $x $y]
+      if {$distance > $limit} {
+        utl::error FLW 202 [format "%s stands %.0f um from its former place." [$inst getName] [um $distance]]
+      } elseif {$distance > 0} {
+        utl::warn FLW 204 [format "%s stands %.0f um from its former place." [$inst getName] [um $distance]]
+      }
+    }
+  }
+  # new cells far from all they connect
+  set far 0
+  set worst 0
+  foreach name $changed_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $::before_place $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set distance [moved_from [$other getInst] $x $y]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    if {$nearest ne "" && $nearest > $limit} {
+      incr far
+      set worst [expr {max($worst, $nearest)}]
+    }
+  }
+  utl::info FLW 203 [format "%d new cells stand over %s um from every cell they connect (worst %.0f um)." \
+    $far $::eco_move_limit [um $worst]]
+}
 
 if {[llength $changed_insts] == 0} {
   utl::info FLW 141 "No change on the routed database."
@@ -641,6 +743,9 @@ if {[llength $changed_insts] == 0} {
     }
   }
   detailed_placement -max_displacement $legalize_displacement
+  if {[info exists eco_move_limit]} {
+    eco_keep_in_reach
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

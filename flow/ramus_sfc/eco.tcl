@@ -80,3 +80,7 @@ set eco_setup_margin 0.1
 # Antenna diodes beside the far gate pins of the changed nets, ahead of their route (eco_repair.tcl)
 set eco_diode_cell sg13g2_antennanp
 set eco_diode_reach 100
+
+# Legalizing keeps a changed cell within reach (eco_repair.tcl): a sized cell that it would take
+# farther keeps its former size and place, and a diode put ahead is taken out.
+set eco_move_limit 30

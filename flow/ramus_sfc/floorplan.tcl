@@ -89,14 +89,16 @@ foreach inst [$block_db getInsts] {
 }
 set spine_right [snap [expr {[lindex $position(u_channel3) 0] + $channel_width / 2 + 100}] $site_width]
 set spine_bottom $core_notch_y
-set spine_height [snap [expr {$spine_share * $spine_area / $utilization / ($spine_right - $core_left)}] $row_height up]
+set share_height [snap [expr {$spine_share * $spine_area / $utilization / ($spine_right - $core_left)}] $row_height up]
+set spine_height [expr {$share_height + $spine_extra_rows * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 if {$spine_top > $north_y - $channel_halo} {
   utl::error FLW 54 "The spine band of [format %.1f $spine_height] um does not fit below the north partitions."
 }
 set control_height [expr {$core_top - $spine_top}]
-# the column takes what the band's row rounding left over
-set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_height * ($spine_right - $core_left)}]
+# the column takes what the band's share, rounded to rows, left over; the band's extra rows are room
+# beyond the planned utilization
+set control_fence [expr {($spine_area + $control_area) / $utilization - $share_height * ($spine_right - $core_left)}]
 set control_width [snap [expr {$control_fence / $control_height}] $site_width up]
 set control_left [expr {$core_left + [snap [expr {1.5 * $cell_width - $control_width / 2 - $core_left}] $site_width]}]
 set control_right [expr {$control_left + $control_width}]

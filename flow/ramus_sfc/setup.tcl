@@ -31,6 +31,14 @@ set repair_allowance 1.15
 # repair then put 1,795 of its 1,994 cells in NC, which reached 87% and failed legalizing at global
 # route. The band is sized for a share of its cells, and NC takes the rest of the fenced area.
 set spine_share 0.8
+# The band's share came to 8 rows (30.24 um), and the flow's repairs filled them: on the thirty-fifth
+# closure run's routed layout the band held 94 to 100% of its rows' width from x = 700 to 2,300 um.
+# With no free site there, the routed ECO's legalizing took the cells that it sized to the nearest
+# gap 100 to 735 um away (place7570 to 618 um, and the path through it from -0.162 to -1.338 ns),
+# and the antenna repair's diodes up to 1.1 mm from their gates. The band gets rows beyond its
+# share, taken from the 40 um that the north partitions' halo leaves free above it; the column
+# keeps the area that the share leaves it.
+set spine_extra_rows 4
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56

@@ -229,6 +229,42 @@ proc trace {net tail} {
     return $seen
 }
 
+# A level may name flops clocked early (scan_lockup_patterns, regular expressions on the instance
+# name), which then never stand first on a chain: the first flop takes the scan input's budget,
+# counted from a register at the mean clock arrival, and sign-off counts it among the port
+# registers. The thirty-fifth closure run put u_clock_reset.g_channel_gate[0].u_gate.enable first
+# on chain 10, about 3 ns before the other registers at the slow corner: setup from scan_in[10]
+# read -0.212 ns on the routed extraction and port skew 2.616 ns at sign-off. The first flop that
+# is not early moves to the front; the early flop then takes its scan data from a late one, which
+# holds.
+proc is_early {unit} {
+    if {![info exists ::scan_lockup_patterns]} {
+        return 0
+    }
+    foreach inst $unit {
+        foreach pattern $::scan_lockup_patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+# the units of a chain (a flop, or a synchronizer's two stages) with a late one first
+proc late_first {units} {
+    if {[llength $units] == 0 || ![is_early [lindex $units 0]]} {
+        return $units
+    }
+    for {set index 1} {$index < [llength $units]} {incr index} {
+        set unit [lindex $units $index]
+        if {![is_early $unit]} {
+            puts "scan chain: [[lindex $unit 0] getName] moved ahead of the early [[lindex $units 0 0] getName]"
+            return [linsert [lreplace $units $index $index] 0 $unit]
+        }
+    }
+    error "scan chain of early flops only: [lmap unit $units {[lindex $unit 0] getName}]"
+}
+
 # stitch
 set chain_file ""
 if {[info exists ::env(SCAN_CHAINS)]} {
@@ -249,7 +285,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } else {
         set tail [$block findBTerm "scan_out\[$chain\]"]
     }
-    set members [concat {*}$units]
+    set members [concat {*}[late_first $units]]
     if {[llength $members] > $max_length} {
         error "scan chain $chain has [llength $members] flops, over $max_length"
     }
