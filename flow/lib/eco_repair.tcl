@@ -637,7 +637,9 @@ set unreadable {}
 # run's top the four rounds took 20 sized cells 100 to 735 um away (place7570 618 um, and its
 # path from -0.162 to -1.338 ns), and their nets then ran there and back. A sized cell taken
 # farther than the limit gets its former cell and place back, a diode put ahead is taken out, and
-# the new cells that stand farther than the limit from every cell they connect are counted.
+# the new cells that stand farther than the limit from every cell they connect are counted. Put
+# back without legalizing the others again, a sized cell found its place taken by a new cell (the
+# thirty-seventh run's first round, wire11179 33 um away).
 proc moved_from {inst x y} {
   lassign [$inst getLocation] ix iy
   return [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -645,58 +647,58 @@ proc moved_from {inst x y} {
 proc eco_keep_in_reach {} {
   upvar #0 changed_insts changed_insts block block
   set limit [dbu $::eco_move_limit]
+  # A sized cell taken too far gets its former cell and place, held there, and the other changed
+  # cells are legalized again around it; they may be pushed in turn, so this repeats.
   set reverted {}
+  for {set pass 1} {1} {incr pass} {
+    set far {}
+    foreach name $changed_insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $::before_place $name] || $inst in $reverted} {
+        continue
+      }
+      lassign [dict get $::before_place $name] x y orient
+      if {[moved_from $inst $x $y] > $limit} {
+        lappend far $inst
+      }
+    }
+    if {[llength $far] == 0} {
+      break
+    }
+    if {$pass > 5} {
+      utl::error FLW 202 "Sized cells still beyond $::eco_move_limit um after five passes:\
+        [lmap inst $far {$inst getName}]"
+    }
+    foreach inst $far {
+      set name [$inst getName]
+      lassign [dict get $::before_place $name] x y orient
+      set master [dict get $::before_master $name]
+      utl::info FLW 200 [format "%s (%s) kept as %s: legalizing took it %.0f um away." $name \
+        [[$inst getMaster] getName] $master [um [moved_from $inst $x $y]]]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      $inst setPlacementStatus LOCKED
+      lappend reverted $inst
+    }
+    detailed_placement -max_displacement $::legalize_displacement
+  }
+  foreach inst $reverted {
+    $inst setPlacementStatus PLACED
+  }
   set dropped 0
   foreach name $changed_insts {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    if {[dict exists $::before_place $name]} {
-      lassign [dict get $::before_place $name] x y orient
-      set master [dict get $::before_master $name]
-      if {[moved_from $inst $x $y] > $limit} {
-        utl::info FLW 200 [format "%s (%s) kept as %s: legalizing took it %.0f um away." $name \
-          [[$inst getMaster] getName] $master [um [moved_from $inst $x $y]]]
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setLocation $x $y
-        $inst setOrient $orient
-        lappend reverted $inst
-      }
-    } elseif {[dict exists $::diode_spots $name]} {
-      if {[moved_from $inst {*}[dict get $::diode_spots $name]] > $limit} {
-        odb::dbInst_destroy $inst
-        set changed_insts [lsearch -all -inline -exact -not $changed_insts $name]
-        incr dropped
-      }
+    if {$inst ne "NULL" && [dict exists $::diode_spots $name]
+        && [moved_from $inst {*}[dict get $::diode_spots $name]] > $limit} {
+      odb::dbInst_destroy $inst
+      set changed_insts [lsearch -all -inline -exact -not $changed_insts $name]
+      incr dropped
     }
   }
   utl::info FLW 201 "[llength $reverted] sized cells kept at their former size and place, $dropped\
     diodes put ahead taken out, beyond $::eco_move_limit um."
-  if {[llength $reverted]} {
-    # the former places again, with every other cell held
-    set held {}
-    foreach inst [$block getInsts] {
-      if {$inst ni $reverted && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
-    detailed_placement -max_displacement $::legalize_displacement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    # a new cell may have taken a former place in the first pass
-    foreach inst $reverted {
-      lassign [dict get $::before_place [$inst getName]] x y
-      set distance [moved_from $inst $x $y]
-      if {$distance > $limit} {
-        utl::error FLW 202 [format "%s stands %.0f um from its former place." [$inst getName] [um $distance]]
-      } elseif {$distance > 0} {
-        utl::warn FLW 204 [format "%s stands %.0f um from its former place." [$inst getName] [um $distance]]
-      }
-    }
-  }
+
   # new cells far from all they connect
   set far 0
   set worst 0

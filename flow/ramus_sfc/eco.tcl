@@ -82,5 +82,8 @@ set eco_diode_cell sg13g2_antennanp
 set eco_diode_reach 100
 
 # Legalizing keeps a changed cell within reach (eco_repair.tcl): a sized cell that it would take
-# farther keeps its former size and place, and a diode put ahead is taken out.
-set eco_move_limit 30
+# farther keeps its former size and place, and a diode put ahead is taken out. 60 um of move adds
+# at most about 120 um of wire, 25 fF at the layer values, where the thirty-fifth run's moves of
+# 100 to 735 um added up to 0.45 pF to a net; the thirty-seventh run's first round took six long-wire
+# buffers (sg13g2_buf_8 to sg13g2_buf_16) 38 to 47 um and a register 94 um.
+set eco_move_limit 60

@@ -37,8 +37,10 @@ set spine_share 0.8
 # gap 100 to 735 um away (place7570 to 618 um, and the path through it from -0.162 to -1.338 ns),
 # and the antenna repair's diodes up to 1.1 mm from their gates. The band gets rows beyond its
 # share, taken from the 40 um that the north partitions' halo leaves free above it; the column
-# keeps the area that the share leaves it.
-set spine_extra_rows 4
+# keeps the area that the share leaves it. With eight more rows (the thirty-seventh run) the last
+# global route read setup +0.283 ns with no overflow (-0.747 ns on the thirty-fifth run), detailed
+# routing took 513 s (1,614 s), and the routed ECO found 32 pins within its slew margin.
+set spine_extra_rows 8
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56
