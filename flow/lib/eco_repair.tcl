@@ -675,9 +675,11 @@ proc eco_keep_in_reach {} {
       set master [dict get $::before_master $name]
       utl::info FLW 200 [format "%s (%s) kept as %s: legalizing took it %.0f um away." $name \
         [[$inst getMaster] getName] $master [um [moved_from $inst $x $y]]]
+      # the orientation first: setting it keeps the origin, not the corner, and a flipped row
+      # would put the cell a row off
       $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setLocation $x $y
       $inst setOrient $orient
+      $inst setLocation $x $y
       $inst setPlacementStatus LOCKED
       lappend reverted $inst
     }
