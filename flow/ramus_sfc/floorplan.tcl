@@ -96,9 +96,9 @@ if {$spine_top > $north_y - $channel_halo} {
   utl::error FLW 54 "The spine band of [format %.1f $spine_height] um does not fit below the north partitions."
 }
 set control_height [expr {$core_top - $spine_top}]
-# the column takes what the band's share, rounded to rows, left over; the band's extra rows are room
-# beyond the planned utilization
-set control_fence [expr {($spine_area + $control_area) / $utilization - $share_height * ($spine_right - $core_left)}]
+# the column takes what the band left over, so that the fences together hold the top's cells at the
+# planned utilization (the specification's 58% for the top logic)
+set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_height * ($spine_right - $core_left)}]
 set control_width [snap [expr {$control_fence / $control_height}] $site_width up]
 set control_left [expr {$core_left + [snap [expr {1.5 * $cell_width - $control_width / 2 - $core_left}] $site_width]}]
 set control_right [expr {$control_left + $control_width}]

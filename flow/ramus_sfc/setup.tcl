@@ -35,12 +35,14 @@ set spine_share 0.8
 # closure run's routed layout the band held 94 to 100% of its rows' width from x = 700 to 2,300 um.
 # With no free site there, the routed ECO's legalizing took the cells that it sized to the nearest
 # gap 100 to 735 um away (place7570 to 618 um, and the path through it from -0.162 to -1.338 ns),
-# and the antenna repair's diodes up to 1.1 mm from their gates. The band gets rows beyond its
-# share, taken from the 40 um that the north partitions' halo leaves free above it; the column
-# keeps the area that the share leaves it. With eight more rows (the thirty-seventh run) the last
-# global route read setup +0.283 ns with no overflow (-0.747 ns on the thirty-fifth run), detailed
-# routing took 513 s (1,614 s), and the routed ECO found 32 pins within its slew margin.
-set spine_extra_rows 8
+# and the antenna repair's diodes up to 1.1 mm from their gates. The band may get rows beyond its
+# share (spine_extra_rows), taken from the 40 um that the north partitions' halo leaves free above
+# it, and the column then gives up as much area, so that the fences keep the top's starting
+# utilization. Eight more rows with the column kept (the thirty-seventh run) read setup +0.283 ns
+# on the last global route (-0.747 ns on the thirty-fifth run) and routed in 513 s (1,614 s), and
+# sign-off passed on its layout, but the fences then held the placed cells at 42.8% against the
+# specification's 58% (scripts/check_floorplan.tcl).
+set spine_extra_rows 4
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56
