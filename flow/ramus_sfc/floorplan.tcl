@@ -95,10 +95,21 @@ set spine_top [expr {$spine_bottom + $spine_height}]
 if {$spine_top > $north_y - $channel_halo} {
   utl::error FLW 54 "The spine band of [format %.1f $spine_height] um does not fit below the north partitions."
 }
+# The port strip along the south edge, below the plain channel between SW and SC, takes the port
+# buffers and first registers of the register interface and test pins, which otherwise find no
+# row within a millimetre of their pins.
+set gap_middle [expr {([lindex $position(u_channel1) 0] + $channel_width + [lindex $position(u_channel2) 0]) / 2}]
+set strip_left [expr {$core_left + [snap [expr {$gap_middle - $south_strip_half - $core_left}] $site_width]}]
+set strip_right [expr {$core_left + [snap [expr {$gap_middle + $south_strip_half - $core_left}] $site_width]}]
+set strip_top [expr {$core_bottom + [snap [expr {$south_y - $channel_halo - $core_bottom}] $row_height down]}]
 set control_height [expr {$core_top - $spine_top}]
-# the column takes what the band left over, so that the fences together hold the top's cells at the
-# planned utilization (the specification's 58% for the top logic)
-set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_height * ($spine_right - $core_left)}]
+# The column takes what the band and the strip leave, so that the fences together hold the top's
+# cells at the planned utilization (the specification's 58% for the top logic). With the strip on
+# top of the total, the placed cells filled the fences to 56.2% (thirty-ninth run), under the
+# floorplan check's 57% (scripts/check_floorplan.tcl).
+set strip_area [expr {($strip_right - $strip_left) * ($strip_top - $core_bottom)}]
+set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_height * ($spine_right - $core_left)
+  - $strip_area}]
 set control_width [snap [expr {$control_fence / $control_height}] $site_width up]
 set control_left [expr {$core_left + [snap [expr {1.5 * $cell_width - $control_width / 2 - $core_left}] $site_width]}]
 set control_right [expr {$control_left + $control_width}]
@@ -108,13 +119,6 @@ set fences [dict create \
 dict for {name box} $fences {
   utl::info FLW 55 [format "Fence %s (%.2f, %.2f) (%.2f, %.2f)." $name {*}$box]
 }
-# The port strip along the south edge, below the plain channel between SW and SC, takes the port
-# buffers and first registers of the register interface and test pins, which otherwise find no
-# row within a millimetre of their pins.
-set gap_middle [expr {([lindex $position(u_channel1) 0] + $channel_width + [lindex $position(u_channel2) 0]) / 2}]
-set strip_left [expr {$core_left + [snap [expr {$gap_middle - $south_strip_half - $core_left}] $site_width]}]
-set strip_right [expr {$core_left + [snap [expr {$gap_middle + $south_strip_half - $core_left}] $site_width]}]
-set strip_top [expr {$core_bottom + [snap [expr {$south_y - $channel_halo - $core_bottom}] $row_height down]}]
 dict set fences strip [list $strip_left $core_bottom $strip_right $strip_top]
 utl::info FLW 59 [format "Fence strip (%.2f, %.2f) (%.2f, %.2f)." {*}[dict get $fences strip]]
 set blocked [list \

@@ -41,8 +41,10 @@ set spine_share 0.8
 # utilization. Eight more rows with the column kept (the thirty-seventh run) read setup +0.283 ns
 # on the last global route (-0.747 ns on the thirty-fifth run) and routed in 513 s (1,614 s), and
 # sign-off passed on its layout, but the fences then held the placed cells at 42.8% against the
-# specification's 58% (scripts/check_floorplan.tcl).
-set spine_extra_rows 4
+# specification's 58% (scripts/check_floorplan.tcl). With four extra rows and the column narrowed to
+# 202 um, the placed cells took 50.5% of the band and 65.7% of the column (thirty-eighth run's
+# placement, stopped there), against 53.3% and 60.4% with none; two are tried.
+set spine_extra_rows 2
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56
