@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was raised later from
-the plan alone. Each finding below was worked as a concrete case, and the
-plan was changed as the fix column says. The last column names the test or
+The faults below were found in the plan before design work, from the
+requirements and the plan alone, and a second set of cases later from the
+plan alone; the rows from L1 on were found by the runs. Each finding below
+was worked as a concrete case, and the plan was changed as the fix column
+says. The last column names the test or
 run that covers the case. Where that test has not run yet, or has not passed,
 the status chapter of the README lists it as open.
 
@@ -535,18 +536,48 @@ the status chapter of the README lists it as open.
        the wire from the port strip, and sign-off counts it as a port
        register, 2.6 ns from the port registers' mean.
      - high
-     - Not mended: the stitch orders chains by location and places early
-       registers wherever they fall. A rule that keeps them off a chain's
-       first place, behind a register of the top's tree, is the next step.
+     - The stitch keeps a flop that the level names as early
+       (``scan_lockup_patterns``) off a chain's first place: the first
+       unit of the chain without an early flop moves to the front
+       (``flow/scan/stitch.tcl``, commit e36db2f).
      - thirty-fifth run: setup -0.212 ns at ``scan_in[10]`` into
        ``u_clock_reset.g_channel_gate[0].u_gate.enable`` on the routed
-       extraction, port skew 2.616 ns at sign-off; open
+       extraction, port skew 2.616 ns at sign-off; thirty-seventh run and
+       the clean-clone run of commit 3dc0fed (``runs/closure_tenth_steps.rst``):
+       no early flop first on a chain, port skew 0.485 ns at sign-off;
+       closed on that layout
    * - L33
      - The routed ECO's rounds do not converge on a fresh top layout: on
        the thirty-fifth run the pins within its slew margin went 53, 29, 51
        and 20 over four rounds, and setup fell from -0.212 to -1.338 ns,
        while each round passed the wire check.
      - high
-     - Not mended; which of the rounds' changes cost the setup was not
-       traced.
-     - thirty-fifth run (``runs/closure_ninth_steps.rst``); open
+     - Traced (``runs/closure_tenth_steps.rst``): the band's eight rows
+       were full from x = 700 to 2,300 um after the flow's repairs, and
+       legalizing took 20 cells that the rounds sized 100 to 735 um away
+       (``place7570`` 618 um: its path went from -0.162 to -1.338 ns),
+       and the antenna repair's diodes up to 1.1 mm. The ECO keeps a sized
+       cell that legalizing would take over 60 um at its former size and
+       place (``eco_move_limit``; commits e36db2f, 376359c, 3dc0fed), and
+       the band may take rows beyond its share (``spine_extra_rows``).
+     - thirty-fifth run (``runs/closure_ninth_steps.rst``); thirty-seventh
+       run (eight extra rows): the rounds converged in two; fortieth run
+       (two extra rows, fences at 58%): the first round failed the wire
+       check at 3.05% (``runs/closure_tenth_steps.rst``); open (L34)
+   * - L34
+     - Held at the specification's 58% together, the top's fences end near
+       75% after the flow's repairs (the placed cells grow by about 28%),
+       and the band's stretch between the partitions' pins near 100%:
+       the routed ECO's cells are then legalized far from what they
+       connect, and hold cells and diodes reroute neighbours. The layout
+       recorded earlier passed the utilization check at 58.2% only because
+       its placement held more cells; the port strip's 18,900 um2 were
+       counted on top of the fences' 58%.
+     - high
+     - The column gives up the strip's area and the band's extra rows, so
+       that the fences hold 58% together (commits 113259c, b5e89cb). With
+       eight extra rows and the column kept the top passed sign-off from a
+       clean clone, at 42.8% (thirty-seventh run). A fence shaped to where
+       the cells go, or fewer hold cells, is the next step.
+     - thirty-seventh to forty-first runs (``runs/closure_tenth_steps.rst``);
+       open

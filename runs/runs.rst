@@ -475,6 +475,61 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not run (sign-off stopped before DRC)
      - 286,866 um2 of cells after routing; 53 pins within the ECO's slew margin; 30 slew pins at sign-off
 
+   * - closure, thirty-seventh run (commit e36db2f with eight extra band rows, column kept; ECO by commit 3dc0fed)
+     - ``ramus_sfc``
+     - four ECO rounds (61, 6, 0 and 0 cells; 78 and 34 other nets rerouted); the same layout, byte for byte, as the release candidate run below
+     - +0.283 (last global route); +0.493 (routed extraction); +0.527 (sign-off)
+     - 0.000 (last global route)
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 281,805 um2 (sign-off); fences at 42.8% at placement, against 58%
+   * - release candidate, make signoff from a clean clone of commit 3dc0fed
+     - both
+     - channel SIGNOFF PASS, rebuilt byte for byte; top SIGNOFF FAIL on the record of figures alone (30 checks passed), own checks pass but the top's floorplan check (utilization 42.8%)
+     - +0.527 (top, sign-off)
+     - 0
+     - +0.072 (top, fast)
+     - 0
+     - 0
+     - 281,805 um2 (top)
+   * - closure, thirty-eighth run (commit 113259c, four extra rows, column narrowed)
+     - ``ramus_sfc``
+     - stopped after the tree: floorplan check 56.3%
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 223,445 um2 placed
+   * - closure, thirty-ninth run (commit 113259c, no extra row)
+     - ``ramus_sfc``
+     - stopped after the tree: floorplan check 56.2%
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 223,055 um2 placed
+   * - closure, fortieth run (commit b5e89cb: two extra rows, column gives up the band's rows and the strip)
+     - ``ramus_sfc``
+     - routed; the routed ECO's first round failed the wire check (397 other nets, 3.05%)
+     - +0.077 (last global route); +0.607 (routed extraction); +0.581 (after the first round)
+     - 0.000 (last global route)
+     - -0.011 (last global route); +0.045 (after the first round)
+     - 0
+     - 0 (router)
+     - 224,617 um2 placed, fences at 59.4%
+   * - closure, forty-first run (commit b5e89cb with no extra row)
+     - ``ramus_sfc``
+     - failed legalizing after the last electrical repair (DPL-0036, 14 cells)
+     - -2.066 (first global route)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 227,901 um2 placed, fences at 60.3%
+
 Records
 -------
 
@@ -497,3 +552,4 @@ Records
    closure_eighth_steps
    closure_ninth_steps
    release_candidate_first
+   closure_tenth_steps

@@ -35,64 +35,55 @@ VDD 1.051% and VSS 1.012%, power 392.04 mW. The picture above is that
 layout; its worst paths are in `runs/ramus_sfc_worst_paths.txt`, the
 channel's in `runs/sfc_channel_worst_paths.txt`.
 
-The flow at this commit does not rebuild the top's recorded layout: its
-stages up to routing build on the corrected views and keep the root gates'
-nets short (thirtieth to thirty-fourth runs), and the recorded layout's last
-three ECO rounds were run by hand; the thirty-fifth run, with this commit's
-flow to routing, does not pass sign-off (Open, below). The
-thirty-fourth run (the flow of
-commit 5bc0dc4 from the tree stage, aclk balanced 0.4 ns ahead of clk) read
-setup -0.845 ns on its routed extraction, and its first ECO round stopped in
-detailed routing after 83 antenna diodes (DRT-0352, mended by commit
-9a4fa43); the lead was taken out again (commit ba97893). A `make signoff`
-from a clean clone of commit 5bc0dc4 was started this pass: it rebuilt the
-channel byte for byte (routed and final DEF, netlist, ECO report, LEF and
-Liberty views), and stopped after 82 minutes at the top's first ECO round
-on the same DRT-0352 (`runs/release_candidate_first.rst`).
+The flow at this commit does not rebuild the top's recorded layout, and
+does not yet build a top that passes both sign-off and the project's own
+checks (Open, below). What this pass found and changed
+(`runs/closure_tenth_steps.rst`):
 
-What this pass changed and what it gained (`runs/closure_ninth_steps.rst`):
+- the thirty-fifth run's ECO rounds lost setup because the band's eight
+  rows were full (94 to 100% of their width from x = 700 to 2,300 um after
+  routing): legalizing took 20 cells that the rounds sized 100 to 735 um
+  away (`place7570` 618 um, its path from -0.162 to -1.338 ns) and the
+  antenna repair's diodes up to 1.1 mm from their gates. The routed ECO
+  now puts a sized cell that legalizing would take over 60 um back at its
+  former size and place, legalizes the other changed cells again around
+  it, and takes out a diode put ahead that would stand as far
+  (`eco_move_limit`; commits e36db2f, 376359c, 3dc0fed);
+- an early flop (a channel gate's enable register) no longer stands first
+  on a scan chain (`flow/scan/stitch.tcl`, commit e36db2f); the
+  thirty-fifth run's port skew of 2.616 ns came from one;
+- with the band eight rows taller and the column kept (thirty-seventh
+  run), the last global route read setup +0.283 ns (-0.747 ns on the
+  thirty-fifth run), detailed routing took 513 s (1,614 s) and the ECO's
+  rounds converged in two. A `make signoff` from a clean clone of commit
+  3dc0fed rebuilt the channel byte for byte and built the same top layout
+  byte for byte, and sign-off passed every check on it but the record of
+  figures, which held the earlier layout's: setup +0.527 ns, hold +0.171,
+  +0.129 and +0.072 ns at the slow, typical and fast corners, port skew
+  0.485 ns, clock slew 52.0 ps, drop VDD 1.051% and VSS 1.010%, DRC 0,
+  LVS clean, power 389.76 mW, 2.07 m of wire. A `--record` run on that
+  build printed SIGNOFF PASS. But the fences held the placed cells at
+  42.8%, against the specification's starting utilization of 58% for the
+  top logic, and the project's floorplan check failed; the figures were not
+  recorded;
+- the fences now hold 58% together: the column gives up the band's extra
+  rows and the port strip's area (commits 113259c, b5e89cb). The strip had
+  been counted on top of the 58%, so that the thirty-fifth run's placement,
+  with fewer cells than the recorded layout's, filled the fences to 56.2%,
+  under the check's 57%. At 58%, two extra rows (fortieth run, this
+  commit's setting) routed with setup +0.607 ns on the routed extraction,
+  but its first ECO round put 482 cells, among them hold cells at 206
+  endpoints, and failed the wire check (3.05% of other nets rerouted,
+  against 3%); with none (forty-first run) legalizing failed before
+  routing.
 
-- the routed ECO puts a chain beside a named clock gate whose net the
-  report names (`eco_gate_chains`): at the top, `sg13g2_dlygate4sd3_1` and
-  `sg13g2_buf_16` beside the top gate, whose net read 1.101 ns of slew.
-  The delay cell was chosen among five trial chains so that the 1,900
-  registers below the gate keep their arrivals (+0.03 ns at the slow
-  corner; the buffer alone brought them 0.61 ns earlier and broke hold and
-  port skew). A third round put it with two other repairs (5 cells), a
-  fourth timed it (16 hold cells, 10 antenna diodes, 0.6% of other nets
-  rerouted); the electrical check passes;
-- the ECO runs up to six antenna diode rounds: with three, the fourth
-  round left `ch_bist_addr[23]` at a ratio of 409 and a full sign-off of
-  that layout failed on antenna alone;
-- the ECO sizes for setup on its extraction (`eco_setup_sizing`, sizing as
-  the only move): on a copy of the thirty-second run's routed database it
-  took setup from -0.689 to -0.111 ns with 23 cells;
-- aclk balanced to 0.4 ns before clk's registers on placement estimates
-  (`balance_lead`, thirty-fourth run), since the thirty-second run's routed
-  extraction read aclk 0.215 ns late against the estimates' balance and the
-  slack of the crossings lies on the side of clk to aclk: the hold repair
-  then put delay cells on the crossings' shared segments, and the
-  crossings into the register file read -0.61 ns instead of -0.20 ns; taken
-  out again;
-- the diode rounds of the ECO leave their overflow to the detailed router,
-  as its own route does: without it the thirty-fourth run's first round
-  stopped after 83 diodes (DRT-0352);
-- the ECO puts an antenna diode beside each gate pin of a changed net over
-  100 um from its driver before it routes (`eco_diode_reach`): on the
-  thirty-fifth run's first round the diode rounds fell from five to three
-  and the other nets rerouted from 714 (5.35%) to 377 (2.83%);
-- keeping the longer delay cells out of the flow's hold repair was tried
-  (thirty-third run): about 950 more cells, 35% more wire and setup
-  -3.184 ns on the last global route; not kept;
-- the top's layer values are fitted again, to the thirty-fourth run's
-  routed extraction (Metal2, Metal3 and Metal5 8 to 10% heavier): on the
-  thirty-fifth run the last global route read -0.747 ns on two endpoints
-  (tns -0.763 ns) and the routed extraction -0.212 ns on the same path,
-  with 53 pins within the ECO's slew margin where the thirty-fourth run
-  had 265.
+The previous pass's changes (the chain beside the top gate, six diode
+rounds, setup by sizing, diodes put ahead, the layer values fitted again)
+are in `runs/closure_ninth_steps.rst`.
 
 The project's own checks on the final netlists (the signed-off channel and
-the recorded top above), this pass: hand-off set PASS (`make handoff`);
+the recorded top above), run in the previous pass at commit 1d72329:
+hand-off set PASS (`make handoff`);
 flat timing PASS in func, shift and mbist at the slow, typical and fast
 corners (setup +0.062 ns inside a channel, hold +0.105, +0.061 and
 +0.014 ns, paths across a partition's boundary setup +0.821 ns and hold
@@ -102,8 +93,9 @@ PASS; memory BIST on the gate-level netlists PASS (pin-started march 10,273
 cycles, register-started 10,265, each of the 16 lanes failed alone);
 workload power PASS (389.38 mW full load, read 14.6%, idle standard cells
 2.9%); stuck-at coverage 97.36% (channel) and 98.28% (top); IR maps, scan
-table and bench figures as before. The floorplan checks were not run again:
-the placement is the twenty-seventh run's, on which they passed.
+table and bench figures as before. This pass ran the top's floorplan check
+again on the recorded placement: PASS, utilization 58.2% (231,116 of
+396,971 um2).
 
 Closed:
 
@@ -122,21 +114,18 @@ Closed:
 
 Open:
 
-- the flow at this commit does not rebuild the top's recorded layout, so
+- the flow at this commit does not rebuild the top's recorded layout, and
+  builds no top that passes both sign-off and the project's own checks, so
   `make signoff` from a clean clone does not reproduce the top's figures
-  above. The thirty-fifth run (stages to routing by the flow of commit
-  77554c5, which this commit keeps, with the layer values fitted again to
-  the thirty-fourth run's routed extraction; ECO rounds by the scripts of
-  commits 9e78c35 and a67d0ae, run by hand) read setup
-  -0.212 ns on its routed extraction (the thirty-second and thirty-fourth
-  runs -0.698 and -0.845 ns), on the scan input of a channel gate's enable
-  register, which is clocked about 3 ns early and stands first on its
-  chain; its first ECO round rerouted 5.35% of the other nets and failed
-  the wire check (3%), as the thirtieth and thirty-second runs' did (3.35%
-  and 8.4%). With diodes put ahead of the ECO's route, four rounds passed
-  the wire check, but sign-off read setup -1.338 ns, 30 slew pins and port
-  skew 2.616 ns (the early enable register first on chain 10 counts as a
-  port register): the ECO's rounds do not converge on a fresh layout;
+  above. Commit 3dc0fed builds a top that passes every sign-off check
+  (thirty-seventh run, and a clean clone's `make signoff`), but its fences
+  hold the placed cells at 42.8% against the specification's 58%; at 58%
+  (this commit, fortieth run) the band's busy stretch is full again after
+  the flow's repairs, and the routed ECO's first round fails the wire check
+  at 3.05%. The fences' shape and the fast corner's hold misses on the
+  routed extraction (200 endpoints within 0.05 ns on the fortieth run,
+  86 of them the tracker's event phase registers) are the next subjects
+  (`runs/closure_tenth_steps.rst`, design review L34);
 - release 1.0 is not cut: no release run of `make signoff` from a clean
   clone has reproduced both levels' signed-off figures.
 
@@ -148,6 +137,12 @@ Known weaknesses, found by the runs and reviews:
   the ECO check allows 3% at the top (raised from 1% after the nineteenth
   run's copy read 2.5%; the channel keeps 1%); with a 10% slew margin the
   first round rerouted 3.1% and failed the check, so it keeps 5%;
+- the top's fences are sized for 58% of the placed cells, which grow by
+  about 28% through the flow's repairs; the band's stretch between the
+  partitions' pins then ends near full, and the routed ECO's new cells are
+  legalized far from what they connect (81 over 60 um in the fortieth
+  run's first round); the layout recorded earlier passes the utilization
+  check at 58.2% because its placement held more cells;
 - the recorded layout is not what the flow at this commit builds: its
   stages up to routing come from commit 268f525, whose tree was balanced
   to the partition views with the driving cell (2.308 ns of insertion at
@@ -180,10 +175,10 @@ Known weaknesses, found by the runs and reviews:
   port strip get their repeaters in the band only;
 - the channel's stage digests in a build kept from earlier passes were
   updated by hand where only a shared file changed with no effect at the
-  channel; a `make signoff` from a clean clone of commit 5bc0dc4 (started
-  this pass) rebuilt the channel with the same routed and final DEF,
-  netlist, ECO report, LEF and Liberty views, byte for byte, and its
-  digests were copied from that build;
+  channel; `make signoff` from clean clones of commits 5bc0dc4 and
+  3dc0fed rebuilt the channel with the same routed and final DEF, netlist,
+  LEF and Liberty views, byte for byte, and its digests were copied from
+  the first of them;
 - the update gates save no power in any of the three workloads, and the
   bank port enables 0.01 mW at most;
 - three memory BIST fault marches (stuck bits on port A and on port B, and
@@ -245,15 +240,15 @@ power-breakdown` on the same final netlists.
 | Outline | L in a 4,569.12 x 2,284.56 um box, 8.70 mm2, notch 1,523.04 x 1,142.28 um | `make ramus_sfc-check-floorplan` |
 | Cells and memories | 17,780 cells a channel and 5,189 of the top's own at synthesis; 16 two-port SRAMs of 512x32 | `signoff run` (size) |
 | Sample rate, latency | one sample every 8 cycles a channel; 17 cycles from strobe to corrected sample | bench `full_load`, `make bench-figures` |
-| Power at the typical corner | 389.38 mW full load (146.61 mW in the SRAMs), 56.74 mW read, 7.06 mW idle | `make power-breakdown`, signed-off channel and the recorded top, this pass |
+| Power at the typical corner | 389.38 mW full load (146.61 mW in the SRAMs), 56.74 mW read, 7.06 mW idle | `make power-breakdown`, signed-off channel and the recorded top, previous pass |
 | Static IR drop at full load | channel 0.065%; top VDD 1.051%, VSS 1.012% | sign-off runs of both levels |
-| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, this pass |
-| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, this pass |
-| Stuck-at coverage of the scan capture model | 97.36% channel, 98.28% top | `make atpg`, this pass |
+| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, previous pass (commit 1d72329) |
+| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, previous pass |
+| Stuck-at coverage of the scan capture model | 97.36% channel, 98.28% top | `make atpg`, previous pass |
 
 Workload power by class, in mW, at the typical corner with the typical
 extraction (`make power-breakdown` on the signed-off channel and the
-recorded top, this pass):
+recorded top, previous pass):
 
 | Workload | Clock network | Sequential | Combinational | SRAMs | Leakage | Total |
 |---|---|---|---|---|---|---|
@@ -278,7 +273,7 @@ top's sign-off run recorded at commit 1d72329 (the twenty-seventh closure
 run's layout with the routed ECO in four rounds, on the corrected views), and
 flat timing of both final netlists (`make flat-timing`, extraction at each
 corner's RC, one corner a session, port budgets from the hand-off SDCs),
-this pass. In ns.
+previous pass. In ns.
 
 | Level | Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
 |---|---|---|---|---|---|---|---|
