@@ -204,9 +204,14 @@ and mbist; port skew 0.485 ns (``clk``, against 0.5) and 0.021 ns
 389.76 mW; wire 2.07 m. The record compares with the figures of the
 earlier recorded layout, which this layout was not.
 
-The own checks that followed passed scan shift (16 top chains of 1,088 to
-1,090 flops), reset and the hand-off set, and the top's floorplan check
-failed:
+The own checks that followed, on that build: scan shift through the 4
+channel chains (943 to 944 flops) and the 16 top chains (1,088 to 1,090)
+PASS, four-state reset PASS, hand-off set PASS, ``FLAT TIMING PASS`` in
+func, shift and mbist at the three corners, workload power PASS (387.18 mW
+at full load, 240.57 mW of it in standard cells; read 14.1% of full load,
+idle standard cells 2.4%), drop VDD 1.051% and VSS 1.010% on the IR maps,
+bench figures (8.00 cycles a sample, 17 cycles of latency), and the
+channel's floorplan check PASS; the top's floorplan check failed:
 
 .. code-block:: text
 
@@ -326,3 +331,12 @@ What these runs leave
   cells from the flow's hold repair at the fast corner (the fortieth run's
   routed extraction named 200 hold endpoints within 0.05 ns), and a wire
   check measured against the rerouting that the ECO's own diodes cause.
+
+Pictures
+--------
+
+``runs/ramus_sfc_run37_final.png`` is the thirty-seventh run's final
+layout (the clean clone's is the same), and ``runs/ramus_sfc_run40_route.png``
+the fortieth run's routed layout, both drawn by ``flow/lib/image.tcl``
+(``STAGE=6_final`` and ``STAGE=6_2_route``) in the runs' worktrees. The
+README's picture stays the recorded layout's.
