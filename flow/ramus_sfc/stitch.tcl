@@ -27,13 +27,8 @@ proc scan_loads {net} {
 
 set lockups 0
 foreach inst [$block getInsts] {
-    set early 0
-    foreach pattern $scan_lockup_patterns {
-        if {[regexp $pattern [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-            set early 1
-        }
-    }
-    if {!$early} {
+    # the early flops as the chains' order names them (is_early, flow/scan/stitch.tcl)
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![is_early [list $inst]]} {
         continue
     }
     set q_net [[$inst findITerm Q] getNet]
