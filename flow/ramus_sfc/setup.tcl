@@ -43,8 +43,15 @@ set spine_share 0.8
 # sign-off passed on its layout, but the fences then held the placed cells at 42.8% against the
 # specification's 58% (scripts/check_floorplan.tcl). With four extra rows and the column narrowed to
 # 202 um, the placed cells took 50.5% of the band and 65.7% of the column (thirty-eighth run's
-# placement, stopped there), against 53.3% and 60.4% with none; two are tried.
-set spine_extra_rows 2
+# placement, stopped there), against 53.3% and 60.4% with none. With two (the fortieth run), the
+# routed layout filled the band's rows to 75 to 100% of their width from x = 700 to 3,100 um, but to
+# 30 to 56% west of 600 um and under 62% east of 3,300 um, falling to 1% at its east end; the
+# column held 82.6% and the port strip 22%. The band keeps six rows at its ends and takes twelve
+# between 600 and 3,300 um (spine_end_rows, spine_middle), where its cells go; the column takes the
+# rest as before.
+set spine_extra_rows 4
+set spine_end_rows 6
+set spine_middle {600.0 3300.0}
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56
@@ -80,7 +87,9 @@ set bus_slot 2.0
 # the port strip, in rows below the south partitions and half its width about the SW-SC channel,
 # for the port buffers of the south edge only (place.tcl)
 set south_strip_rows 12
-set south_strip_half 250.0
+# 500 um wide, the strip held its cells at 22% of its rows on the fortieth run's routed layout; the
+# 151 south pins span 72 um about its middle
+set south_strip_half 150.0
 set port_strip_buffers_only 1
 
 # sg13g2_buf_1 stays in repair at the top. On the routed extraction the nets it drove read 1.5 to
