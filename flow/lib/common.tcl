@@ -256,13 +256,13 @@ proc update_parasitics {report_name} {
   } elseif {![info exists ::session_routed]} {
     estimate_parasitics -placement
     run_global_route $report_name -allow_congestion
-    # The SDC picks the port budgets' reference register from the arrivals it reads, so it is read
-    # again on the route, as sign-off and the routed ECO read it on the extraction. Read before the
-    # route, it took a register that the route put about 0.2 ns after the registers' mean at the
-    # fast corner: the fortieth closure run's last global route read one hold endpoint within
-    # 0.05 ns, and the same route with the SDC read again 202, worst -0.186 ns (the routed
-    # extraction: 200, worst -0.178 ns), mostly sample and event registers behind input ports.
-    if {[info exists ::session_sdc]} {
+    # The SDC picks the port budgets' reference register from the arrivals it reads, and read
+    # before the route it took a register that the route put about 0.2 ns after the registers'
+    # mean at the fast corner: the fortieth closure run's last global route read one hold endpoint
+    # within 0.05 ns, and the same route with the SDC read again 202, worst -0.186 ns (the routed
+    # extraction, as sign-off and the routed ECO read it: 200, worst -0.178 ns), mostly sample and
+    # event registers behind input ports. A level may read it again on the route (sdc_on_route).
+    if {[info exists ::sdc_on_route] && $::sdc_on_route && [info exists ::session_sdc]} {
       read_constraints $::session_sdc
       estimate_parasitics -global_routing
     }

@@ -46,11 +46,13 @@ set spine_share 0.8
 # placement, stopped there), against 53.3% and 60.4% with none. With two (the fortieth run), the
 # routed layout filled the band's rows to 75 to 100% of their width from x = 700 to 3,100 um, but to
 # 30 to 56% west of 600 um and under 62% east of 3,300 um, falling to 1% at its east end; the
-# column held 82.6% and the port strip 22%. The band keeps six rows at its ends and takes twelve
-# between 600 and 3,300 um (spine_end_rows, spine_middle), where its cells go; the column takes the
-# rest as before.
+# column held 82.6% and the port strip 22%. The band takes twelve rows between 600 and 3,300 um
+# (spine_end_rows, spine_middle), where its cells go; the column takes the rest as before. With six
+# rows at the ends (the forty-second run), its last electrical repair left the ends 2 to 35% full
+# (30% at x < 100 um), the middle's lower six rows 82 to 100% and the column 85.8%; the ends keep
+# three rows.
 set spine_extra_rows 4
-set spine_end_rows 6
+set spine_end_rows 3
 set spine_middle {600.0 3300.0}
 set plain_channel 36.0
 set edge_margin_x 7.68
@@ -108,6 +110,18 @@ set port_strip_buffers_only 1
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+# The SDC is not read again on each fresh route (sdc_on_route, common.tcl), so the port budgets
+# count from the register picked before it, and the routed ECO mends the hold misses that the
+# routed extraction reads behind input ports. Read again (the forty-second run), the budgets
+# counted from the registers' mean on the route as at sign-off, and the hold repair after the
+# tree met 314 endpoints at the slow corner, worst -0.761 ns, at the tracker's event registers,
+# whose clock arrives 0.67 ns after the mean (4.897 ns against 4.231 ns at the slow corner on its
+# last electrical repair): the repairs after the tree put about 800 more cells than the fortieth
+# run's (evt_valid[16] got two sg13g2_dlygate4sd3_1, 1.98 ns, and read hold +2.013 ns after them),
+# the column's top 400 um filled to 88 to 99%, the wire grew from 2.32 m to 2.65 m on the last
+# global route, and legalizing the antenna repair's cells failed there (DPL-0036 on nine event
+# registers).
+set sdc_on_route 0
 # The tree is balanced, and setup, hold and the electrical limits repaired, on fresh global routes
 # with layer values fitted to the top's own extraction. On placement estimates with the platform's
 # values the fifteenth closure run met setup by 0.49 ns and hold after repair, and its routed
