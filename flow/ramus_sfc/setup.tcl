@@ -49,8 +49,9 @@ set spine_share 0.8
 # column held 82.6% and the port strip 22%. The band takes twelve rows between 600 and 3,300 um
 # (spine_end_rows, spine_middle), where its cells go; the column takes the rest as before. With six
 # rows at the ends (the forty-second run), its last electrical repair left the ends 2 to 35% full
-# (30% at x < 100 um), the middle's lower six rows 82 to 100% and the column 85.8%; the ends keep
-# three rows.
+# (30% at x < 100 um), the middle's lower six rows 82 to 100% and the column 85.8% (88 to 99% in its
+# top 400 um, where legalizing the antenna repair's cells failed before detailed routing, DPL-0036
+# on nine event registers); the ends keep three rows.
 set spine_extra_rows 4
 set spine_end_rows 3
 set spine_middle {600.0 3300.0}
@@ -112,15 +113,12 @@ set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 # The SDC is not read again on each fresh route (sdc_on_route, common.tcl), so the port budgets
 # count from the register picked before it, and the routed ECO mends the hold misses that the
-# routed extraction reads behind input ports. Read again (the forty-second run), the budgets
-# counted from the registers' mean on the route as at sign-off, and the hold repair after the
-# tree met 314 endpoints at the slow corner, worst -0.761 ns, at the tracker's event registers,
-# whose clock arrives 0.67 ns after the mean (4.897 ns against 4.231 ns at the slow corner on its
-# last electrical repair): the repairs after the tree put about 800 more cells than the fortieth
-# run's (evt_valid[16] got two sg13g2_dlygate4sd3_1, 1.98 ns, and read hold +2.013 ns after them),
-# the column's top 400 um filled to 88 to 99%, the wire grew from 2.32 m to 2.65 m on the last
-# global route, and legalizing the antenna repair's cells failed there (DPL-0036 on nine event
-# registers).
+# routed extraction reads behind input ports. Read again, the budgets count from the registers'
+# mean on the route, as at sign-off: the tracker's event registers, whose clock arrives about
+# 0.67 ns after the mean at the slow corner (4.897 ns against 4.231 ns on the forty-second run's
+# last electrical repair), then get their delay cells before detailed routing. On the same
+# placement the forty-fourth run (read again, 4 threads) and the forty-third (not read, 8 threads)
+# had 12,800 and 12,831 cells after the last hold repair.
 set sdc_on_route 0
 # The tree is balanced, and setup, hold and the electrical limits repaired, on fresh global routes
 # with layer values fitted to the top's own extraction. On placement estimates with the platform's
