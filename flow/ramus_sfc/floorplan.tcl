@@ -92,20 +92,6 @@ set spine_bottom $core_notch_y
 set share_height [snap [expr {$spine_share * $spine_area / $utilization / ($spine_right - $core_left)}] $row_height up]
 set spine_height [expr {$share_height + $spine_extra_rows * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-# a level may keep the band's ends lower than its middle (spine_end_rows rows outside spine_middle)
-set end_top $spine_top
-set middle_left $core_left
-set middle_right $spine_right
-if {[info exists spine_end_rows]} {
-  lassign $spine_middle middle_left middle_right
-  set middle_left [expr {$core_left + [snap [expr {$middle_left - $core_left}] $site_width]}]
-  set middle_right [expr {$core_left + [snap [expr {$middle_right - $core_left}] $site_width]}]
-  set end_top [expr {$spine_bottom + $spine_end_rows * $row_height}]
-}
-set spine_fence [expr {$spine_height * ($spine_right - $core_left)}]
-if {$end_top < $spine_top} {
-  set spine_fence [expr {$spine_fence - ($spine_top - $end_top) * ($spine_right - $core_left - ($middle_right - $middle_left))}]
-}
 if {$spine_top > $north_y - $channel_halo} {
   utl::error FLW 54 "The spine band of [format %.1f $spine_height] um does not fit below the north partitions."
 }
@@ -122,7 +108,8 @@ set control_height [expr {$core_top - $spine_top}]
 # top of the total, the placed cells filled the fences to 56.2% (thirty-ninth run), under the
 # floorplan check's 57% (scripts/check_floorplan.tcl).
 set strip_area [expr {($strip_right - $strip_left) * ($strip_top - $core_bottom)}]
-set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_fence - $strip_area}]
+set control_fence [expr {($spine_area + $control_area) / $utilization - $spine_height * ($spine_right - $core_left)
+  - $strip_area}]
 set control_width [snap [expr {$control_fence / $control_height}] $site_width up]
 set control_left [expr {$core_left + [snap [expr {1.5 * $cell_width - $control_width / 2 - $core_left}] $site_width]}]
 set control_right [expr {$control_left + $control_width}]
@@ -132,10 +119,6 @@ set fences [dict create \
 dict for {name box} $fences {
   utl::info FLW 55 [format "Fence %s (%.2f, %.2f) (%.2f, %.2f)." $name {*}$box]
 }
-if {$end_top < $spine_top} {
-  utl::info FLW 204 [format "Band ends at %.2f um high outside x %.2f to %.2f um." \
-    [expr {$end_top - $spine_bottom}] $middle_left $middle_right]
-}
 dict set fences strip [list $strip_left $core_bottom $strip_right $strip_top]
 utl::info FLW 59 [format "Fence strip (%.2f, %.2f) (%.2f, %.2f)." {*}[dict get $fences strip]]
 set blocked [list \
@@ -143,15 +126,10 @@ set blocked [list \
   [list $strip_right $core_bottom $core_notch_x $spine_bottom] \
   [list $strip_left $strip_top $strip_right $spine_bottom] \
   [list $spine_right $spine_bottom $core_right $spine_top] \
-  [list $core_left $end_top $middle_left $spine_top] \
-  [list $middle_right $end_top $spine_right $spine_top] \
   [list $core_left $spine_top $control_left $core_top] \
   [list $control_right $spine_top $core_right $core_top]]
 foreach box $blocked {
   lassign $box x0 y0 x1 y1
-  if {$y1 <= $y0 || $x1 <= $x0} {
-    continue
-  }
   odb::dbBlockage_create $block_db [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 utl::info FLW 56 [format "Cell area with scan, ties and repair %.0f um2 in the band and %.0f um2 in NC." \

@@ -46,15 +46,14 @@ set spine_share 0.8
 # placement, stopped there), against 53.3% and 60.4% with none. With two (the fortieth run), the
 # routed layout filled the band's rows to 75 to 100% of their width from x = 700 to 3,100 um, but to
 # 30 to 56% west of 600 um and under 62% east of 3,300 um, falling to 1% at its east end; the
-# column held 82.6% and the port strip 22%. The band takes twelve rows between 600 and 3,300 um
-# (spine_end_rows, spine_middle), where its cells go; the column takes the rest as before. With six
-# rows at the ends (the forty-second run), its last electrical repair left the ends 2 to 35% full
-# (30% at x < 100 um), the middle's lower six rows 82 to 100% and the column 85.8% (88 to 99% in its
-# top 400 um, where legalizing the antenna repair's cells failed before detailed routing, DPL-0036
-# on nine event registers); the ends keep three rows.
-set spine_extra_rows 4
-set spine_end_rows 3
-set spine_middle {600.0 3300.0}
+# column held 82.6% and the port strip 22%. A band shaped to that (twelve rows between x = 600 and
+# 3,300 um and three outside, commit fac5227) with a 300 um strip and the column 232 um wide
+# (the forty-third run) changed the tree: the hold repair after it put about 1,000 cells on the
+# tracker's scan links at the fast corner (u_tracker.phase[148], on the top gate's branch at
+# 1.592 ns, into evt_phase_q[185] on the free branch at 2.198 ns), where the fortieth run's put 11,
+# the first global route read 2.58 m of wire (2.22 m), and the routed ECO's first round rerouted
+# 872 other nets (6.5%). The fortieth run's fences stand: two extra rows, no shaping.
+set spine_extra_rows 2
 set plain_channel 36.0
 set edge_margin_x 7.68
 set edge_margin_y 7.56
@@ -90,9 +89,9 @@ set bus_slot 2.0
 # the port strip, in rows below the south partitions and half its width about the SW-SC channel,
 # for the port buffers of the south edge only (place.tcl)
 set south_strip_rows 12
-# 500 um wide, the strip held its cells at 22% of its rows on the fortieth run's routed layout; the
-# 151 south pins span 72 um about its middle
-set south_strip_half 150.0
+# 500 um wide, the strip held its cells at 22% of its rows on the fortieth run's routed layout (its
+# 151 pins span 72 um); it keeps that width with the fortieth run's fences (spine_extra_rows)
+set south_strip_half 250.0
 set port_strip_buffers_only 1
 
 # sg13g2_buf_1 stays in repair at the top. On the routed extraction the nets it drove read 1.5 to
@@ -111,15 +110,17 @@ set port_strip_buffers_only 1
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-# The SDC is not read again on each fresh route (sdc_on_route, common.tcl), so the port budgets
-# count from the register picked before it, and the routed ECO mends the hold misses that the
-# routed extraction reads behind input ports. Read again, the budgets count from the registers'
-# mean on the route, as at sign-off: the tracker's event registers, whose clock arrives about
-# 0.67 ns after the mean at the slow corner (4.897 ns against 4.231 ns on the forty-second run's
-# last electrical repair), then get their delay cells before detailed routing. On the same
-# placement the forty-fourth run (read again, 4 threads) and the forty-third (not read, 8 threads)
-# had 12,800 and 12,831 cells after the last hold repair.
-set sdc_on_route 0
+# The SDC is read again on each fresh route (sdc_on_route, common.tcl), so that the port budgets
+# count from the registers' mean on the route, as at sign-off, and the hold and setup repairs before
+# detailed routing see the input and output paths as sign-off does. Read only before the route, on
+# the forty-third run, the last global route read setup -0.036 ns and the routed extraction, with
+# the SDC read on it, -0.519 ns on input paths; the fortieth run's routed ECO met 200 hold
+# endpoints at the fast corner behind input ports. The tracker's event registers, whose clock
+# arrives about 0.67 ns after the mean at the slow corner (4.897 ns against 4.231 ns on the
+# forty-second run's last electrical repair), then get their delay cells before detailed routing.
+# On one placement the forty-fourth run (read again, 4 threads) and the forty-third (not read,
+# 8 threads) had 12,800 and 12,831 cells after the last hold repair.
+set sdc_on_route 1
 # The tree is balanced, and setup, hold and the electrical limits repaired, on fresh global routes
 # with layer values fitted to the top's own extraction. On placement estimates with the platform's
 # values the fifteenth closure run met setup by 0.49 ns and hold after repair, and its routed
