@@ -447,6 +447,7 @@ if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
 # (eco_hold_cell_delay).
 if {[info exists eco_hold_cell]} {
   set need [dict create]
+  set long_need [dict create]
   set room [dict create]
   foreach corner $eco_hold_corners {
     foreach mode $eco_hold_modes {
@@ -470,6 +471,12 @@ if {[info exists eco_hold_cell]} {
         if {![dict exists $need $name] || $cells > [dict get $need $name]} {
           dict set need $name $cells
         }
+        if {[info exists eco_hold_long_cell]} {
+          set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_long_delay $corner]))}]
+          if {![dict exists $long_need $name] || $cells > [dict get $long_need $name]} {
+            dict set long_need $name $cells
+          }
+        }
         if {$corner eq "slow" && (![dict exists $room $name] || $setup < [dict get $room $name])} {
           dict set room $name $setup
         }
@@ -492,18 +499,32 @@ if {[info exists eco_hold_cell]} {
     if {![dict exists $room $name] || $setup_here < [dict get $room $name]} {
       dict set room $name $setup_here
     }
+    set master $eco_hold_cell
     set allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) / $slow_delay))}]
+    # A level may name a longer delay cell (eco_hold_long_cell), taken where fewer of it meet the
+    # need than of the short one and setup at the slow corner allows them at the delay it gives
+    # there on a light load (eco_hold_long_setup_delay).
+    if {[info exists eco_hold_long_cell] && [dict exists $long_need $name]} {
+      set long_cells [dict get $long_need $name]
+      set long_allowed [expr {int(floor(([dict get $room $name] - $eco_hold_setup_margin) \
+        / $eco_hold_long_setup_delay))}]
+      if {$long_cells < $cells && $long_cells <= $long_allowed} {
+        set master $eco_hold_long_cell
+        set cells $long_cells
+        set allowed $long_allowed
+      }
+    }
     if {$allowed < $cells} {
       utl::warn FLW 155 "$name needs $cells hold cells; setup at the slow corner allows $allowed."
       set cells [expr {max($allowed, 0)}]
     }
     lassign [pin_location $pin] x y
     for {set index 0} {$index < $cells} {incr index} {
-      set cell [insert_one $eco_hold_cell [list $pin] [um $x] [um $y] eco_hold eco_hold_net]
+      set cell [insert_one $master [list $pin] [um $x] [um $y] eco_hold eco_hold_net]
       lappend changed_insts [$cell getName]
       lappend changed_nets {*}[net_names_of $cell]
     }
-    utl::info FLW 158 "$cells hold cells at $name."
+    utl::info FLW 158 "$cells hold cells ($master) at $name."
   }
 }
 

@@ -51,6 +51,15 @@ set eco_hold_corners {slow typ fast}
 set eco_hold_modes {func shift mbist}
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_cell_delay {slow 0.22 typ 0.12 fast 0.08}
+# Where one or two sg13g2_dlygate4sd3_1 do what the short cells do, they go instead: 16.3 um2
+# where three sg13g2_dlygate4sd1_1 take 43.5 um2, and 0.66 ns at the slow corner on a light load
+# (0.0234 pF) where three short ones take 0.85 ns. The fortieth run's first round put hold cells
+# at 206 endpoints, most of them two or three short ones, and its routing rerouted 397 other nets,
+# over the wire check's 3%. Delays as for the short cell: the kit's for the lightest load
+# (0.001 pF) at each corner, and the one for 0.0234 pF for the setup room at the slow corner.
+set eco_hold_long_cell sg13g2_dlygate4sd3_1
+set eco_hold_long_delay {slow 0.54 typ 0.35 fast 0.24}
+set eco_hold_long_setup_delay 0.66
 set eco_hold_margin 0.05
 set eco_hold_setup_margin 0.1
 

@@ -110,17 +110,18 @@ set port_strip_buffers_only 1
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-# The SDC is read again on each fresh route (sdc_on_route, common.tcl), so that the port budgets
-# count from the registers' mean on the route, as at sign-off, and the hold and setup repairs before
-# detailed routing see the input and output paths as sign-off does. Read only before the route, on
-# the forty-third run, the last global route read setup -0.036 ns and the routed extraction, with
-# the SDC read on it, -0.519 ns on input paths; the fortieth run's routed ECO met 200 hold
-# endpoints at the fast corner behind input ports. The tracker's event registers, whose clock
-# arrives about 0.67 ns after the mean at the slow corner (4.897 ns against 4.231 ns on the
-# forty-second run's last electrical repair), then get their delay cells before detailed routing.
-# On one placement the forty-fourth run (read again, 4 threads) and the forty-third (not read,
-# 8 threads) had 12,800 and 12,831 cells after the last hold repair.
-set sdc_on_route 1
+# The SDC is not read again on each fresh route (sdc_on_route, common.tcl): the port budgets count
+# from the register picked before it, and the routed ECO, which reads the SDC on the extraction,
+# mends what the routed layout then misses behind input ports (the fortieth run: hold at 206
+# endpoints at the fast corner, setup +0.607 ns). Read again, the budgets count from the registers'
+# mean on the route, as at sign-off, but each corner's hold repair sees setup at its own corner
+# only: on the forty-fourth run the fast corner's repair put three sg13g2_dlygate4sd3_1 on event
+# inputs (3.15 ns at the slow corner) and eleven of them missed setup after the ECO's rounds, by up
+# to 0.931 ns; with the fortieth run's fences (forty-fifth run) the hold repairs filled the fences
+# until legalizing an antenna diode failed after detailed routing (DPL-0036). The tracker's event
+# registers are clocked about 0.67 ns after the mean at the slow corner (4.897 ns against 4.231 ns
+# on the forty-second run's last electrical repair).
+set sdc_on_route 0
 # The tree is balanced, and setup, hold and the electrical limits repaired, on fresh global routes
 # with layer values fitted to the top's own extraction. On placement estimates with the platform's
 # values the fifteenth closure run met setup by 0.49 ns and hold after repair, and its routed
