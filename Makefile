@@ -32,11 +32,14 @@ ramus_sfc_ECO_REROUTED := 0.03
 # 1.005 ns of slew on the recorded layout) and puts the top gate's chain (flow/ramus_sfc/eco.tcl);
 # a fourth times the chain: the registers below the gate came 0.07 ns later at the fast corner, and
 # five distribution registers behind u_channel2 missed hold by up to 0.021 ns.
+# A fifth takes what the fourth's routing left: on the fortieth closure run's layout with one long
+# delay cell for several short ones (commit e1e90db), the fourth round changed 9 cells and sign-off
+# then read 5 pins at 1.01 ns of slew at the slow corner (wire10922/A among them).
 sfc_channel_ECO_ROUNDS := 1
-ramus_sfc_ECO_ROUNDS := 4
+ramus_sfc_ECO_ROUNDS := 5
 # round $(2) of level $(1) runs, and what it saves: the last round saves 6_final
-eco_has = $(filter $(2),$(wordlist 1,$($(1)_ECO_ROUNDS),1 2 3 4))
-eco_out = $(if $(filter $(2),$($(1)_ECO_ROUNDS)),6_final,6_$(word $(2),3 4 5 6)_eco)
+eco_has = $(filter $(2),$(wordlist 1,$($(1)_ECO_ROUNDS),1 2 3 4 5))
+eco_out = $(if $(filter $(2),$($(1)_ECO_ROUNDS)),6_final,6_$(word $(2),3 4 5 6 7)_eco)
 
 # A stage reruns when the content of its inputs changes, not their dates. The digest file is
 # rewritten only when the sha256 sums differ, so make sees a newer prerequisite only then.
@@ -159,6 +162,7 @@ build/$(1)/6_final.odb: build/$(1)/6_final.sha
 	$$(if $$(call eco_has,$(1),2),$$(call eco_round,$(1),6_3_eco,6_4,$$(call eco_out,$(1),2)))
 	$$(if $$(call eco_has,$(1),3),$$(call eco_round,$(1),6_4_eco,6_5,$$(call eco_out,$(1),3)))
 	$$(if $$(call eco_has,$(1),4),$$(call eco_round,$(1),6_5_eco,6_6,$$(call eco_out,$(1),4)))
+	$$(if $$(call eco_has,$(1),5),$$(call eco_round,$(1),6_6_eco,6_7,$$(call eco_out,$(1),5)))
 
 build/$(1)/klayout.lyt: $(KLAYOUT_TECH) $$($(1)_GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
