@@ -529,6 +529,42 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not read
      - not run
      - 227,901 um2 placed, fences at 60.3%
+   * - closure, forty-second run (commit 65ec414: band of twelve rows between 600 and 3,300 um and six at its ends, 300 um strip, SDC read again on each route)
+     - ``ramus_sfc``
+     - failed legalizing the last global route's antenna cells (DPL-0036, nine event registers)
+     - +0.079 (first global route, after repair)
+     - 0.000
+     - -0.075 (first global route, after repair)
+     - 0
+     - not run
+     - 226,192 um2 placed, fences at 59.8%
+   * - closure, forty-third run (commit fac5227: three rows at the band's ends, SDC read before the route)
+     - ``ramus_sfc``
+     - routed; the routed ECO's first round failed the wire check (872 other nets, 6.5%)
+     - -0.036 (last global route); -0.519 (routed extraction)
+     - -0.052 (last global route)
+     - +0.047 (last global route)
+     - 0
+     - 0 (router)
+     - 221,486 um2 placed, fences at 58.6%
+   * - closure, forty-fourth run (commit fac5227 with the SDC read again, 4 threads; stopped)
+     - ``ramus_sfc``
+     - routed; three ECO rounds passed the wire check, setup stayed short on event inputs
+     - -0.405 (last global route); -0.790 (routed extraction); -0.537 (after the third round)
+     - not read
+     - +0.093 (last global route)
+     - 0
+     - 0 (router)
+     - 221,486 um2 placed, fences at 58.6%
+   * - closure, forty-fifth run (commit 206abe7: the fortieth run's fences, SDC read again)
+     - ``ramus_sfc``
+     - failed legalizing an antenna diode after detailed routing (DPL-0036)
+     - -0.229 (last global route)
+     - -0.343 (last global route)
+     - +0.013 (last global route)
+     - 0
+     - not run
+     - 224,617 um2 placed, fences at 59.4%
 
 Records
 -------
@@ -553,3 +589,4 @@ Records
    closure_ninth_steps
    release_candidate_first
    closure_tenth_steps
+   closure_eleventh_steps

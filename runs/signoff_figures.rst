@@ -120,57 +120,57 @@ Verdict: PASS.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - +0.325
+     - +0.360
      - 0.000
-     - +0.105
+     - +0.057
      - 0.000
    * - func
      - typ_1p20V_25C
-     - +1.920
+     - +1.750
      - 0.000
-     - +0.085
+     - +0.055
      - 0.000
    * - func
      - fast_1p32V_m40C
-     - +2.811
+     - +2.553
      - 0.000
-     - +0.050
+     - +0.051
      - 0.000
    * - shift
      - slow_1p08V_125C
-     - +14.878
+     - +14.061
      - 0.000
-     - +0.105
+     - +0.058
      - 0.000
    * - shift
      - typ_1p20V_25C
-     - +16.996
+     - +16.519
      - 0.000
-     - +0.085
+     - +0.055
      - 0.000
    * - shift
      - fast_1p32V_m40C
-     - +18.191
+     - +17.857
      - 0.000
-     - +0.050
+     - +0.051
      - 0.000
    * - mbist
      - slow_1p08V_125C
-     - +0.325
+     - +0.360
      - 0.000
-     - +0.105
+     - +0.057
      - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +1.920
+     - +1.750
      - 0.000
-     - +0.085
+     - +0.055
      - 0.000
    * - mbist
      - fast_1p32V_m40C
-     - +2.811
+     - +2.553
      - 0.000
-     - +0.050
+     - +0.051
      - 0.000
 
 .. list-table::
@@ -181,22 +181,22 @@ Verdict: PASS.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 301,192
+     - 286,249
    * - utilization (%)
-     - 59.072
+     - 58.922
    * - cells at synthesis
      - 5189
    * - placed cells
-     - 14000
+     - 13185
    * - full-load power (mW)
-     - 392.037
+     - 389.963
    * - worst static drop (%)
-     - 1.051
+     - 1.055
    * - DRC violations
      - 0
    * - router markers
      - 0
    * - wire length (um)
-     - 2,468,070
+     - 2,077,651
 
-Drop per rail: ``drop/VDD``: 1.0507 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0123 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
+Drop per rail: ``drop/VDD``: 1.0547 % (at most 1.1), 12.7 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0083 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
