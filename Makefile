@@ -373,7 +373,10 @@ test-check-handoff:
 
 # every level from RTL to GDS, the sign-off runs and the project's own checks; hours, outside CI
 SIGNOFF_LEVELS := sfc_channel ramus_sfc
+# tee opens each level's log before signoff makes its folder, so build/signoff is made first: on an
+# empty build the release run of commit 2151d23 lost the channel's log and ended with status 2
 signoff: sfc_channel-gds views ramus_sfc-gds handoff
+	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee build/signoff/$$level.txt || status=1; \
