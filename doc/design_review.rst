@@ -563,7 +563,10 @@ the status chapter of the README lists it as open.
      - thirty-fifth run (``runs/closure_ninth_steps.rst``); thirty-seventh
        run (eight extra rows): the rounds converged in two; fortieth run
        (two extra rows, fences at 58%): the first round failed the wire
-       check at 3.05% (``runs/closure_tenth_steps.rst``); open (L34)
+       check at 3.05% (``runs/closure_tenth_steps.rst``); the fortieth
+       run's routed layout with the ECO of commits e1e90db and 311d9f9:
+       395, 20, 10, 9 and 10 cells in five rounds, sign-off passed
+       (``runs/closure_eleventh_steps.rst``); closed on that layout
    * - L34
      - Held at the specification's 58% together, the top's fences end near
        75% after the flow's repairs (the placed cells grow by about 28%),
@@ -577,7 +580,49 @@ the status chapter of the README lists it as open.
      - The column gives up the strip's area and the band's extra rows, so
        that the fences hold 58% together (commits 113259c, b5e89cb). With
        eight extra rows and the column kept the top passed sign-off from a
-       clean clone, at 42.8% (thirty-seventh run). A fence shaped to where
-       the cells go, or fewer hold cells, is the next step.
+       clean clone, at 42.8% (thirty-seventh run). A band shaped to where
+       its cells went (twelve rows in its middle, three or six at its ends)
+       changed the tree, and the fast corner's hold repair put about 1,000
+       cells on the tracker's scan links: not kept. The routed ECO puts one
+       ``sg13g2_dlygate4sd3_1`` where it does the work of two or three
+       ``sg13g2_dlygate4sd1_1`` (commit e1e90db), and runs a fifth round
+       (commit 311d9f9).
      - thirty-seventh to forty-first runs (``runs/closure_tenth_steps.rst``);
+       forty-second to forty-fifth runs, and the fortieth run's routed
+       layout with the new ECO: first round 395 cells, 2.6% of other nets
+       rerouted; sign-off passed at 59.4% of the fences at placement,
+       recorded at commit 2151d23 (``runs/closure_eleventh_steps.rst``);
+       closed on that layout
+   * - L35
+     - The port budgets count from a register that the SDC picks, nearest
+       the registers' mean clock arrival when it is read. The flow's stages
+       read it before their fresh global route, and the register it took
+       arrived about 0.2 ns after the mean on the route at the fast corner:
+       the fortieth run's last global route read 1 hold endpoint within
+       0.05 ns where the same route with the SDC read again read 202
+       (worst -0.186 ns), and the routed ECO, which reads the SDC on the
+       extraction as sign-off does, met 200.
+     - high
+     - Reading the SDC again after each fresh route (``sdc_on_route``,
+       commit 65ec414) made the flow's per-corner hold repairs put delay
+       cells on the event inputs that the fast corner's session sized
+       against its own setup only: the forty-fourth run's event inputs then
+       missed setup by up to 0.931 ns after three ECO rounds, and the
+       forty-second and forty-fifth runs failed legalizing before or after
+       detailed routing. The setting is off at the top (commit e1e90db);
+       the routed ECO mends those endpoints on the extraction. The event
+       registers are clocked about 0.67 ns after the mean at the slow
+       corner.
+     - forty-second to forty-fifth runs (``runs/closure_eleventh_steps.rst``);
        open
+   * - L36
+     - The routed ECO's last report (``FLW-0140``) reads the nominal
+       extraction, and the stage ends after its last round's routing: on
+       the fortieth run's layout the fourth round's routing left 5 pins at
+       1.01 ns of slew at the slow corner, which that report did not name
+       and sign-off failed.
+     - medium
+     - A fifth round (commit 311d9f9) mended them; the report still reads
+       the nominal extraction.
+     - fortieth run's layout with the new ECO
+       (``runs/closure_eleventh_steps.rst``); open

@@ -11,13 +11,11 @@ with the RTL. The block routes its signals and its own supply grid on Metal1
 to TopMetal1, so the chip has TopMetal2 over it.
 
 Both levels pass sign-off on their recorded layouts: the partition
-(``sfc_channel``), and the top on the layout of the twenty-seventh closure
-run with the routed ECO in four rounds (the README, Status). That top
-layout is not what the flow at the README's commit builds from a clean
-clone. The top's figures below are
-constraints, positions set by the floorplan script, or figures of that run
-or of earlier runs, and each is named as such. Known limitations lists what
-is still open.
+(``sfc_channel``), and the top on the fortieth closure run's layout with
+the routed ECO in five rounds (the README, Status), which the flow at the
+README's commit builds. The top's figures below are constraints, positions
+set by the floorplan script, or figures of that layout or of earlier runs,
+and each is named as such. Known limitations lists what is still open.
 
 Pins
 ----
@@ -376,9 +374,10 @@ arcs.
      - 2.208
 
 Sign-off holds the port registers of each clock within 0.5 ns of their
-mean arrival. The twenty-seventh closure run's top with the routed ECO in
-four rounds meets it: 0.402 ns at the worst (sign-off's port skew figure,
-recorded at commit 1d72329; the
+mean arrival. The fortieth closure run's top with the routed ECO in five
+rounds meets it: 0.425 ns at the worst, at the slow corner (sign-off's
+port skew figure, recorded at commit 2151d23; the twenty-seventh run's
+layout read 0.402 ns, the
 nineteenth run read 0.442 ns for ``clk``, the fifteenth run's missed it by
 0.105 ns).
 
@@ -570,17 +569,17 @@ grid up to the taps, and the project has no figure for that share.
      - Value
      - Source
    * - Drop in the top, ``VDD``
-     - 1.051% (12.61 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
+     - 1.055% (12.66 mV), limit 1.1%
+     - the README's targets table, fortieth closure run with the ECO in five rounds
    * - Drop in the top, ``VSS``
-     - 1.012% (12.15 mV), limit 1.1%
-     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
+     - 1.008% (12.10 mV), limit 1.1%
+     - the README's targets table, fortieth closure run with the ECO in five rounds
    * - Drop inside a channel
      - 0.065%, limit 0.5%
      - the README's targets table, channel sign-off
    * - Full-load power
-     - 389.38 mW (392.04 mW by sign-off's own count)
-     - the README's targets table, twenty-seventh closure run with the ECO in four rounds
+     - 389.96 mW by sign-off's count
+     - the README's targets table, fortieth closure run with the ECO in five rounds
 
 The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
 straps 28 um wide over the partitions and jumpers as wide, and sit at
@@ -602,9 +601,8 @@ Both levels' Liberty views are written without the SDC's driving cells
 (the ports are driven ideally), so that the chip's own drivers are not
 counted twice; views written with them held the clock port's
 ``sg13g2_buf_2`` in every clock-to-output arc, 0.10 ns at the fast corner.
-The channel's views are the ones that the top was signed off with; the top's
-recorded layout was built on the channel's earlier views, which held that
-driver (``runs/closure_eighth_steps.rst``).
+The channel's views are the ones that the top was built and signed off
+with.
 
 .. list-table::
    :header-rows: 1
@@ -654,20 +652,19 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top's signed-off layout (the twenty-seventh closure run's with the
-  routed ECO in four rounds, timed by the partition's views written
-  without a driving cell; setup +0.325 ns and hold +0.050 ns at worst) was
-  assembled from stages of earlier flow commits and ECO rounds run by hand;
-  the flow at the README's commit does not rebuild it from a clean clone.
-- The top clock gate drives its tree through a delay cell and a buffer put
-  beside it by the routed ECO, chosen so that the registers below it kept
-  their arrivals at the slow corner; at the fast corner they come about
-  0.07 ns later.
+- The top's signed-off layout rests on its routed ECO: five rounds, the
+  first with 395 cells and 2.6% of the other nets rerouted (the check's
+  limit is 3%), and the fourth round's routing left pins over the slew
+  limit that only the fifth mended. The top clock gate's net stayed within
+  the ECO's margins on this layout, so no chain was put beside it.
+- The tracker's event registers are clocked about 0.67 ns after the
+  registers' mean at the slow corner; the event inputs' hold at the fast
+  corner is met by delay cells that the routed ECO puts at the registers.
 - Flat timing of the whole block reads each mode's port budgets from the
-  hand-off SDC, as the top's sign-off counts them: on the recorded layout
-  it meets setup and hold in every mode at the slow, typical and fast
-  corners (hold +0.014 ns at worst, +0.050 ns on the paths across a
-  partition's boundary).
+  hand-off SDC, as the top's sign-off counts them: on the signed-off layout
+  (release run of commit 2151d23) it meets setup and hold in every mode at
+  the slow, typical and fast corners (hold +0.014 ns at worst, +0.029 ns on
+  the paths across a partition's boundary).
 - The top's hold rests on delay cells: about 1,450 after the tree and 222
   put by the routed ECO's four rounds at the inputs and register paths whose capture
   registers the tree clocks late (its registers spread over about 0.6 ns at

@@ -240,8 +240,9 @@ Results
 -------
 
 The run was made with ``make scan-table atpg`` on the final layouts of this
-pass (the signed-off channel, and the twenty-seventh closure run's top with
-the routed ECO and its four lockup latches), one level after the other on one core each.
+pass (the signed-off channel, and the fortieth closure run's top with the
+routed ECO in five rounds and its four lockup latches), one level after the
+other on one core each.
 
 .. list-table::
    :header-rows: 1
@@ -250,23 +251,23 @@ the routed ECO and its four lockup latches), one level after the other on one co
      - ``sfc_channel``
      - ``ramus_sfc``
    * - Faults (collapsed, of all)
-     - 107,836 of 164,216
-     - 44,958 of 77,280
+     - 107,836 of 164,228
+     - 44,264 of 74,208
    * - Detected by random patterns
      - 77,896
-     - 27,025
+     - 26,548
    * - Detected by SAT patterns
      - 91
-     - 1,006
+     - 983
    * - Detected by the chain test
      - 16,806
-     - 10,470
+     - 10,376
    * - Redundant (at a held value)
      - 10,475 (9,332)
-     - 5,782 (5,076)
+     - 5,683 (5,080)
    * - Blocked
      - 2,568
-     - 671
+     - 670
    * - Aborted
      - 0
      - 0
@@ -275,15 +276,15 @@ the routed ECO and its four lockup latches), one level after the other on one co
      - 4
    * - Patterns kept
      - 2,020
-     - 582
+     - 573
    * - Coverage
      - 97.36%
-     - 98.28%
+     - 98.25%
    * - Fault coverage
      - 87.90%
      - 85.64%
    * - Run time
-     - 28 s
+     - 21 s
      - 10 s
 
 Without the chain test's share the coverage of the capture cycle alone was

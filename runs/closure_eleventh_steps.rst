@@ -253,3 +253,24 @@ the slow corner's, and named none. Commit 311d9f9 adds a fifth round; run
 on the fourth round's database (renamed ``6_6_eco``, as the flow saves it
 with five rounds), it put a repeater halfway along the 2,469 um wire
 behind those pins, changed 10 cells and rerouted 4 other nets (PASS).
+
+Sign-off on it, from the worktree's build (``signoff run
+signoff/ramus_sfc.toml --record``, lock compared, the channel's sign-off
+run of its recorded layout beside it):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 71 s
+   PASS  slack        60 of 60 items passed, 73 s
+   PASS  clocks       24 of 24 items passed, 128 s
+   PASS  ir           2 of 2 items passed, 234 s
+   PASS  lvs          10 of 10 items passed, 317 s
+   PASS  drc          3 of 3 items passed, 601 s
+   SIGNOFF PASS ramus_sfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.360 ns at the slow corner (``u_channel2`` to ``scan_out[10]``);
+hold +0.057, +0.055 and +0.051 ns at the slow, typical and fast corners;
+port skew 0.425 ns (``clk``, ``strobe`` at 4.337 ns against the mean's
+3.913 ns) and 0.036 ns (``aclk``); clock slew 48.1 ps; drop VDD 1.055% and
+VSS 1.008%; power 389.96 mW; 286,249 um2 of cells; 2.08 m of wire. The
+figures are in ``runs/signoff.csv`` from commit 2151d23.

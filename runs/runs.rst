@@ -565,6 +565,24 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - not run
      - 224,617 um2 placed, fences at 59.4%
+   * - closure, fortieth run's routed layout with the ECO of commits e1e90db (rounds one to four) and 311d9f9 (fifth round)
+     - ``ramus_sfc``
+     - SIGNOFF PASS, recorded at commit 2151d23; after four rounds sign-off failed the electrical check alone (5 pins at 1.01 ns)
+     - +0.607 (routed extraction); +0.360 (sign-off)
+     - 0.000 (sign-off)
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 286,249 um2 (sign-off); fences at 59.4% at placement
+   * - release 1.0, make signoff from a clean clone of commit 2151d23
+     - both
+     - both levels SIGNOFF PASS with the record compared, layouts rebuilt byte for byte, own checks pass; the recipe's status 2 from a log file (fixed in commit cea7640)
+     - +0.360 (top, sign-off)
+     - 0
+     - +0.051 (top, fast)
+     - 0
+     - 0
+     - 286,249 um2 (top)
 
 Records
 -------
@@ -590,3 +608,4 @@ Records
    release_candidate_first
    closure_tenth_steps
    closure_eleventh_steps
+   release_1_0

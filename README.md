@@ -13,157 +13,160 @@ each holding four 512x32 banks.
 
 ## Status
 
-Both levels are signed off on their recorded layouts. The channel: `signoff
-run signoff/sfc_channel.toml --record` printed SIGNOFF PASS on the layout
-built by the flow of commit f84cd49 from the frozen RTL of commit 3aba4e6,
-recorded in `runs/signoff.csv` at commit 16797e2.
+Both levels are signed off on layouts that the flow at this commit builds.
+The channel: `signoff run signoff/sfc_channel.toml --record` printed
+SIGNOFF PASS on the layout built by the flow of commit f84cd49 from the
+frozen RTL of commit 3aba4e6, recorded in `runs/signoff.csv` at commit
+16797e2; `make signoff` from clean clones of commits 5bc0dc4 and 3dc0fed
+rebuilt it byte for byte.
 
 The top: `signoff run signoff/ramus_sfc.toml --record` printed **SIGNOFF
-PASS** (30 checks) on the twenty-seventh closure run's layout with the
-routed ECO in four rounds, recorded in `runs/signoff.csv` at commit
-1d72329: stages up to detailed routing by the flow of commit 268f525 (8
-threads), the first ECO round by the scripts of commit 5f87fd4, the second
-by those of commit fbf729a, the third and fourth by those of commit 0419bf6
-with `eco_setup_sizing` at 0, each of the last three run with the
-`Makefile`'s round commands on that layout (`runs/closure_eighth_steps.rst`,
-`runs/closure_ninth_steps.rst`). Timed by the partition's views written
-without a driving cell: setup +0.325 ns at the slow corner, hold +0.105,
-+0.085 and +0.050 ns at the slow, typical and fast corners, in func, shift
-and mbist; DRC 0, LVS clean, antenna 0, no slew or capacitance miss, clock
-slew 99.5 ps, port skew 0.402 ns (`clk`) and 0.036 ns (`aclk`), IR drop
-VDD 1.051% and VSS 1.012%, power 392.04 mW. The picture above is that
-layout; its worst paths are in `runs/ramus_sfc_worst_paths.txt`, the
-channel's in `runs/sfc_channel_worst_paths.txt`.
+PASS** (30 checks) on the fortieth closure run's layout with the routed
+ECO in five rounds, recorded in `runs/signoff.csv` at commit 2151d23. Its
+stages up to detailed routing were built by the flow of commit b5e89cb (8
+threads), which the flow at commit 311d9f9 leaves as it was; the ECO's
+first four rounds ran on that routed database with the flow of commit
+e1e90db, and the fifth with the `Makefile`'s round commands of commit
+311d9f9 on the fourth round's database (`runs/closure_eleventh_steps.rst`).
+Setup +0.360 ns at the slow corner; hold +0.057, +0.055 and +0.051 ns at
+the slow, typical and fast corners, in func, shift and mbist; DRC 0, LVS
+clean, antenna 0, no slew or capacitance miss; clock slew 48.1 ps; port
+skew 0.425 ns (`clk`) and 0.036 ns (`aclk`); IR drop VDD 1.055% and VSS
+1.008%; power 389.96 mW; 286,249 um2 of cells and 2.08 m of wire. Its
+placement holds the top's cells at 59.4% of the fences (the floorplan
+check's target 58%, -1/+4), as the specification's starting utilization
+asks. The picture above is that layout; its worst paths are in
+`runs/ramus_sfc_worst_paths.txt`, the channel's in
+`runs/sfc_channel_worst_paths.txt`.
 
-The flow at this commit does not rebuild the top's recorded layout, and
-does not yet build a top that passes both sign-off and the project's own
-checks (Open, below). What this pass found and changed
-(`runs/closure_tenth_steps.rst`):
+**Release 1.0.** A `make signoff` from a clean clone of commit 2151d23,
+with `build/` empty and the `Makefile`'s 8 threads, ran from 15:31 to 17:47
+UTC (135 minutes; `runs/release_1_0.rst`). It rebuilt both layouts, the
+top's DEF and netlist byte for byte the same as the recorded layout's;
+`signoff run` printed SIGNOFF PASS on both levels with the record compared
+(channel 30 checks, top 31), and every own check passed. The recipe then
+ended with status 2: `tee` could not open `build/signoff/sfc_channel.txt`
+on the empty build, before `signoff` had made the folder. Commit cea7640
+makes the folder first; it changes that recipe line only, and has not
+been through a release run of its own. Release 1.0 is this commit: its
+flow, constraints, RTL, scripts and sign-off configuration are those of
+commit 2151d23 but for that line.
 
-- the thirty-fifth run's ECO rounds lost setup because the band's eight
-  rows were full (94 to 100% of their width from x = 700 to 2,300 um after
-  routing): legalizing took 20 cells that the rounds sized 100 to 735 um
-  away (`place7570` 618 um, its path from -0.162 to -1.338 ns) and the
-  antenna repair's diodes up to 1.1 mm from their gates. The routed ECO
-  now puts a sized cell that legalizing would take over 60 um back at its
-  former size and place, legalizes the other changed cells again around
-  it, and takes out a diode put ahead that would stand as far
-  (`eco_move_limit`; commits e36db2f, 376359c, 3dc0fed);
-- an early flop (a channel gate's enable register) no longer stands first
-  on a scan chain (`flow/scan/stitch.tcl`, commit e36db2f); the
-  thirty-fifth run's port skew of 2.616 ns came from one;
-- with the band eight rows taller and the column kept (thirty-seventh
-  run), the last global route read setup +0.283 ns (-0.747 ns on the
-  thirty-fifth run), detailed routing took 513 s (1,614 s) and the ECO's
-  rounds converged in two. A `make signoff` from a clean clone of commit
-  3dc0fed rebuilt the channel byte for byte and built the same top layout
-  byte for byte, and sign-off passed every check on it but the record of
-  figures, which held the earlier layout's: setup +0.527 ns, hold +0.171,
-  +0.129 and +0.072 ns at the slow, typical and fast corners, port skew
-  0.485 ns, clock slew 52.0 ps, drop VDD 1.051% and VSS 1.010%, DRC 0,
-  LVS clean, power 389.76 mW, 2.07 m of wire. A `--record` run on that
-  build printed SIGNOFF PASS. But the fences held the placed cells at
-  42.8%, against the specification's starting utilization of 58% for the
-  top logic, and the project's floorplan check failed; the figures were not
-  recorded;
-- the fences now hold 58% together: the column gives up the band's extra
-  rows and the port strip's area (commits 113259c, b5e89cb). The strip had
-  been counted on top of the 58%, so that the thirty-fifth run's placement,
-  with fewer cells than the recorded layout's, filled the fences to 56.2%,
-  under the check's 57%. At 58%, two extra rows (fortieth run, this
-  commit's setting) routed with setup +0.607 ns on the routed extraction,
-  but its first ECO round put 482 cells, among them hold cells at 206
-  endpoints, and failed the wire check (3.05% of other nets rerouted,
-  against 3%); with none (forty-first run) legalizing failed before
-  routing.
+What this pass found and changed (`runs/closure_eleventh_steps.rst`):
 
-The previous pass's changes (the chain beside the top gate, six diode
-rounds, setup by sizing, diodes put ahead, the layer values fitted again)
-are in `runs/closure_ninth_steps.rst`.
+- the flow's stages read the SDC before their fresh global route, and the
+  port budgets' reference register, which the SDC picks nearest the
+  registers' mean arrival when it is read, came about 0.2 ns after the
+  mean on the route at the fast corner: the fortieth run's last global
+  route read 1 hold endpoint within 0.05 ns, and 202 (worst -0.186 ns)
+  with the SDC read again; the routed ECO, which reads it on the
+  extraction as sign-off does, met 200. Reading it again on each route
+  (`sdc_on_route`, commit 65ec414) made the per-corner hold repairs put
+  delay cells on the event inputs, which the fast corner's session sized
+  against its own setup: the forty-fourth run's event inputs missed setup
+  by up to 0.931 ns after three ECO rounds, and the forty-second and
+  forty-fifth runs failed legalizing. The top leaves it off (commit
+  e1e90db);
+- a band shaped to where its cells went on the fortieth run (twelve rows
+  between x = 600 and 3,300 um, six or three at its ends, a 300 um port
+  strip; commits 65ec414, fac5227) changed the tree: the fast corner's
+  hold repair put about 1,000 cells on the tracker's scan links, the first
+  global route read 2.58 m of wire (2.22 m), and the routed ECO's first
+  round rerouted 6.5% of the other nets. The fortieth run's fences stand
+  (commit 206abe7);
+- the routed ECO puts one `sg13g2_dlygate4sd3_1` where it does the work of
+  two or three `sg13g2_dlygate4sd1_1` and the slow corner's setup allows
+  it (`eco_hold_long_cell`, commit e1e90db): on the fortieth run's routed
+  layout the first round put 395 cells and rerouted 339 other nets (2.6%,
+  wire check PASS; 482 cells and 3.05%, FAIL, before), and the rounds
+  after it changed 20, 10 and 9 cells;
+- the fourth round's routing left 5 pins at 1.01 ns of slew at the slow
+  corner, which sign-off failed and the stage's last report, on the
+  nominal extraction, did not name; a fifth round (commit 311d9f9) put a
+  repeater on the 2,469 um wire behind them.
 
-The project's own checks on the final netlists (the signed-off channel and
-the recorded top above), run in the previous pass at commit 1d72329:
-hand-off set PASS (`make handoff`);
-flat timing PASS in func, shift and mbist at the slow, typical and fast
-corners (setup +0.062 ns inside a channel, hold +0.105, +0.061 and
-+0.014 ns, paths across a partition's boundary setup +0.821 ns and hold
-+0.049 ns at worst); scan shift at 25 MHz through the 4 channel chains (943
-to 944 flops) and the 16 top chains (1,088 to 1,090) PASS; four-state reset
-PASS; memory BIST on the gate-level netlists PASS (pin-started march 10,273
-cycles, register-started 10,265, each of the 16 lanes failed alone);
-workload power PASS (389.38 mW full load, read 14.6%, idle standard cells
-2.9%); stuck-at coverage 97.36% (channel) and 98.28% (top); IR maps, scan
-table and bench figures as before. This pass ran the top's floorplan check
-again on the recorded placement: PASS, utilization 58.2% (231,116 of
-396,971 um2).
+The previous passes' changes are in `runs/closure_tenth_steps.rst` and
+`runs/closure_ninth_steps.rst`.
+
+The project's own checks in the release run, on the final netlists (the
+signed-off channel and the top above): hand-off set PASS; flat timing PASS
+in func, shift and mbist at the slow, typical and fast corners (setup
++0.062 ns inside a channel, hold +0.057, +0.055 and +0.014 ns, paths
+across a partition's boundary setup +0.368 ns and hold +0.029 ns at
+worst); scan shift at 25 MHz through the 4 channel chains (943 to 944
+flops) and the 16 top chains (1,088 to 1,090) PASS; four-state reset PASS
+(7 and 11 cases); workload power PASS (387.34 mW full load, 240.72 mW of
+it in standard cells; read 14.1% of full load, idle standard cells 2.6%);
+IR maps VDD 1.055% and VSS 1.008% at the top, 0.065% in a channel; bench
+figures 8.00 cycles a sample and 17 cycles of latency; both floorplan
+checks PASS (top utilization 59.4%, 224,617 of 377,867 um2). On the same
+top netlist in the worktree that recorded it: `make mbist-gate` PASS
+(10,273 cycles by pin, 10,265 by register, each of the 16 lanes failed
+alone), `make scan-table` PASS and `make atpg` 97.36% (channel) and
+98.25% (top). `make power-breakdown` and `make corners-table` were not
+run on this layout; their figures below are the twenty-seventh run's.
 
 Closed:
 
 - the channel: SIGNOFF PASS, 29 checks, setup +0.062 ns (slow) and hold
   +0.003 ns (fast) in func, shift and mbist, drop 0.065%, DRC 0, LVS clean,
   antenna 0, 27 of 30 mutants, 91.16 mW at full load;
-- the top: SIGNOFF PASS, 30 checks, on the recorded layout (above), and its
-  placement gate (`make ramus_sfc-report`, passed on the fifteenth closure
-  run's placement); `signoff/pending` is empty;
+- the top: SIGNOFF PASS, 30 checks, on the layout above, with its placement
+  at the specification's starting utilization, rebuilt from a clean clone;
+  `signoff/pending` is empty;
 - flat timing of both final netlists (`make flat-timing`, extraction at
-  each corner's RC, port budgets from the hand-off SDCs): setup and hold met
-  in func, shift and mbist at the slow, typical and fast corners;
+  each corner's RC): setup and hold met in func, shift and mbist at the
+  slow, typical and fast corners;
 - every flip-flop of both levels is on a scan chain; off the chains are only
   the clock gates' latches, the banks and the four lockup latches
   (`make scan-table`, `doc/test.rst`).
 
 Open:
 
-- the flow at this commit does not rebuild the top's recorded layout, and
-  builds no top that passes both sign-off and the project's own checks, so
-  `make signoff` from a clean clone does not reproduce the top's figures
-  above. Commit 3dc0fed builds a top that passes every sign-off check
-  (thirty-seventh run, and a clean clone's `make signoff`), but its fences
-  hold the placed cells at 42.8% against the specification's 58%; at 58%
-  (this commit, fortieth run) the band's busy stretch is full again after
-  the flow's repairs, and the routed ECO's first round fails the wire check
-  at 3.05%. The fences' shape and the fast corner's hold misses on the
-  routed extraction (200 endpoints within 0.05 ns on the fortieth run,
-  86 of them the tracker's event phase registers) are the next subjects
-  (`runs/closure_tenth_steps.rst`, design review L34);
-- release 1.0 is not cut: no release run of `make signoff` from a clean
-  clone has reproduced both levels' signed-off figures.
+- the routed ECO's last report reads the nominal extraction, and the
+  event inputs' hold rests on the ECO (design review L35, L36);
+- `make power-breakdown` and `make corners-table` on the final layout, and
+  a release run of the commit with the `make signoff` fix.
 
 Known weaknesses, found by the runs and reviews:
 
-- the top's recorded layout rests on the routed ECO: 259 cells in the
-  first round, with 298 other nets (2.2%) rerouted, 37 in the second, with
-  73 (0.5%), 5 in the third, with 1, and 26 in the fourth, with 87 (0.6%);
-  the ECO check allows 3% at the top (raised from 1% after the nineteenth
-  run's copy read 2.5%; the channel keeps 1%); with a 10% slew margin the
-  first round rerouted 3.1% and failed the check, so it keeps 5%;
+- the top's layout rests on the routed ECO: 395 cells in the first round,
+  with 339 other nets (2.6%) rerouted, 20 in the second, with 94, 10 in
+  the third, with 13, 9 in the fourth, with 35, and 10 in the fifth, with
+  4; the ECO check allows 3% at the top (raised from 1% after the
+  nineteenth run's copy read 2.5%; the channel keeps 1%), and the first
+  round passed it by 0.4 points;
 - the top's fences are sized for 58% of the placed cells, which grow by
   about 28% through the flow's repairs; the band's stretch between the
   partitions' pins then ends near full, and the routed ECO's new cells are
-  legalized far from what they connect (81 over 60 um in the fortieth
-  run's first round); the layout recorded earlier passes the utilization
-  check at 58.2% because its placement held more cells;
-- the recorded layout is not what the flow at this commit builds: its
-  stages up to routing come from commit 268f525, whose tree was balanced
-  to the partition views with the driving cell (2.308 ns of insertion at
-  the slow corner where the corrected view reads 1.927 ns), and its last
-  three ECO rounds were run by hand with the `Makefile`'s round commands,
-  the third and fourth with `eco_setup_sizing` at 0 (the same rounds with
-  it on, which sized no cell, routed differently and left four pins at
-  1.028 ns of slew);
+  legalized far from what they connect (115 over 60 um in the first round,
+  worst 606 um; nine sized cells put back);
+- the flow's stages read the SDC before their fresh global route
+  (`sdc_on_route` off), so the flow's repairs count the port budgets from
+  a register about 0.2 ns after the mean at the fast corner, and the
+  routed ECO mends what sign-off's budgets then read behind input ports
+  (hold cells at 206 endpoints in the first round);
+- the tracker's event registers are clocked about 0.67 ns after the
+  registers' mean at the slow corner, at the end of the column's clock
+  wires, and each corner's hold repair sees setup at its own corner only;
+- the fast corner's hold repair after the tree depends on the tree's
+  balance between the top gate's branch and the free branch in the
+  tracker: with other fences (forty-third run) it put about 1,000 cells on
+  scan links there, where the fortieth run's put 11;
+- the routed ECO's last report (`FLW-0140`) reads the nominal extraction,
+  not the slow corner's; a fifth round mends what the fourth round's
+  routing leaves, but no check after the fifth round reads the slow
+  corner's slew before sign-off does;
 - the ECO changes the clock network only at a clock gate that a level
   names with its chain (`eco_gate_chains`); the chain's delay cell was
-  picked by trials on the recorded layout, and at the fast corner it puts
-  the registers below the top gate about 0.07 ns later, which the fourth
-  round's hold cells pay for;
+  picked by trials on the twenty-seventh run's layout;
 - flat timing reads the hand-off SDCs for the port budgets, so it times the
   interface as handed off and no longer as the mode SDCs read flat would;
-- the worst setup path at sign-off is a crossing from `aclk` through one
-  of the flow's hold cells (`hold11440`, 0.737 ns) into `last_fail[0]`,
-  +0.325 ns;
+- the worst setup path at sign-off runs from `u_channel2` to the port
+  `scan_out[10]`, +0.360 ns at the slow corner;
 - the top's tree leaves about 0.6 ns of skew inside the builder's subtrees
-  at the slow corner, which about 1,450 hold cells after the tree and 222
-  in the ECO pay for; NC ends at 86% of its fence;
+  at the slow corner, which about 900 hold cells after the tree and 206
+  hold cells in the ECO's first round pay for on the fortieth run;
 - the global route that detailed routing follows is a fresh route of the
   placement after the electrical repairs, since OpenROAD keeps stale pin
   positions on a second fresh route in one session;
@@ -210,25 +213,24 @@ Known weaknesses, found by the runs and reviews:
 ## Targets and results
 
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
-f84cd49, RTL 3aba4e6); top figures from the sign-off run on the
-twenty-seventh closure run's layout with the routed ECO in four rounds (flow
-268f525 to routing, ECO rounds of 5f87fd4, fbf729a and 0419bf6, RTL
-3aba4e6), timed by the partition's views written without a driving cell,
-recorded in `runs/signoff.csv` at commit 1d72329; power rows from `make
-power-breakdown` on the same final netlists.
+f84cd49, RTL 3aba4e6); top figures from the sign-off run on the fortieth
+closure run's layout with the routed ECO in five rounds, recorded in
+`runs/signoff.csv` at commit 2151d23 and reproduced by the release run of
+that commit, whose own checks give the flat timing, power and utilization
+figures.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup +0.325 ns, hold +0.050 ns (flat: +0.062 ns, +0.014 ns) | `signoff run`, `make flat-timing` |
+| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup +0.360 ns, hold +0.051 ns (flat: +0.062 ns, +0.014 ns) | `signoff run`, `make flat-timing` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
 | Size | 16,000 and 10,000 cells | 17,780 cells at synthesis | 5,189 of the top's own at synthesis | `signoff run` (size) |
-| Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 58.2% of the fences after placement | `make *-check-floorplan` |
+| Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 59.4% of the fences after placement | `make *-check-floorplan` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-check-floorplan` |
-| Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.051%, VSS 1.012% | `signoff run` (ir) |
-| Full-load power | reference | 91.16 mW a channel | 389.38 mW (own script; sign-off 392.04 mW) | `signoff run`, `make power-breakdown` |
-| Read-workload power with SRAMs | at most 35% of full load | | 14.6% | `make power-breakdown` |
-| Idle standard-cell power | at most 15% of full load | | 2.9% | `make power-breakdown` |
+| Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.055%, VSS 1.008% | `signoff run` (ir) |
+| Full-load power | reference | 91.16 mW a channel | 387.34 mW (own script; sign-off 389.96 mW) | `signoff run`, `make power` |
+| Read-workload power with SRAMs | at most 35% of full load | | 14.1% | `make power` |
+| Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
@@ -240,15 +242,15 @@ power-breakdown` on the same final netlists.
 | Outline | L in a 4,569.12 x 2,284.56 um box, 8.70 mm2, notch 1,523.04 x 1,142.28 um | `make ramus_sfc-check-floorplan` |
 | Cells and memories | 17,780 cells a channel and 5,189 of the top's own at synthesis; 16 two-port SRAMs of 512x32 | `signoff run` (size) |
 | Sample rate, latency | one sample every 8 cycles a channel; 17 cycles from strobe to corrected sample | bench `full_load`, `make bench-figures` |
-| Power at the typical corner | 389.38 mW full load (146.61 mW in the SRAMs), 56.74 mW read, 7.06 mW idle | `make power-breakdown`, signed-off channel and the recorded top, previous pass |
-| Static IR drop at full load | channel 0.065%; top VDD 1.051%, VSS 1.012% | sign-off runs of both levels |
-| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, previous pass (commit 1d72329) |
-| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, previous pass |
-| Stuck-at coverage of the scan capture model | 97.36% channel, 98.28% top | `make atpg`, previous pass |
+| Power at the typical corner | 387.34 mW full load (146.61 mW in the SRAMs), 54.75 mW read, 6.26 mW idle | `make power`, release run of commit 2151d23 |
+| Static IR drop at full load | channel 0.065%; top VDD 1.055%, VSS 1.008% | sign-off runs of both levels |
+| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, release run of commit 2151d23 |
+| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, this layout's netlist |
+| Stuck-at coverage of the scan capture model | 97.36% channel, 98.25% top | `make atpg`, this layout's netlist |
 
 Workload power by class, in mW, at the typical corner with the typical
 extraction (`make power-breakdown` on the signed-off channel and the
-recorded top, previous pass):
+twenty-seventh run's top, previous pass; not run on this layout):
 
 | Workload | Clock network | Sequential | Combinational | SRAMs | Leakage | Total |
 |---|---|---|---|---|---|---|
@@ -267,25 +269,25 @@ own logic takes 27.64 mW.
 
 ### Corners
 
-Worst setup and hold slack of each mode at each corner (`make
-corners-table`): the channel's sign-off run recorded at commit 16797e2, the
-top's sign-off run recorded at commit 1d72329 (the twenty-seventh closure
-run's layout with the routed ECO in four rounds, on the corrected views), and
-flat timing of both final netlists (`make flat-timing`, extraction at each
-corner's RC, one corner a session, port budgets from the hand-off SDCs),
-previous pass. In ns.
+Worst setup and hold slack of each mode at each corner: the channel's
+sign-off run recorded at commit 16797e2, the top's sign-off run recorded at
+commit 2151d23 (the fortieth closure run's layout with the routed ECO in
+five rounds), and flat timing of both final netlists (`make flat-timing`,
+extraction at each corner's RC, one corner a session, port budgets from the
+hand-off SDCs), release run of commit 2151d23; written from their reports
+by hand, since `make corners-table` was not run on this layout. In ns.
 
 | Level | Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
 |---|---|---|---|---|---|---|---|
 | `sfc_channel` | func | +0.062 | +3.438 | +4.723 | +0.130 | +0.061 | +0.003 |
 | `sfc_channel` | shift | +26.542 | +27.800 | +28.528 | +0.130 | +0.061 | +0.003 |
 | `sfc_channel` | mbist | +0.062 | +3.438 | +4.723 | +0.130 | +0.061 | +0.003 |
-| `ramus_sfc` | func | +0.325 | +1.920 | +2.811 | +0.105 | +0.085 | +0.050 |
-| `ramus_sfc` | shift | +14.878 | +16.996 | +18.191 | +0.105 | +0.085 | +0.050 |
-| `ramus_sfc` | mbist | +0.325 | +1.920 | +2.811 | +0.105 | +0.085 | +0.050 |
-| flat | func | +0.062 | +1.931 | +2.809 | +0.105 | +0.061 | +0.014 |
-| flat | shift | +14.880 | +16.997 | +18.192 | +0.105 | +0.061 | +0.014 |
-| flat | mbist | +0.062 | +1.931 | +2.809 | +0.105 | +0.061 | +0.014 |
+| `ramus_sfc` | func | +0.360 | +1.750 | +2.553 | +0.057 | +0.055 | +0.051 |
+| `ramus_sfc` | shift | +14.061 | +16.519 | +17.857 | +0.058 | +0.055 | +0.051 |
+| `ramus_sfc` | mbist | +0.360 | +1.750 | +2.553 | +0.057 | +0.055 | +0.051 |
+| flat | func | +0.062 | +1.759 | +2.564 | +0.057 | +0.055 | +0.014 |
+| flat | shift | +14.061 | +16.519 | +17.857 | +0.058 | +0.055 | +0.014 |
+| flat | mbist | +0.062 | +1.759 | +2.564 | +0.057 | +0.055 | +0.014 |
 
 ## Using the repository
 
