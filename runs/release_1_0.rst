@@ -48,7 +48,7 @@ into the recipe's. The clean-clone run of commit 3dc0fed had printed the
 same line (``runs/closure_tenth_steps.rst``), where the record check also
 failed. Commit cea7640 makes the folder first. No release run of that
 commit has been made; a rerun of ``make signoff`` on this build with the
-fix was stopped before it ended, when the session's time ran short.
+fix was stopped before it ended, and gave no result.
 
 Release 1.0 is named for the README's commit, whose flow, constraints,
 RTL, scripts and sign-off configuration are those of commit 2151d23 except
