@@ -148,8 +148,8 @@ def write_rst(path, levels, sources):
              "", "Timing corners", "==============", "",
              "Worst setup and hold slack in ns of each level and mode at the three corners. The "
              "levels are timed by sign-off, the channel inside the top from its Liberty views. The "
-             "flat rows time the top with the four channels' netlists and parasitics, using the flow's "
-             "single extraction at every corner where sign-off extracts at each corner's RC. A cell "
+             "flat rows time the top with the four channels' netlists and parasitics, each level "
+             "extracted at each corner's RC (make corner-spefs), one corner a session. A cell "
              "that reads missing had no figure that could be read, and the table then fails.", "",
              ".. list-table::", "   :header-rows: 1", "",
              "   * - Level", "     - Mode"]

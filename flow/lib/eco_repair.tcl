@@ -441,6 +441,16 @@ if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
   report_worst_slack -max -digits 3
 }
 
+# the cells of one delay that bring an endpoint's hold slack to the margin, kept in the caller's
+# dict DICT_NAME where they are more than another corner's
+proc keep_most_cells {dict_name endpoint hold margin delay} {
+  upvar 1 $dict_name counts
+  set cells [expr {int(ceil(($margin - $hold) / $delay))}]
+  if {![dict exists $counts $endpoint] || $cells > [dict get $counts $endpoint]} {
+    dict set counts $endpoint $cells
+  }
+}
+
 # Hold: each endpoint that the sessions of each corner and mode list (eco_hold_list.tcl) gets a
 # chain of delay cells at its pin, as long as the worst corner needs and no longer than setup at the
 # slow corner, in every mode, allows. The cells' delays are the kit's at a light load, per corner
@@ -467,15 +477,9 @@ if {[info exists eco_hold_cell]} {
           utl::error FLW 154 "Unread line in $path: $line"
         }
         lassign $line name hold setup
-        set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_cell_delay $corner]))}]
-        if {![dict exists $need $name] || $cells > [dict get $need $name]} {
-          dict set need $name $cells
-        }
+        keep_most_cells need $name $hold $eco_hold_margin [dict get $eco_hold_cell_delay $corner]
         if {[info exists eco_hold_long_cell]} {
-          set cells [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_long_delay $corner]))}]
-          if {![dict exists $long_need $name] || $cells > [dict get $long_need $name]} {
-            dict set long_need $name $cells
-          }
+          keep_most_cells long_need $name $hold $eco_hold_margin [dict get $eco_hold_long_delay $corner]
         }
         if {$corner eq "slow" && (![dict exists $room $name] || $setup < [dict get $room $name])} {
           dict set room $name $setup

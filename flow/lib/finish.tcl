@@ -48,9 +48,19 @@ stage_summary $eco_out
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$eco_out.spef
 
-# the pins still within the ECO's margins, on the final extraction
+# The pins still within the ECO's margins, on the final extraction. A level whose ECO times at each
+# corner's RC (eco_corner_parasitics) reads it so here too: at the nominal extraction the fortieth
+# closure run's fourth round left 5 pins at 1.01 ns of slew at the slow corner that this report did
+# not name and sign-off failed.
 if {$eco_applied} {
-  read_spef $build_dir/$eco_out.spef
+  if {[info exists eco_corner_parasitics] && $eco_corner_parasitics} {
+    write_corner_spefs $build_dir/${eco_out}_report
+    foreach corner $loaded_corners {
+      read_spef -corner $corner $build_dir/${eco_out}_report_$corner.spef
+    }
+  } else {
+    read_spef $build_dir/$eco_out.spef
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators -digits 3
