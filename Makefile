@@ -500,8 +500,19 @@ POWER_SCRIPTS := scripts/power_workloads.py scripts/power_report.tcl tb/gate/pow
 SIGNOFF_TOP_DIR ?= build/signoff/ramus_sfc
 SIGNOFF_CHANNEL_DIR ?= build/signoff/sfc_channel
 
-.PHONY: power ir-map bench-figures test-power test-power-ratio test-power-coverage \
-  test-power-bench test-ir-map test-bench-figures
+# final layouts whose dies the IR maps are drawn over
+IR_TOP_DEF ?= build/ramus_sfc/6_final.def
+IR_CHANNEL_DEF ?= build/sfc_channel/6_final.def
+
+# the chip's static drop limit per rail and the power it holds at (specification, Power grid)
+IR_POWER_SCALE := 1.25
+IR_LIMIT_PCT := 2.0
+IR_PARTITIONS := ^u_channel[0-9]+$$
+IR_BUDGET := python3 scripts/ir_budget.py --partitions '$(IR_PARTITIONS)' --scale $(IR_POWER_SCALE) \
+  --limit $(IR_LIMIT_PCT)
+
+.PHONY: power ir-map ir-budget bench-figures test-power test-power-ratio test-power-coverage \
+  test-power-bench test-ir-map test-ir-budget test-bench-figures
 
 power: $(POWER_SCRIPTS)
 	@mkdir -p build/power/final
@@ -511,9 +522,15 @@ power: $(POWER_SCRIPTS)
 
 ir-map:
 	python3 scripts/ir_map.py $(SIGNOFF_TOP_DIR)/ir/VDD.voltage.csv $(SIGNOFF_TOP_DIR)/ir/VSS.voltage.csv \
-	  --limits signoff/ramus_sfc.limits.toml --out build/power/ir
+	  --def $(IR_TOP_DEF) --limits signoff/ramus_sfc.limits.toml --out build/power/ir
 	python3 scripts/ir_map.py $(SIGNOFF_CHANNEL_DIR)/ir/VDD.voltage.csv $(SIGNOFF_CHANNEL_DIR)/ir/VSS.voltage.csv \
-	  --limits signoff/sfc_channel.limits.toml --out build/power/ir
+	  --def $(IR_CHANNEL_DEF) --limits signoff/sfc_channel.limits.toml --out build/power/ir
+
+ir-budget:
+	@mkdir -p build/power/ir
+	$(IR_BUDGET) --top $(SIGNOFF_TOP_DIR)/ir/VDD.voltage.csv $(SIGNOFF_TOP_DIR)/ir/VSS.voltage.csv \
+	  --channel $(SIGNOFF_CHANNEL_DIR)/ir/VDD.voltage.csv $(SIGNOFF_CHANNEL_DIR)/ir/VSS.voltage.csv \
+	  | tee build/power/ir/ir_budget.txt
 
 bench-figures:
 	python3 scripts/bench_figures.py $(SIGNOFF_TOP_DIR)/report.json
@@ -551,12 +568,47 @@ test-power-bench:
 	  echo "the judge passed a failed bench"; exit 1; fi
 	grep -q "^FAIL full_load: the bench did not pass" build/power/tests/bench_fail.txt
 
+# the map must fail an unreadable line, a DEF without DIEAREA and a terminal in the notch of an L
 test-ir-map:
 	@mkdir -p build/power/tests
-	@if python3 scripts/ir_map.py tests/cases/ir_unparsed.voltage.csv --limits signoff/ramus_sfc.limits.toml \
-	    --out build/power/tests | tee build/power/tests/ir_unparsed.txt; then \
+	python3 scripts/ir_map.py tests/cases/ir_budget_channel/VDD.voltage.csv --def tests/cases/ir_die.def \
+	  --limits signoff/sfc_channel.limits.toml --out build/power/tests
+	@if python3 scripts/ir_map.py tests/cases/ir_unparsed.voltage.csv --def tests/cases/ir_die.def \
+	    --limits signoff/ramus_sfc.limits.toml --out build/power/tests | tee build/power/tests/ir_unparsed.txt; then \
 	  echo "ir_map drew a voltage file with an unreadable line"; exit 1; fi
 	grep -q "^FAIL .*ir_unparsed.voltage.csv:4: cannot read" build/power/tests/ir_unparsed.txt
+	@if python3 scripts/ir_map.py tests/cases/ir_budget_channel/VDD.voltage.csv --def tests/cases/ir_no_diearea.def \
+	    --limits signoff/sfc_channel.limits.toml --out build/power/tests | tee build/power/tests/ir_no_die.txt; then \
+	  echo "ir_map drew a map over a DEF without DIEAREA"; exit 1; fi
+	grep -q "^FAIL .*ir_no_diearea.def: no DIEAREA" build/power/tests/ir_no_die.txt
+	@if python3 scripts/ir_map.py tests/cases/ir_notch/VDD.voltage.csv --def tests/cases/handoff_tiny.def \
+	    --limits signoff/ramus_sfc.limits.toml --out build/power/tests | tee build/power/tests/ir_notch.txt; then \
+	  echo "ir_map drew a terminal in the notch"; exit 1; fi
+	grep -q "^FAIL .*ir_notch/VDD.voltage.csv: 1 of 3 terminals outside the die .* u_c at 50.000, 10.000 um" \
+	  build/power/tests/ir_notch.txt
+
+# The budget must pass the small case, which takes u_channel1 over a worse cell of the top, and fail a
+# top without partition rows, a sum over the limit and a rail without its channel file.
+IR_CASES := tests/cases
+test-ir-budget:
+	@mkdir -p build/power/tests
+	$(IR_BUDGET) --top $(IR_CASES)/ir_budget_top/VDD.voltage.csv $(IR_CASES)/ir_budget_top/VSS.voltage.csv \
+	  --channel $(IR_CASES)/ir_budget_channel/VDD.voltage.csv $(IR_CASES)/ir_budget_channel/VSS.voltage.csv \
+	  | tee build/power/tests/ir_budget_good.txt
+	grep -q "^VDD: top at u_channel1 12.656 mV" build/power/tests/ir_budget_good.txt
+	@if $(IR_BUDGET) --top $(IR_CASES)/ir_budget_nopart/VDD.voltage.csv \
+	    --channel $(IR_CASES)/ir_budget_channel/VDD.voltage.csv | tee build/power/tests/ir_budget_nopart.txt; then \
+	  echo "ir_budget passed a top without partition rows"; exit 1; fi
+	grep -q "^FAIL .*ir_budget_nopart/VDD.voltage.csv: no row of an instance matching" \
+	  build/power/tests/ir_budget_nopart.txt
+	@if $(IR_BUDGET) --top $(IR_CASES)/ir_budget_over/VDD.voltage.csv \
+	    --channel $(IR_CASES)/ir_budget_channel/VDD.voltage.csv | tee build/power/tests/ir_budget_over.txt; then \
+	  echo "ir_budget passed a drop over the limit"; exit 1; fi
+	grep -q "^FAIL VDD: .* over the limit of $(IR_LIMIT_PCT) %" build/power/tests/ir_budget_over.txt
+	@if $(IR_BUDGET) --top $(IR_CASES)/ir_budget_top/VDD.voltage.csv $(IR_CASES)/ir_budget_top/VSS.voltage.csv \
+	    --channel $(IR_CASES)/ir_budget_channel/VDD.voltage.csv | tee build/power/tests/ir_budget_unpaired.txt; then \
+	  echo "ir_budget passed a rail without its channel file"; exit 1; fi
+	grep -q "^FAIL VSS: .* has no channel file" build/power/tests/ir_budget_unpaired.txt
 
 test-bench-figures:
 	@mkdir -p build/power/tests
@@ -567,7 +619,7 @@ test-bench-figures:
 	grep -q "^FAIL .* no figure bench_latency_cycles" build/power/tests/figures_missing.txt
 
 # the project's own checks on the final netlists and sign-off's outputs
-own-checks: scan-shift reset-x flat-timing power ir-map bench-figures sfc_channel-check-floorplan \
+own-checks: scan-shift reset-x flat-timing power ir-map ir-budget bench-figures sfc_channel-check-floorplan \
   ramus_sfc-check-floorplan
 
 # scan chain table and stuck-at coverage of the capture model, on the final netlists unless told

@@ -671,4 +671,3 @@ concern a chip team.
   the slow corner).
 - The stuck-at coverage counts the chain test as detecting the shift path,
   and its patterns have not been simulated on the gate-level netlists.
-- The IR map is drawn over the extent of the supply terminals, not the die.

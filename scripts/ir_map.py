@@ -9,6 +9,8 @@ from pathlib import Path
 
 import numpy
 
+from check_handoff import Unreadable, outline_rects, read_outline
+
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 MAP_PIXELS = 900
 BAR_WIDTH = 24
@@ -85,6 +87,35 @@ def read_voltages(path):
     return numpy.array(points), instances
 
 
+def rail_of(path):
+    return Path(path).name.split(".")[0]
+
+
+def nominal(rail, supply):
+    return 0.0 if rail.upper().startswith(("VSS", "GND")) else supply
+
+
+def read_die(path):
+    try:
+        points = read_outline(Path(path))
+    except Unreadable as error:
+        raise MapError(str(error))
+    except OSError as error:
+        raise MapError(f"cannot read {path}: {error.strerror}")
+    except UnicodeDecodeError:
+        raise MapError(f"cannot read {path}: not a text file")
+    polygon = numpy.array(points, dtype=float) / 1000
+    rects = numpy.array(outline_rects(points), dtype=float) / 1000
+    return polygon, rects
+
+
+def inside(x, y, rects):
+    result = numpy.zeros(numpy.broadcast(x, y).shape, dtype=bool)
+    for left, bottom, right, top in rects:
+        result |= (x >= left) & (x <= right) & (y >= bottom) & (y <= top)
+    return result
+
+
 def colours(fraction):
     position = numpy.clip(fraction, 0.0, 1.0) * (len(STOPS) - 1)
     low = numpy.floor(position).astype(int).clip(0, len(STOPS) - 2)
@@ -113,14 +144,15 @@ def text_width(text, scale=SCALE):
     return len(text) * 6 * scale
 
 
-def drop_map(points, nominal, supply, limit_pct):
+def drop_map(points, die, nominal, supply, limit_pct):
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
     drop = numpy.abs(volts - nominal)
-    left, right, bottom, top = x.min(), x.max(), y.min(), y.max()
-    span = max(right - left, top - bottom, 1e-3)
-    pixels_per_um = MAP_PIXELS / span
-    width = int((right - left) * pixels_per_um) + 1
-    height = int((top - bottom) * pixels_per_um) + 1
+    polygon, rects = die
+    left, bottom = polygon.min(axis=0)
+    right, top = polygon.max(axis=0)
+    pixels_per_um = MAP_PIXELS / max(right - left, top - bottom)
+    width = max(round((right - left) * pixels_per_um), 1)
+    height = max(round((top - bottom) * pixels_per_um), 1)
 
     # worst drop in each pixel, north up
     columns = ((x - left) * pixels_per_um).astype(int).clip(0, width - 1)
@@ -143,6 +175,15 @@ def drop_map(points, nominal, supply, limit_pct):
     picture = colours(worst / limit_volts)
     picture[worst < 0] = EMPTY
 
+    # die by pixel centre, its outline on the pixels just inside
+    centre_x = left + (numpy.arange(width) + 0.5) / pixels_per_um
+    centre_y = bottom + (height - numpy.arange(height) - 0.5) / pixels_per_um
+    die_pixels = inside(centre_x[None, :], centre_y[:, None], rects)
+    padded = numpy.pad(die_pixels, 1, constant_values=False)
+    interior = padded[:-2, 1:-1] & padded[2:, 1:-1] & padded[1:-1, :-2] & padded[1:-1, 2:]
+    picture[~die_pixels] = BACKGROUND
+    picture[die_pixels & ~interior] = INK
+
     # white cross hair on the worst terminal
     index = int(numpy.argmax(drop))
     row, column = rows[index], columns[index]
@@ -156,8 +197,8 @@ def drop_map(points, nominal, supply, limit_pct):
     return picture, drop, index, (left, bottom, right, top)
 
 
-def render(path, rail, points, instances, nominal, supply, limit_pct, out):
-    picture, drop, index, box = drop_map(points, nominal, supply, limit_pct)
+def render(path, rail, points, instances, die, nominal, supply, limit_pct, out):
+    picture, drop, index, box = drop_map(points, die, nominal, supply, limit_pct)
     height, width = picture.shape[:2]
     line = 7 * SCALE + 6
     title = [
@@ -165,7 +206,7 @@ def render(path, rail, points, instances, nominal, supply, limit_pct, out):
         f"WORST {drop[index] * 1e3:.3f} mV ({100 * drop[index] / supply:.3f} %) AT "
         f"{points[index, 0]:.1f}, {points[index, 1]:.1f} um",
         f"LIMIT {limit_pct:.2f} % = {limit_pct / 100 * supply * 1e3:.2f} mV OF {supply:.2f} V,  "
-        f"{len(points)} TERMINALS,  {box[2] - box[0]:.0f} X {box[3] - box[1]:.0f} um",
+        f"{len(points)} TERMINALS,  DIE {box[2] - box[0]:.2f} X {box[3] - box[1]:.2f} um",
     ]
     labels = [f"{limit_pct * fraction:.2f} %" for fraction in (1.0, 0.75, 0.5, 0.25, 0.0)]
     label_width = max(text_width(label) for label in labels + ["OVER"])
@@ -192,7 +233,7 @@ def render(path, rail, points, instances, nominal, supply, limit_pct, out):
     image[swatch_top:swatch_top + 14, bar_left:bar_left + BAR_WIDTH] = OVER
     draw_text(image, "OVER", bar_left + BAR_WIDTH + 8, swatch_top)
     write_png(out, image)
-    return drop[index], instances[index]
+    return drop[index], instances[index], box
 
 
 def write_png(path, image):
@@ -212,6 +253,7 @@ def write_png(path, image):
 def main():
     parser = argparse.ArgumentParser(description="picture of the static drop of each rail")
     parser.add_argument("voltages", nargs="+", help="NET.voltage.csv files written by sign-off's ir check")
+    parser.add_argument("--def", dest="die_def", required=True, help="the level's DEF, whose DIEAREA is drawn")
     parser.add_argument("--limits", required=True, help="limits file with [limits] ir_drop_pct")
     parser.add_argument("--supply", type=float, default=1.2, help="supply of the typical corner, V")
     parser.add_argument("--out", required=True, help="folder for NAME_NET.png")
@@ -221,17 +263,25 @@ def main():
         limit_pct = limits.get("limits", {}).get("ir_drop_pct")
         if not isinstance(limit_pct, (int, float)):
             raise MapError(f"{args.limits}: no [limits] ir_drop_pct")
+        die = read_die(args.die_def)
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         for name in args.voltages:
             path = Path(name)
-            rail = path.name.split(".")[0]
+            rail = rail_of(path)
             points, instances = read_voltages(path)
-            nominal = 0.0 if rail.upper().startswith(("VSS", "GND")) else args.supply
+            outside = ~inside(points[:, 0], points[:, 1], die[1])
+            if outside.any():
+                number = int(numpy.argmax(outside))
+                raise MapError(f"{path}: {outside.sum()} of {len(points)} terminals outside the die of "
+                               f"{args.die_def}, the first {instances[number]} at {points[number, 0]:.3f}, "
+                               f"{points[number, 1]:.3f} um")
             picture = out / f"{Path(args.limits).name.split('.')[0]}_{rail}.png"
-            worst, instance = render(path, rail, points, instances, nominal, args.supply, limit_pct, picture)
+            worst, instance, box = render(path, rail, points, instances, die, nominal(rail, args.supply),
+                                          args.supply, limit_pct, picture)
             print(f"{rail}: worst drop {worst * 1e3:.3f} mV ({100 * worst / args.supply:.3f} %) at {instance}, "
-                  f"limit {limit_pct} %, {len(points)} terminals, {picture}")
+                  f"limit {limit_pct} %, {len(points)} terminals, die {box[2] - box[0]:.2f} x "
+                  f"{box[3] - box[1]:.2f} um, {picture}")
     except (MapError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL {error}")
         return 1

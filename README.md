@@ -207,8 +207,7 @@ Known weaknesses, found by the runs and reviews:
   a GDS streamed again carries a new time stamp, so sign-off's levels check
   wants the channel's sign-off run again before the top's;
 - the routed ECO names the clock ports it leaves alone (`clk`, `aclk`) in
-  `flow/lib/eco_repair.tcl` instead of reading them from the constraints;
-- the IR map is drawn over the extent of the supply terminals, not the die.
+  `flow/lib/eco_repair.tcl` instead of reading them from the constraints.
 
 ## Targets and results
 
@@ -308,7 +307,8 @@ file.
 | `make corner-spefs` | Parasitics of each final layout at the slow, typical and fast corners' RC, for flat timing and workload power. |
 | `make mbist-gate power-breakdown corners-table` | The memory BIST runs on the gate-level netlists, the workload power by level, class and clock gate, and the slack of every mode and corner of both levels and flat timing as one table; each has a `test-` target. |
 | `make test-eco-wire-check` | Shows the ECO stage's wire comparison failing on a moved cell, a rewritten net and a change without an ECO report. |
-| `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR map, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
+| `make ir-budget` | Adds the top's static drop at each partition's supply pins to the channel's own drop, rail by rail, and compares the sum at 1.25 times full-load power with the chip's limit of 2%. |
+| `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR maps over each die, the chip's IR budget, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
 | `python3 model/gen_cases.py` | Regenerates the vector files in `tests/cases/`. |
 
 | Folder | Contains |
