@@ -382,8 +382,14 @@ signoff: sfc_channel-gds views ramus_sfc-gds handoff
 	  signoff run -j $(THREADS) signoff/$$level.toml 2>&1 | tee build/signoff/$$level.txt || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) analyses || status=1; \
 	$(MAKE) signoff-figures || status=1; \
 	exit $$status
+
+# memory BIST on the final netlists, scan chains and stuck-at coverage, workload power by class and the
+# slack table of every mode and corner
+.PHONY: analyses
+analyses: mbist-gate scan-table atpg power-breakdown corners-table
 
 # the sign-off figures of both levels as tables in runs/
 signoff-figures:

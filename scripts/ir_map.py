@@ -202,7 +202,7 @@ def render(path, rail, points, instances, die, nominal, supply, limit_pct, out):
     height, width = picture.shape[:2]
     line = 7 * SCALE + 6
     title = [
-        f"{rail}  STATIC IR DROP  {path.parent.parent.name}",
+        f"{rail}  STATIC IR DROP  {path.parent.parent.name.upper()}",
         f"WORST {drop[index] * 1e3:.3f} mV ({100 * drop[index] / supply:.3f} %) AT "
         f"{points[index, 0]:.1f}, {points[index, 1]:.1f} um",
         f"LIMIT {limit_pct:.2f} % = {limit_pct / 100 * supply * 1e3:.2f} mV OF {supply:.2f} V,  "

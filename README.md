@@ -299,7 +299,7 @@ file.
 | Command | Does |
 |---|---|
 | `make check` | The test command, run by CI (`.ci/run`): sign-off's lock, design, bench, coverage and mutant checks at both levels, the channel through global placement with its gate checks and the floorplan check, and sign-off's early run on both levels. |
-| `make signoff` | Every level from RTL to GDS, the hand-off views, `signoff run` on both levels and the project's own checks. It takes hours. |
+| `make signoff` | Every level from RTL to GDS, the hand-off views, `signoff run` on both levels, the project's own checks and `make analyses` (memory BIST on the final netlists, scan table, stuck-at coverage, power by class, corners table). It takes hours. |
 | `make BLOCK=sfc_channel place` | Synthesis, scan swap, floorplan, power grid and placement of one level (`BLOCK=ramus_sfc` for the top). |
 | `make sfc_channel-gds` | The channel through clock tree, routing, fill and GDS (`ramus_sfc-gds` for the top). |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and each mode's SDC as read on the final layout, for both levels in `build/handoff/`, checked by `scripts/check_handoff.py` (`make test-check-handoff` shows the check failing on bad sets). |
