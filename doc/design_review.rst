@@ -622,7 +622,25 @@ the status chapter of the README lists it as open.
        1.01 ns of slew at the slow corner, which that report did not name
        and sign-off failed.
      - medium
-     - A fifth round (commit 311d9f9) mended them; the report still reads
-       the nominal extraction.
+     - A fifth round (commit 311d9f9) mended them. The report of each
+       round now reads the extraction at each corner's RC where the level's
+       ECO does (commit 2d0289e). In the release run it named 14, 7, 5, 5
+       and 0 pins after the five rounds, where the nominal extraction had
+       named 2, 2, 0, 0 and 0, and sign-off read none over its limits. The
+       report names such pins but does not stop the stage, and sign-off
+       remains the check after the last round.
      - fortieth run's layout with the new ECO
-       (``runs/closure_eleventh_steps.rst``); open
+       (``runs/closure_eleventh_steps.rst``) and the release run; closed
+   * - L37
+     - The review of the plan put full-load power near 215 mW, 144 mW of it
+       in the banks, which leaves about 71 mW for the standard cells. The
+       release run reads 387.34 mW at full load: 146.61 mW in the banks and
+       240.72 mW in the standard cells, of which 97.56 mW is the clock
+       network and 112.87 mW the registers. The held words, addresses and
+       phases that each lane keeps from a read to its update (the fix of
+       R1) take 134.69 mW.
+     - low
+     - None. Full-load power is a reference figure, not a limit, and the
+       read and idle workloads stay within their limits (14.1% and 2.6%).
+     - ``make power-breakdown`` in the release run
+       (``runs/power_breakdown.rst``); accepted

@@ -574,12 +574,45 @@ grid up to the taps, and the project has no figure for that share.
    * - Drop in the top, ``VSS``
      - 1.008% (12.10 mV), limit 1.1%
      - the README's targets table, fortieth closure run with the ECO in five rounds
-   * - Drop inside a channel
-     - 0.065%, limit 0.5%
-     - the README's targets table, channel sign-off
+   * - Drop inside a channel, ``VDD`` and ``VSS``
+     - 0.065% (0.78 mV) and 0.061% (0.73 mV), limit 0.5%
+     - channel sign-off, as rebuilt by the release run
    * - Full-load power
      - 389.96 mW by sign-off's count
      - the README's targets table, fortieth closure run with the ECO in five rounds
+
+The drop from a tap to the worst cell inside a channel is the top's drop at
+that channel's supply pins plus the channel's own drop. ``make ir-budget``
+adds the two from the sign-off runs' voltage files, rail by rail, and scales
+the sum by 1.25, since a static drop is proportional to the current at a
+fixed supply. The release run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, at the channel's pins
+     - Channel, own
+     - Sum at full load
+     - At 1.25 times full load
+     - Limit
+   * - ``VDD``
+     - 1.055% (``u_channel1``)
+     - 0.065%
+     - 1.119%
+     - 1.399%
+     - 2%
+   * - ``VSS``
+     - 1.008% (``u_channel2``)
+     - 0.061%
+     - 1.069%
+     - 1.337%
+     - 2%
+
+The channel's worst cell and the channel whose pins see the top's worst drop
+are taken together, so the sums are upper bounds. ``make ir-map`` draws each
+rail's drop over each level's die from the final DEF
+(``runs/ir_ramus_sfc_VDD.png`` and the other three maps in ``runs/``).
 
 The top's figures are from a 50.5 um VDD bus and a 29.5 um VSS bus,
 straps 28 um wide over the partitions and jumpers as wide, and sit at
@@ -662,11 +695,11 @@ concern a chip team.
   corner is met by delay cells that the routed ECO puts at the registers.
 - Flat timing of the whole block reads each mode's port budgets from the
   hand-off SDC, as the top's sign-off counts them: on the signed-off layout
-  (release run of commit 2151d23) it meets setup and hold in every mode at
+  (release run of commit 402261d) it meets setup and hold in every mode at
   the slow, typical and fast corners (hold +0.014 ns at worst, +0.029 ns on
   the paths across a partition's boundary).
-- The top's hold rests on delay cells: about 1,450 after the tree and 222
-  put by the routed ECO's four rounds at the inputs and register paths whose capture
+- The top's hold rests on delay cells: 941 after the tree and 209 put by
+  the routed ECO's five rounds at the inputs and register paths whose capture
   registers the tree clocks late (its registers spread over about 0.6 ns at
   the slow corner).
 - The stuck-at coverage counts the chain test as detecting the shift path,

@@ -239,10 +239,11 @@ fault are kept.
 Results
 -------
 
-The run was made with ``make scan-table atpg`` on the final layouts of this
-pass (the signed-off channel, and the fortieth closure run's top with the
-routed ECO in five rounds and its four lockup latches), one level after the
-other on one core each.
+The figures are from ``make scan-table atpg`` on the final layouts (the
+signed-off channel, and the fortieth closure run's top with the routed ECO
+in five rounds and its four lockup latches), one level after the other on
+one core each. The release run of commit 402261d gave the same figures
+within ``make analyses``.
 
 .. list-table::
    :header-rows: 1

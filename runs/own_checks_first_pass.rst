@@ -138,7 +138,8 @@ IR maps
 
 ``scripts/ir_map.py`` drew sign-off's full-load node voltages
 (``runs/ir_ramus_sfc_VDD.png``, ``runs/ir_ramus_sfc_VSS.png`` and
-``runs/ir_sfc_channel_VDD.png``). In the channel only the row directly
+``runs/ir_sfc_channel_VDD.png``, since redrawn from the release run's
+layouts). In the channel only the row directly
 under the upper banks is over the limit, at up to 1.10% on ``VDD``, while
 the rest of the logic band stays under 0.1% and ``VSS`` peaks at 0.055%.
 That row's ``VDD`` rail is fed through far fewer straps than the others,

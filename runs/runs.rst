@@ -574,9 +574,18 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 0 (sign-off)
      - 286,249 um2 (sign-off); fences at 59.4% at placement
-   * - release 1.0, make signoff from a clean clone of commit 2151d23
+   * - release candidate, make signoff from a clean clone of commit 2151d23
      - both
      - both levels SIGNOFF PASS with the record compared, layouts rebuilt byte for byte, own checks pass; the recipe's status 2 from a log file (fixed in commit cea7640)
+     - +0.360 (top, sign-off)
+     - 0
+     - +0.051 (top, fast)
+     - 0
+     - 0
+     - 286,249 um2 (top)
+   * - release 1.0, make signoff from a clean clone of commit 402261d
+     - both
+     - both levels SIGNOFF PASS with the record compared, layouts rebuilt byte for byte, own checks and analyses pass, status 0
      - +0.360 (top, sign-off)
      - 0
      - +0.051 (top, fast)
@@ -608,4 +617,7 @@ Records
    release_candidate_first
    closure_tenth_steps
    closure_eleventh_steps
+   release_candidate_second
    release_1_0
+   power_breakdown
+   corners

@@ -13,120 +13,109 @@ each holding four 512x32 banks.
 
 ## Status
 
-Both levels are signed off on layouts that the flow at this commit builds.
+Both levels are signed off, and the flow at this commit rebuilds both
+layouts from an empty build.
+
 The channel: `signoff run signoff/sfc_channel.toml --record` printed
 SIGNOFF PASS on the layout built by the flow of commit f84cd49 from the
 frozen RTL of commit 3aba4e6, recorded in `runs/signoff.csv` at commit
-16797e2; `make signoff` from clean clones of commits 5bc0dc4 and 3dc0fed
-rebuilt it byte for byte.
+16797e2. `make signoff` from clean clones of commits 5bc0dc4, 3dc0fed,
+2151d23 and 402261d rebuilt it byte for byte.
 
 The top: `signoff run signoff/ramus_sfc.toml --record` printed **SIGNOFF
 PASS** (30 checks) on the fortieth closure run's layout with the routed
-ECO in five rounds, recorded in `runs/signoff.csv` at commit 2151d23. Its
-stages up to detailed routing were built by the flow of commit b5e89cb (8
-threads), which the flow at commit 311d9f9 leaves as it was; the ECO's
-first four rounds ran on that routed database with the flow of commit
-e1e90db, and the fifth with the `Makefile`'s round commands of commit
-311d9f9 on the fourth round's database (`runs/closure_eleventh_steps.rst`).
-Setup +0.360 ns at the slow corner; hold +0.057, +0.055 and +0.051 ns at
-the slow, typical and fast corners, in func, shift and mbist; DRC 0, LVS
-clean, antenna 0, no slew or capacitance miss; clock slew 48.1 ps; port
-skew 0.425 ns (`clk`) and 0.036 ns (`aclk`); IR drop VDD 1.055% and VSS
-1.008%; power 389.96 mW; 286,249 um2 of cells and 2.08 m of wire. Its
-placement holds the top's cells at 59.4% of the fences (the floorplan
-check's target 58%, -1/+4), as the specification's starting utilization
-asks. The picture above is that layout; its worst paths are in
-`runs/ramus_sfc_worst_paths.txt`, the channel's in
-`runs/sfc_channel_worst_paths.txt`.
+ECO in five rounds, recorded in `runs/signoff.csv` at commit 2151d23
+(`runs/closure_eleventh_steps.rst`). Setup +0.360 ns at the slow corner;
+hold +0.057, +0.055 and +0.051 ns at the slow, typical and fast corners,
+in func, shift and mbist; DRC 0, LVS clean, antenna 0, no slew or
+capacitance miss; clock slew 48.1 ps; port skew 0.425 ns (`clk`) and
+0.036 ns (`aclk`); IR drop VDD 1.055% and VSS 1.008%; power 389.96 mW;
+286,249 um2 of cells and 2.08 m of wire. Its placement holds the top's
+cells at 59.4% of the fences (the floorplan check's target 58%, -1/+4), as
+the specification's starting utilization asks. The picture above is that
+layout; its worst paths are in `runs/ramus_sfc_worst_paths.txt`, the
+channel's in `runs/sfc_channel_worst_paths.txt`.
 
-**Release 1.0.** A `make signoff` from a clean clone of commit 2151d23,
-with `build/` empty and the `Makefile`'s 8 threads, ran from 15:31 to 17:47
-UTC (135 minutes; `runs/release_1_0.rst`). It rebuilt both layouts, the
-top's DEF and netlist byte for byte the same as the recorded layout's;
+**Release 1.0 is commit 402261d.** A `make signoff` from a clean clone of
+that commit, with `build/` empty and the `Makefile`'s 8 threads, ran from
+18:56:58 to 21:19:23 UTC (142 minutes) and ended with status 0
+(`runs/release_1_0.rst`). It rebuilt the channel and the top, whose final
+DEF and netlist are the same byte for byte as the recorded layout's.
 `signoff run` printed SIGNOFF PASS on both levels with the record compared
-(channel 30 checks, top 31), and every own check passed. The recipe then
-ended with status 2: `tee` could not open `build/signoff/sfc_channel.txt`
-on the empty build, before `signoff` had made the folder. Commit cea7640
-makes the folder first; it changes that recipe line only, and has not
-been through a release run of its own. Release 1.0 is this commit: its
-flow, constraints, RTL, scripts and sign-off configuration are those of
-commit 2151d23 but for that line.
+(channel 30 checks, top 31), every own check passed, and so did the
+analyses that the recipe now runs. The figures below come from that run or
+were reproduced by it, except where a row names another run. The commits
+after 402261d change documents and run records only.
 
-What this pass found and changed (`runs/closure_eleventh_steps.rst`):
+Changes since the release run of commit 2151d23
+(`runs/release_candidate_second.rst`):
 
-- the flow's stages read the SDC before their fresh global route, and the
-  port budgets' reference register, which the SDC picks nearest the
-  registers' mean arrival when it is read, came about 0.2 ns after the
-  mean on the route at the fast corner: the fortieth run's last global
-  route read 1 hold endpoint within 0.05 ns, and 202 (worst -0.186 ns)
-  with the SDC read again; the routed ECO, which reads it on the
-  extraction as sign-off does, met 200. Reading it again on each route
-  (`sdc_on_route`, commit 65ec414) made the per-corner hold repairs put
-  delay cells on the event inputs, which the fast corner's session sized
-  against its own setup: the forty-fourth run's event inputs missed setup
-  by up to 0.931 ns after three ECO rounds, and the forty-second and
-  forty-fifth runs failed legalizing. The top leaves it off (commit
-  e1e90db);
-- a band shaped to where its cells went on the fortieth run (twelve rows
-  between x = 600 and 3,300 um, six or three at its ends, a 300 um port
-  strip; commits 65ec414, fac5227) changed the tree: the fast corner's
-  hold repair put about 1,000 cells on the tracker's scan links, the first
-  global route read 2.58 m of wire (2.22 m), and the routed ECO's first
-  round rerouted 6.5% of the other nets. The fortieth run's fences stand
-  (commit 206abe7);
-- the routed ECO puts one `sg13g2_dlygate4sd3_1` where it does the work of
-  two or three `sg13g2_dlygate4sd1_1` and the slow corner's setup allows
-  it (`eco_hold_long_cell`, commit e1e90db): on the fortieth run's routed
-  layout the first round put 395 cells and rerouted 339 other nets (2.6%,
-  wire check PASS; 482 cells and 3.05%, FAIL, before), and the rounds
-  after it changed 20, 10 and 9 cells;
-- the fourth round's routing left 5 pins at 1.01 ns of slew at the slow
-  corner, which sign-off failed and the stage's last report, on the
-  nominal extraction, did not name; a fifth round (commit 311d9f9) put a
-  repeater on the 2,469 um wire behind them.
+- the routed ECO's report after each round (`FLW-0140`) reads the
+  extraction at each corner's RC where the level's ECO times so, as the
+  top's does (commit 2d0289e). On the release run's rounds it named 14, 7,
+  5, 5 and 0 pins within the ECO's margins, where the nominal extraction
+  had named 2, 2, 0, 0 and 0; the fourth round's 5 are the slow corner's
+  slew misses that the fifth round mends;
+- the ECO's hold-cell count for the short and the long delay cell is one
+  procedure (commit 2d0289e); the layout is unchanged;
+- `make signoff` runs `make analyses` after the own checks: memory BIST on
+  the final netlists, the scan table, stuck-at coverage, power by class
+  and the corners table (commit 402261d);
+- the IR maps are drawn over each level's die from its final DEF, and
+  `make ir-budget` adds the top's drop at the partitions' supply pins to
+  the channel's own drop and checks the sum at 1.25 times full-load power
+  against the specification's 2% (commit 4990f61).
 
-The previous passes' changes are in `runs/closure_tenth_steps.rst` and
-`runs/closure_ninth_steps.rst`.
+The closure passes' changes are in `runs/closure_eleventh_steps.rst` and
+the records before it.
 
-The project's own checks in the release run, on the final netlists (the
-signed-off channel and the top above): hand-off set PASS; flat timing PASS
-in func, shift and mbist at the slow, typical and fast corners (setup
-+0.062 ns inside a channel, hold +0.057, +0.055 and +0.014 ns, paths
-across a partition's boundary setup +0.368 ns and hold +0.029 ns at
-worst); scan shift at 25 MHz through the 4 channel chains (943 to 944
-flops) and the 16 top chains (1,088 to 1,090) PASS; four-state reset PASS
-(7 and 11 cases); workload power PASS (387.34 mW full load, 240.72 mW of
-it in standard cells; read 14.1% of full load, idle standard cells 2.6%);
-IR maps VDD 1.055% and VSS 1.008% at the top, 0.065% in a channel; bench
-figures 8.00 cycles a sample and 17 cycles of latency; both floorplan
-checks PASS (top utilization 59.4%, 224,617 of 377,867 um2). On the same
-top netlist in the worktree that recorded it: `make mbist-gate` PASS
-(10,273 cycles by pin, 10,265 by register, each of the 16 lanes failed
-alone), `make scan-table` PASS and `make atpg` 97.36% (channel) and
-98.25% (top). `make power-breakdown` and `make corners-table` were not
-run on this layout; their figures below are the twenty-seventh run's.
+The project's own checks in the release run, on the final netlists:
+
+- hand-off sets PASS;
+- flat timing PASS in func, shift and mbist at the slow, typical and fast
+  corners: setup +0.062 ns inside a channel, hold +0.057, +0.055 and
+  +0.014 ns, paths across a partition's boundary setup +0.368 ns and hold
+  +0.029 ns at worst;
+- scan shift at 25 MHz through the 4 channel chains (943 to 944 flops) and
+  the 16 top chains (1,088 to 1,090) PASS;
+- four-state reset PASS (7 and 11 cases);
+- workload power PASS: 387.34 mW full load, 240.72 mW of it in standard
+  cells, read 14.1% of full load, idle standard cells 2.6%;
+- IR maps VDD 1.055% and VSS 1.008% at the top, 0.065% and 0.061% in a
+  channel; IR budget PASS, 1.399% (VDD) and 1.337% (VSS) at 1.25 times
+  full-load power against 2%;
+- bench figures 8.00 cycles a sample and 17 cycles of latency;
+- both floorplan checks PASS (top utilization 59.4%, 224,617 of
+  377,867 um2);
+- analyses: memory BIST on the gate-level netlists PASS (10,273 cycles by
+  pin, 10,265 by register, each of the 16 lanes failed alone), scan table
+  PASS, stuck-at coverage 97.36% (channel) and 98.25% (top), power
+  breakdown PASS and corners table PASS.
 
 Closed:
 
-- the channel: SIGNOFF PASS, 29 checks, setup +0.062 ns (slow) and hold
-  +0.003 ns (fast) in func, shift and mbist, drop 0.065%, DRC 0, LVS clean,
-  antenna 0, 27 of 30 mutants, 91.16 mW at full load;
-- the top: SIGNOFF PASS, 30 checks, on the layout above, with its placement
-  at the specification's starting utilization, rebuilt from a clean clone;
-  `signoff/pending` is empty;
+- the channel: SIGNOFF PASS (30 checks in the release run), setup
+  +0.062 ns (slow) and hold +0.003 ns (fast) in func, shift and mbist, drop
+  0.065%, DRC 0, LVS clean, antenna 0, 27 of 30 mutants, 91.16 mW at full
+  load;
+- the top: SIGNOFF PASS (30 checks recorded, 31 with the record compared)
+  on the layout above, with its placement at the specification's starting
+  utilization, rebuilt from a clean clone; `signoff/pending` is empty;
 - flat timing of both final netlists (`make flat-timing`, extraction at
   each corner's RC): setup and hold met in func, shift and mbist at the
   slow, typical and fast corners;
+- the static drop from the taps to a channel's worst cell, 1.399% (VDD)
+  and 1.337% (VSS) at 1.25 times full-load power, within the
+  specification's 2% (`make ir-budget`, `doc/integration.rst`);
 - every flip-flop of both levels is on a scan chain; off the chains are only
   the clock gates' latches, the banks and the four lockup latches
-  (`make scan-table`, `doc/test.rst`).
+  (`make scan-table`, `doc/test.rst`);
+- the release run of commit 402261d, with status 0.
 
 Open:
 
-- the routed ECO's last report reads the nominal extraction, and the
-  event inputs' hold rests on the ECO (design review L35, L36);
-- `make power-breakdown` and `make corners-table` on the final layout, and
-  a release run of the commit with the `make signoff` fix.
+- the event inputs' hold at the top rests on the routed ECO (design review
+  L35).
 
 Known weaknesses, found by the runs and reviews:
 
@@ -153,10 +142,11 @@ Known weaknesses, found by the runs and reviews:
   balance between the top gate's branch and the free branch in the
   tracker: with other fences (forty-third run) it put about 1,000 cells on
   scan links there, where the fortieth run's put 11;
-- the routed ECO's last report (`FLW-0140`) reads the nominal extraction,
-  not the slow corner's; a fifth round mends what the fourth round's
-  routing leaves, but no check after the fifth round reads the slow
-  corner's slew before sign-off does;
+- the routed ECO's report after each round (`FLW-0140`) names the pins
+  within its margins at each corner's RC but does not stop the stage; the
+  fifth round exists because the fourth round's routing left 5 pins at
+  1.01 ns of slew at the slow corner, and after the last round sign-off is
+  the check;
 - the ECO changes the clock network only at a clock gate that a level
   names with its chain (`eco_gate_chains`); the chain's delay cell was
   picked by trials on the twenty-seventh run's layout;
@@ -214,9 +204,9 @@ Known weaknesses, found by the runs and reviews:
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
 f84cd49, RTL 3aba4e6); top figures from the sign-off run on the fortieth
 closure run's layout with the routed ECO in five rounds, recorded in
-`runs/signoff.csv` at commit 2151d23 and reproduced by the release run of
-that commit, whose own checks give the flat timing, power and utilization
-figures.
+`runs/signoff.csv` at commit 2151d23. The release run of commit 402261d
+reproduced both and gives the flat timing, power, IR budget and
+utilization figures.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
@@ -226,7 +216,8 @@ figures.
 | Size | 16,000 and 10,000 cells | 17,780 cells at synthesis | 5,189 of the top's own at synthesis | `signoff run` (size) |
 | Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 59.4% of the fences after placement | `make *-check-floorplan` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-check-floorplan` |
-| Static IR drop at full load | 0.5% channel, 1.1% top | 0.065% | VDD 1.055%, VSS 1.008% | `signoff run` (ir) |
+| Static IR drop at full load | 0.5% channel, 1.1% top | VDD 0.065%, VSS 0.061% | VDD 1.055%, VSS 1.008% | `signoff run` (ir) |
+| Static IR drop, taps to a channel's worst cell, at 1.25 times full load | 2% per rail | | VDD 1.399%, VSS 1.337% | `make ir-budget` |
 | Full-load power | reference | 91.16 mW a channel | 387.34 mW (own script; sign-off 389.96 mW) | `signoff run`, `make power` |
 | Read-workload power with SRAMs | at most 35% of full load | | 14.1% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
@@ -241,40 +232,44 @@ figures.
 | Outline | L in a 4,569.12 x 2,284.56 um box, 8.70 mm2, notch 1,523.04 x 1,142.28 um | `make ramus_sfc-check-floorplan` |
 | Cells and memories | 17,780 cells a channel and 5,189 of the top's own at synthesis; 16 two-port SRAMs of 512x32 | `signoff run` (size) |
 | Sample rate, latency | one sample every 8 cycles a channel; 17 cycles from strobe to corrected sample | bench `full_load`, `make bench-figures` |
-| Power at the typical corner | 387.34 mW full load (146.61 mW in the SRAMs), 54.75 mW read, 6.26 mW idle | `make power`, release run of commit 2151d23 |
-| Static IR drop at full load | channel 0.065%; top VDD 1.055%, VSS 1.008% | sign-off runs of both levels |
-| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, release run of commit 2151d23 |
-| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, this layout's netlist |
-| Stuck-at coverage of the scan capture model | 97.36% channel, 98.25% top | `make atpg`, this layout's netlist |
+| Power at the typical corner | 387.34 mW full load (146.61 mW in the SRAMs), 54.75 mW read, 6.26 mW idle | `make power`, release run |
+| Static IR drop at full load | channel 0.065%; top VDD 1.055%, VSS 1.008%; taps to a channel's worst cell 1.119% and 1.069% | sign-off runs of both levels, `make ir-budget` |
+| Scan | 4 chains of 943 to 944 a channel; 16 chains of 1,088 to 1,090 at the top, shifted at 25 MHz | `make scan-shift`, release run |
+| Memory BIST | 10,273 cycles started by pin, 10,265 by register; a faulty bank flags its own lane | `make mbist-gate`, release run |
+| Stuck-at coverage of the scan capture model | 97.36% channel, 98.25% top | `make atpg`, release run |
 
 Workload power by class, in mW, at the typical corner with the typical
-extraction (`make power-breakdown` on the signed-off channel and the
-twenty-seventh run's top, previous pass; not run on this layout):
+extraction (`make power-breakdown` in the release run; the full tables are
+in `runs/power_breakdown.rst`):
 
 | Workload | Clock network | Sequential | Combinational | SRAMs | Leakage | Total |
 |---|---|---|---|---|---|---|
-| full load | 98.92 | 112.88 | 30.94 | 146.61 | 0.04 | 389.38 |
-| read | 32.69 | 17.49 | 6.46 | 0.06 | 0.04 | 56.74 |
-| idle | 5.18 | 1.85 | 0.00 | 0.00 | 0.04 | 7.06 |
+| full load | 97.56 | 112.87 | 30.26 | 146.61 | 0.04 | 387.34 |
+| read | 31.33 | 17.47 | 5.84 | 0.06 | 0.04 | 54.75 |
+| idle | 4.37 | 1.85 | 0.00 | 0.00 | 0.04 | 6.26 |
 
 Taking one kind of clock gate out adds, at full load, read and idle: the
-channel gates 0, 0 and 13.58 mW; the top logic's gate 0, 0 and 15.22 mW; the
-lane gates 0, 100.95 and 0 mW; the register-bank gates 22.83, 23.12 and 0 mW;
-every clock gate 22.83, 139.27 and 190.20 mW. The update gates save nothing
-and the bank port enables 0.01 mW at most. Of the 242.75 mW in standard
-cells at full load, 98.9 mW is the clock network and 112.9 mW the registers
-themselves, for 3,775 flip-flops a channel and 2,323 at the top; the top's
-own logic takes 27.64 mW.
+channel gates 0, 0 and 13.56 mW; the top logic's gate 0, 0 and 14.74 mW; the
+lane gates 0, 100.95 and 0 mW; the register-bank gates 22.48, 22.76 and 0 mW;
+every clock gate 22.48, 138.91 and 189.30 mW. The update gates save nothing
+and the bank port enables 0.01 mW at most.
+
+The review of the plan put full load near 215 mW, 144 mW of it in the
+banks (design review L37). The banks take 146.61 mW, close to that
+estimate. The standard cells take 240.72 mW, where the estimate left about
+71 mW. Of those, 97.56 mW is the clock network and 112.87 mW the registers
+themselves, for 3,775 flip-flops a channel and 2,323 at the top. The lanes
+take 204.26 mW of the standard cells' power, and 134.69 mW of that goes to
+the held words, addresses and phases that each lane keeps from a read to
+its update (the fix of review item R1). The top's own logic takes 25.58 mW.
 
 ### Corners
 
-Worst setup and hold slack of each mode at each corner: the channel's
-sign-off run recorded at commit 16797e2, the top's sign-off run recorded at
-commit 2151d23 (the fortieth closure run's layout with the routed ECO in
-five rounds), and flat timing of both final netlists (`make flat-timing`,
-extraction at each corner's RC, one corner a session, port budgets from the
-hand-off SDCs), release run of commit 2151d23; written from their reports
-by hand, since `make corners-table` was not run on this layout. In ns.
+Worst setup and hold slack of each mode at each corner, in ns, from the
+release run's `make corners-table` (`runs/corners.rst`): both levels as
+sign-off timed them, and flat timing of both final netlists
+(`make flat-timing`, extraction at each corner's RC, one corner a session,
+port budgets from the hand-off SDCs).
 
 | Level | Mode | Setup slow | Setup typical | Setup fast | Hold slow | Hold typical | Hold fast |
 |---|---|---|---|---|---|---|---|
