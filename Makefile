@@ -626,7 +626,42 @@ test-bench-figures:
 
 # the project's own checks on the final netlists and sign-off's outputs
 own-checks: scan-shift reset-x flat-timing power ir-map ir-budget bench-figures sfc_channel-check-floorplan \
-  ramus_sfc-check-floorplan
+  ramus_sfc-check-floorplan antenna-strict
+
+# The kit's antenna rules with a diode counted only in the part of a net built up to each layer.
+# Sign-off's antenna check, like the kit's deck, clears a gate whose net has a diode anywhere, so a
+# partition's input gate behind the top's long wires passes there. Both levels' final GDS. The rule
+# is 200; the sign-off command's notes on this reading let a ratio up to 220 stand.
+ANTENNA_LIMIT := 220
+ANTENNA := python3 scripts/antenna_strict.py --limit $(ANTENNA_LIMIT)
+ANTENNA_TESTS := build/antenna/tests
+.PHONY: antenna-strict test-antenna-strict
+
+antenna-strict:
+	@mkdir -p build/antenna
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(ANTENNA) --gds build/$$level/6_final.gds --topcell $$level --report build/antenna/$$level.lyrdb \
+	    --threads 4 | tee build/antenna/$$level.rpt || status=1; \
+	done; \
+	exit $$status
+
+# the check must fail a gate over the limit, an item without a ratio and a deck whose text it cannot
+# edit, and pass an empty report
+test-antenna-strict:
+	@mkdir -p $(ANTENNA_TESTS)
+	$(ANTENNA) --report tests/cases/antenna_strict_clean.lyrdb
+	@if $(ANTENNA) --report tests/cases/antenna_strict_over.lyrdb | tee $(ANTENNA_TESTS)/over.txt; then \
+	  echo "antenna_strict passed a gate over the limit"; exit 1; fi
+	grep -q "^FAIL gate shape at 10.57, 20.21 um: ratio 250.2" $(ANTENNA_TESTS)/over.txt
+	test $$(grep -c "^FAIL gate shape" $(ANTENNA_TESTS)/over.txt) -eq 1
+	@if $(ANTENNA) --report tests/cases/antenna_strict_no_ratio.lyrdb | tee $(ANTENNA_TESTS)/no_ratio.txt; then \
+	  echo "antenna_strict passed an item without a ratio"; exit 1; fi
+	grep -q "^FAIL .*item 1 (Ant.b_Metal2) has no gate shape or no cumulative ratio" $(ANTENNA_TESTS)/no_ratio.txt
+	@if PDK_ROOT=tests/cases/antenna_deck $(ANTENNA) --gds tests/cases/ir_die.def --topcell tiny \
+	    --report $(ANTENNA_TESTS)/deck.lyrdb | tee $(ANTENNA_TESTS)/deck.txt; then \
+	  echo "antenna_strict ran a deck it could not edit"; exit 1; fi
+	grep -q "^FAIL .*antenna.drc: '{ var =>' found 0 times" $(ANTENNA_TESTS)/deck.txt
 
 # scan chain table and stuck-at coverage of the capture model, on the final netlists unless told
 # otherwise

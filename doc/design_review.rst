@@ -644,3 +644,20 @@ the status chapter of the README lists it as open.
        read and idle workloads stay within their limits (14.1% and 2.6%).
      - ``make power-breakdown`` in the release run
        (``runs/power_breakdown.rst``); accepted
+   * - L38
+     - The channel's abstract LEF carries no antenna values, so the top's
+       router and its antenna check see no gate behind a channel's input
+       pin and no diffusion behind an output pin. Sign-off's antenna check,
+       like the kit's deck, clears a gate whose net holds a diode anywhere,
+       also one that only a higher metal joins. With each diode counted only
+       in the part of the net built up to each layer, the release run's top
+       GDS has 90 gate shapes over the ratio of 200 and 68 over 220, up to
+       607.4, at the channels' input buffers and port hold cells and at the
+       top's cells that the channels' outputs drive.
+     - high
+     - None yet. A diode beside each channel input and beside each gate that
+       a channel drives, placed before the top's global route, or antenna
+       values in the channel's abstract so that the top's repair sees them.
+       ``make antenna-strict`` stands in for sign-off here and fails.
+     - ``make antenna-strict`` on the release run's GDS
+       (``runs/antenna_strict.rst``); open

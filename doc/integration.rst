@@ -685,6 +685,14 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
+- The top's GDS breaks the kit's antenna ratio of 200 at 90 gate shapes (68
+  over 220), up to 607.4, when each diode is counted only in the part of a
+  net built up to each layer (``make antenna-strict``). The gates are the
+  first cells behind the channels' input pins and the top's cells that the
+  channels' outputs drive. The kit's own antenna deck and sign-off's antenna
+  check pass them, since they clear a gate whose net holds a diode anywhere.
+  The channel's LEF carries no antenna values, so a chip flow that places
+  the channel from it will not see these gates either.
 - The top's signed-off layout rests on its routed ECO: five rounds, the
   first with 395 cells and 2.6% of the other nets rerouted (the check's
   limit is 3%), and the fourth round's routing left pins over the slew

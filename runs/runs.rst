@@ -621,3 +621,4 @@ Records
    release_1_0
    power_breakdown
    corners
+   antenna_strict

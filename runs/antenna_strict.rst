@@ -1,0 +1,70 @@
+Antenna ratios at the partitions' edges
+=======================================
+
+The kit's antenna deck was run on the release run's GDS of both levels
+with three edits, which ``scripts/antenna_strict.py`` now makes at run
+time. A gate's ratio on each layer counts a diode only when the part of the
+net built up to that layer holds it, and the net-wide diode flag is set to
+none. The unedited deck clears a gate whose net holds a diode anywhere, also
+one that only a higher metal joins, and sign-off's antenna check reads the
+layout the same way. KLayout ran with 4 threads, 8.5 minutes on the top
+and 4 minutes on the channel.
+
+.. code-block:: text
+
+   ramus_sfc:    90 gate shapes reported, 90 over 200, 68 over 220
+   sfc_channel:   2 gate shapes reported, 2 over 200,  0 over 220
+
+A scratch script placed each reported gate in the top's and the channel's
+final DEF. The worst cells are the first cells behind the channels' input
+pins and the top's cells that the channels' outputs drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Where
+     - Cell
+   * - 607.4
+     - ``u_channel2``
+     - ``hold13133`` (``sg13g2_dlygate4sd3_1``)
+   * - 520.1
+     - ``u_channel1``
+     - ``scan_in_buffer_0`` (``sg13g2_buf_2``)
+   * - 493.1
+     - ``u_channel1``
+     - ``hold13046`` (``sg13g2_dlygate4sd3_1``)
+   * - 487.0
+     - ``u_channel2``
+     - ``hold13033`` (``sg13g2_dlygate4sd3_1``)
+   * - 384.9
+     - top, spine
+     - ``g_channel[2].u_distribution.tbl_rdata[25]`` register
+   * - 382.4
+     - top, spine
+     - ``place7702`` (``sg13g2_buf_2``)
+   * - 355.7
+     - top, spine
+     - ``corr_sample[43]`` register
+   * - 296.9
+     - ``u_channel0``, ``u_channel1``
+     - ``input89`` (``sg13g2_buf_2``)
+
+Of the 45 or so gates, all but two lie inside a channel near its port
+corridor or in the spine in front of one. The two others are multiplexers
+of the top's own logic in NC, at 202. In the channel alone the same input cells read under 200, since the
+top's wires are not there. The one channel gate over 200 reads 202.8.
+
+The cause is the channel's abstract LEF, which has no antenna values. The
+top's router and its ``check_antennas`` see no gate area behind a channel's
+input pin and no diffusion behind an output pin, so the top's long wires
+on Metal2 and up to the pins get no diode. The fix, not yet made, is a
+diode beside each channel input and each gate that a channel drives before
+the top's global route, or antenna values written into the channel's
+abstract so that the top's antenna repair sees the gates. Either changes
+the top's layout, which then needs its sign-off and a release run again.
+
+``make antenna-strict`` now runs in ``make own-checks`` and fails on the
+top. ``signoff/pending`` lists it under ``antenna_strict``. The check's
+limit is 220, the ratio that the sign-off command's notes on this reading
+let stand, against the rule's 200.

@@ -13,8 +13,14 @@ each holding four 512x32 banks.
 
 ## Status
 
-Both levels are signed off, and the flow at this commit rebuilds both
-layouts from an empty build.
+Both levels are signed off by `signoff run`, and the flow at this commit
+rebuilds both layouts from an empty build. One fault found after the
+release run is open: read with each diode counted only in the part of a net
+built up to each layer, the top's GDS breaks the kit's antenna ratio at the
+channels' pins (68 gate shapes over 220, up to 607.4), which sign-off's
+antenna check does not see. `make antenna-strict` stands in for it and
+fails, so `make signoff` at this commit ends with status 1
+(`runs/antenna_strict.rst`, `signoff/pending`).
 
 The channel: `signoff run signoff/sfc_channel.toml --record` printed
 SIGNOFF PASS on the layout built by the flow of commit f84cd49 from the
@@ -92,6 +98,10 @@ The project's own checks in the release run, on the final netlists:
   PASS, stuck-at coverage 97.36% (channel) and 98.25% (top), power
   breakdown PASS and corners table PASS.
 
+`make antenna-strict` came after the release run and is not part of its
+recipe. Run on the release run's GDS it passes the channel (one gate at
+202.8) and fails the top.
+
 Closed:
 
 - the channel: SIGNOFF PASS (30 checks in the release run), setup
@@ -114,6 +124,12 @@ Closed:
 
 Open:
 
+- antenna ratios at the channels' edges: with each diode counted per
+  layer, 90 gate shapes of the top's GDS are over the rule's 200 and 68
+  over 220, at the first cells behind the channels' input pins and the
+  top's cells that the channels' outputs drive; the channel's abstract has
+  no antenna values, so the top's router gave these nets no diode (design
+  review L38, `make antenna-strict`);
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
@@ -217,11 +233,13 @@ utilization figures.
 | Utilization | 53% start, 58% fences | 56.3% after placement, 79.8% with banks routed | 59.4% of the fences after placement | `make *-check-floorplan` |
 | Outline | 2:1 L | die 1,487.04 x 937.44 um | W 4,569.12 um, H 2,284.56 um | `make ramus_sfc-check-floorplan` |
 | Static IR drop at full load | 0.5% channel, 1.1% top | VDD 0.065%, VSS 0.061% | VDD 1.055%, VSS 1.008% | `signoff run` (ir) |
-| Static IR drop, taps to a channel's worst cell, at 1.25 times full load | 2% per rail | | VDD 1.399%, VSS 1.337% | `make ir-budget` |
+| Static IR drop, taps to a channel's worst cell, at 1.25 times full load | 2% per rail | | VDD 1.399%, VSS 1.337% | `make antenna-strict` | The kit's antenna rules on both levels' final GDS with each diode counted only in the part of a net built up to each layer, which sign-off's antenna check does not do. |
+| `make ir-budget` |
 | Full-load power | reference | 91.16 mW a channel | 387.34 mW (own script; sign-off 389.96 mW) | `signoff run`, `make power` |
 | Read-workload power with SRAMs | at most 35% of full load | | 14.1% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
+| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (one gate at 202.8) | 68 gate shapes over 220, up to 607.4 (open) | `make antenna-strict` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
@@ -302,8 +320,9 @@ file.
 | `make corner-spefs` | Parasitics of each final layout at the slow, typical and fast corners' RC, for flat timing and workload power. |
 | `make mbist-gate power-breakdown corners-table` | The memory BIST runs on the gate-level netlists, the workload power by level, class and clock gate, and the slack of every mode and corner of both levels and flat timing as one table; each has a `test-` target. |
 | `make test-eco-wire-check` | Shows the ECO stage's wire comparison failing on a moved cell, a rewritten net and a change without an ECO report. |
+| `make antenna-strict` | The kit's antenna rules on both levels' final GDS with each diode counted only in the part of a net built up to each layer, which sign-off's antenna check does not do. |
 | `make ir-budget` | Adds the top's static drop at each partition's supply pins to the channel's own drop, rail by rail, and compares the sum at 1.25 times full-load power with the chip's limit of 2%. |
-| `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR maps over each die, the chip's IR budget, bench figures and the floorplan checks. Each has a `test-` target that shows it failing on a bad input. |
+| `make own-checks` | Scan shift, four-state reset, flat timing, workload power, IR maps over each die, the chip's IR budget, bench figures, the floorplan checks and the strict antenna reading. Each has a `test-` target that shows it failing on a bad input. |
 | `python3 model/gen_cases.py` | Regenerates the vector files in `tests/cases/`. |
 
 | Folder | Contains |
