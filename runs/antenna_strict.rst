@@ -15,6 +15,8 @@ and 4 minutes on the channel.
    ramus_sfc:    90 gate shapes reported, 90 over 200, 68 over 220
    sfc_channel:   2 gate shapes reported, 2 over 200,  0 over 220
 
+The unedited deck, run the same way on the top's GDS, reported nothing.
+
 A scratch script placed each reported gate in the top's and the channel's
 final DEF. The worst cells are the first cells behind the channels' input
 pins and the top's cells that the channels' outputs drive:

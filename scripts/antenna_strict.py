@@ -45,8 +45,9 @@ def strict_deck(pdk_root, out):
 def run_deck(deck, gds, topcell, report, threads, timeout):
     if not Path(gds).is_file():
         raise AntennaError(f"no GDS {gds}")
-    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={topcell}",
-               "-rd", f"report={report}", "-rd", f"threads={threads}"]
+    # the deck opens the report beside the layout unless the path is absolute
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(gds).resolve()}", "-rd",
+               f"topcell={topcell}", "-rd", f"report={report.resolve()}", "-rd", f"threads={threads}"]
     log = report.with_suffix(".log")
     with open(log, "w") as stream:
         try:

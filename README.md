@@ -13,13 +13,15 @@ each holding four 512x32 banks.
 
 ## Status
 
-Both levels are signed off by `signoff run`, and the flow at this commit
-rebuilds both layouts from an empty build. One fault found after the
-release run is open: read with each diode counted only in the part of a net
-built up to each layer, the top's GDS breaks the kit's antenna ratio at the
-channels' pins (68 gate shapes over 220, up to 607.4), which sign-off's
-antenna check does not see. `make antenna-strict` stands in for it and
-fails, so `make signoff` at this commit ends with status 1
+`signoff run` prints SIGNOFF PASS on both levels, and the flow at this
+commit rebuilds both layouts from an empty build. The release run of commit
+402261d passed every own check it ran. One fault found after that run is
+open, so the top is not signed off by the project's own checks at this
+commit. Read with each diode counted only in the part of a net built up to
+each layer, the top's GDS breaks the kit's antenna ratio at the channels'
+pins (68 gate shapes over 220, up to 607.4), which sign-off's antenna check
+does not see. `make antenna-strict` stands in for it and fails, so
+`make signoff` at this commit ends with status 1
 (`runs/antenna_strict.rst`, `signoff/pending`).
 
 The channel: `signoff run signoff/sfc_channel.toml --record` printed
