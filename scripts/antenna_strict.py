@@ -108,7 +108,9 @@ def main():
         if args.gds:
             if not args.topcell:
                 raise AntennaError("--gds needs --topcell")
+            # klayout can exit 0 without writing its report, so an old one must not be read instead
             report.parent.mkdir(parents=True, exist_ok=True)
+            report.unlink(missing_ok=True)
             deck = strict_deck(os.environ.get("PDK_ROOT", ""), report.parent)
             run_deck(deck, args.gds, args.topcell, report, args.threads, args.timeout)
         gates, rules = read_gates(report)
