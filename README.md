@@ -241,7 +241,7 @@ utilization figures.
 | Read-workload power with SRAMs | at most 35% of full load | | 14.1% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.6% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
-| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (one gate at 202.8) | 68 gate shapes over 220, up to 607.4 (open) | `make antenna-strict` |
+| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (one gate at 202.8) | 68 gate shapes over 220, up to 607.4 (open) | `make antenna-strict` of commit f98e0d8 on the release run's GDS |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
