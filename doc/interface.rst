@@ -337,6 +337,11 @@ Where requests meet
    * - AXI transfer accepted, then ``rst_n`` asserted before it completes
      - Completes with SLVERR. A register write may or may not have taken
        effect; the reset clears the registers in any case.
+   * - AXI transfer accepted, then ``aresetn`` asserted before its answer is
+       taken
+     - No answer. A write may or may not take effect, a table access that
+       has reached its channel completes there, and the next transfer gets
+       its own answer.
    * - Any AXI request while ``rst_n`` or ``aresetn`` is in effect
      - Not accepted: ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` are low.

@@ -307,7 +307,10 @@ that captures an event or a strobe. Let edge ``G`` be the first ``aclk`` edge
 that samples ``aresetn`` low. The AXI reset is in effect from just after
 edge ``G + 1`` and, counted alike from its release, ends just after an edge
 ``H + 1``. A transfer that the AXI slave
-accepted before a core reset completes with SLVERR. While either reset is in
+accepted before a core reset completes with SLVERR. A transfer cut by the
+AXI reset gets no answer; a table access that has reached its channel
+completes there, and the next transfer gets its own answer (the interface
+chapter, section Where requests meet). While either reset is in
 effect the AXI slave accepts no request, and while the core reset is in
 effect events and strobes are ignored.
 
@@ -375,7 +378,8 @@ its own logic. The input registers of events, samples and strobe, the reset
 synchronizers and the AXI side are not gated.
 
 - The top's own gate opens in any cycle in which an input register holds an
-  event or a strobe, a broadcast or register access is in progress, or a
+  event or a strobe, a broadcast or register access is in progress, a table
+  access is open (also once the AXI reset has withdrawn its request), or a
   march is pending or running. Its enable is formed from the input registers
   in the same cycle, so the first event or strobe after an idle spell is
   captured at the edge that ends cycle 1.

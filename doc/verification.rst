@@ -33,12 +33,18 @@ Testbench runs
      - S2
    * - ``table``
      - Table access to adapting, frozen, disabled and undrained channels,
-       partial write strobes, missing lanes, readback of learned words.
+       partial write strobes, missing lanes, readback of learned words, then
+       two writes to one word of each lane, the second as soon as the first
+       is answered.
      - R4, S4
    * - ``resets``
      - Each reset alone and both together in mid-traffic and mid-update, at
        the minimum length and longer, an access in the first cycle after
-       each reset, resets in each cycle of an AXI transfer, readback.
+       each reset, resets in each cycle of an AXI transfer, readback. A core
+       reset in each cycle of a table access; ``aresetn`` in each cycle of a
+       table read and write from acceptance to answer, held 4 ``aclk``
+       cycles or sampled low on one edge, each followed by a ``CFG`` write,
+       a ``CFG`` read and reads of two table words of the channel.
      - R11, S1
    * - ``hazards``
      - Transitions in consecutive samples and two samples apart, strobe

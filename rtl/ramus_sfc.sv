@@ -142,9 +142,10 @@ module ramus_sfc (
   logic [3:0]            ch_bist_done;
   logic [3:0][LANES-1:0] ch_bist_fail;
 
-  // root clock gates and resets
-  assign top_enable = event_seen || strobe || early_strobe || bc_valid || req != ack || !drained
-                      || march_busy || boot_pending || cfg_pending;
+  // root clock gates and resets; an open table access keeps the top clocked until its channel
+  // answers, also once the AXI reset has withdrawn its request
+  assign top_enable = event_seen || strobe || early_strobe || bc_valid || req != ack || (|table_busy)
+                      || !drained || march_busy || boot_pending || cfg_pending;
   assign channel_enable = channel_active | table_busy | {4{march_busy}};
 
   sfc_clock_reset u_clock_reset (

@@ -278,7 +278,7 @@ module sfc_channel #(
     .port_b_rdata (port_b_rdata)
   );
 
-  // port a writes to one address are at least 8 cycles apart
+  // the last seven port A writes of each lane, for the update check below
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
@@ -305,11 +305,18 @@ module sfc_channel #(
     end
   end
 
+  // Two updates of one word are at least 8 cycles apart. The rule is for updates, so a table write
+  // (table select on its edge) is not checked: table writes to one word may come on close edges.
+  // The history holds every port A write and counts edges of the channel's gated clock. A table
+  // write comes only while the table is open, before the strobe of the next adapting sample, whose
+  // updates come many more than 7 edges after that strobe; and the gate is open from each adapting
+  // sample's strobe until the channel is drained, past that sample's last update. So an update meets
+  // only updates within 7 edges, and they lie in one open spell of the gate, where edges are cycles.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < 7; i++) begin
         if (checks_armed && rst_n && write_valid[l] && history_valid[l][i]) begin
-          assert (write_addr[l] != history_addr[l][i]);
+          assert (table_select[l] || write_addr[l] != history_addr[l][i]);
         end
       end
     end

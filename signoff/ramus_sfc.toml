@@ -46,13 +46,13 @@ reason = "scan chains are stitched after placement, and test_mode only opens the
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func", "mbist"]
-reason = "outside pins, asserted asynchronously and released through the two-stage synchronizer of their own domain"
+reason = "outside pins, asynchronous to the clocks; each is sampled as data by a two-stage synchronizer in its own domain whose own reset is tied off, so assertion and release both take effect on clock edges and the clock must run while the reset is low; rst_n passes two more flip-flops after its synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
-reason = "in test mode the synchronizers are bypassed and both resets are held steady through the test"
+reason = "in test_mode the synchronizers are bypassed and both resets reach the registers directly; they are steady through each shift, and a pattern may assert one between load and unload and release it before the unload"
 
 [[macro]]
 name = "sfc_channel"

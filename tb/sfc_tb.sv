@@ -1303,6 +1303,112 @@ module sfc_tb;
     expect_read(ID_ADDR, ID_VALUE, '1, OKAY, "ID after the read and write sweep");
   endtask
 
+  // AXI reset during a table access: the cut access ends in its channel and its answer goes to no
+  // later transfer. Each case is followed by a CFG write, a CFG read and a read of another word of
+  // the channel, then the accessed word. A negative delay runs the access undisturbed. The reset is
+  // held for the interface's minimum of 4 aclk cycles, and also sampled low on one aclk edge alone,
+  // which brings the next request to the core soonest after the cut.
+  localparam logic [31:0] TABLE_CFG_BEFORE = 32'h0000_0032;
+  localparam logic [31:0] TABLE_CFG_AFTER = 32'h0000_0042;
+
+  task automatic table_axi_reset_case(input int channel, input bit write, input int delay, input int reset_cycles,
+                                      output int duration);
+    string label;
+    logic [15:0] target;
+    logic [15:0] other;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] other_word;
+    logic [31:0] got;
+    logic [1:0] resp;
+    bit abandoned;
+
+    label = $sformatf("AXI reset of %0d cycles at offset %0d of a table %s in channel %0d", reset_cycles, delay,
+                      write ? string'("write") : string'("read"), channel);
+    target = table_addr(channel, (channel + 1) % lanes, 'h100 + channel);
+    other = table_addr(channel, channel % lanes, 'h0A5 + channel);
+    old_word = 32'hDEAD_0000 | 32'(channel << 12) | 32'(delay & 'hFF);
+    new_word = ~old_word;
+    other_word = 32'h5A5A_0000 | 32'(channel << 12) | 32'(delay & 'hFF);
+    expect_write(cfg_addr(channel), TABLE_CFG_BEFORE, 4'hF, OKAY, {label, ": CFG set up"});
+    expect_write(target, old_word, 4'hF, OKAY, {label, ": set up"});
+    expect_write(other, other_word, 4'hF, OKAY, {label, ": set up"});
+    idle(4);
+
+    master_launch(write, target, new_word, 4'hF);
+    while (master_active() && !m_accepted) quiet_cycle();
+    if (!m_accepted) fatal({label, ": access not accepted"});
+    if (delay >= 0) begin
+      repeat (delay) quiet_cycle();
+      aresetn = 1'b0;
+      axi_hold = reset_cycles - 1;
+      master_abandon();
+    end
+    while (master_active()) begin
+      quiet_cycle();
+      if (cycle - m_launch_cycle > AXI_TIMEOUT) fatal({label, ": no response"});
+    end
+    abandoned = master_state == MASTER_ABANDONED;
+    duration = int'(m_done_cycle - m_accept_cycle);
+    if (!abandoned && m_resp !== OKAY)
+      fail($sformatf("%s: answered %s, expected OKAY", label, resp_name(m_resp)));
+    if (!abandoned && !write && m_rdata !== old_word)
+      fail($sformatf("%s: read returned %08h, expected %08h", label, m_rdata, old_word));
+
+    // the next transfers are presented as soon as aresetn is high again at the pin, or after a reset
+    // shorter than the minimum, once the slave's synchronized reset has acted
+    while (axi_hold != 0) quiet_cycle();
+    if (reset_cycles < AXI_RESET_CYCLES) idle(4);
+    expect_write(cfg_addr(channel), TABLE_CFG_AFTER, 4'hF, OKAY, {label, ": CFG write after the reset"});
+    expect_read(cfg_addr(channel), TABLE_CFG_AFTER, '1, OKAY, {label, ": CFG read after the reset"});
+    expect_read(other, other_word, '1, OKAY, {label, ": other word"});
+    axi_read(target, got, resp);
+    if (resp !== OKAY)
+      fail($sformatf("%s: word read answered %s", label, resp_name(resp)));
+    else if (got !== old_word && !(write && got === new_word))
+      fail($sformatf("%s: word reads %08h, expected %08h%s", label, got, old_word,
+                     write ? $sformatf(" or %08h", new_word) : string'("")));
+    else if (write && !abandoned && got !== new_word)
+      fail($sformatf("%s: word reads %08h after an OKAY write of %08h", label, got, new_word));
+  endtask
+
+  task automatic run_table_axi_reset_sweep();
+    int duration;
+    int cases;
+    cases = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int write = 0; write < 2; write++) begin
+        table_axi_reset_case(channel, write[0], -1, AXI_RESET_CYCLES, duration);
+        for (int delay = 0; delay <= duration; delay++) begin
+          int ignored;
+          table_axi_reset_case(channel, write[0], delay, AXI_RESET_CYCLES, ignored);
+          table_axi_reset_case(channel, write[0], delay, 2, ignored);
+          cases += 2;
+        end
+      end
+    $display("table AXI reset sweep ran %0d cases", cases);
+  endtask
+
+  // two table writes to one word, the second presented as soon as the first is answered, with the
+  // channel's assertions on; the word then holds the second
+  task automatic run_table_rewrite();
+    logic [15:0] addr;
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int c = 0; c < CHANNELS; c++)
+      expect_write(cfg_addr(c), 32'h0000_0000, 4'hF, OKAY, "CFG disabled before the rewrites");
+    idle(40);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int l = 0; l < lanes; l++) begin
+        addr = table_addr(c, l, 'h1F0 + c);
+        first = 32'h1111_0000 | 32'(c << 8 | l);
+        second = 32'h2222_0000 | 32'(c << 8 | l);
+        expect_write(addr, first, 4'hF, OKAY, "first of two writes to one word");
+        expect_write(addr, second, 4'hF, OKAY, "second of two writes to one word");
+        expect_read(addr, second, '1, OKAY, "word after two writes");
+      end
+  endtask
+
   // run control
   task automatic finish_run();
     idle(4);
@@ -1350,10 +1456,12 @@ module sfc_tb;
           else $display("FIGURE sample_cycles %0.1f", real'(interval_sum) / real'(interval_count));
           $display("FIGURE latency_cycles %0d", latency_max);
         end
+        if (test_name == "table") run_table_rewrite();
         if (test_name == "resets") begin
           run_reset_sweep();
           run_table_reset_sweep();
           run_pair_sweep();
+          run_table_axi_reset_sweep();
         end
       end
     endcase
