@@ -512,10 +512,10 @@ march is pending or running every channel is disabled in effect,
        miscompare.
    * - ``STATUS`` (0x0008)
      - [0] march running, [1] march done, [2] march failed, [7:4] channel
-       ``c`` passed the last march.
+       ``c`` passed the last march; [7:4] are cleared when a march starts.
    * - ``STATE`` of channel ``c`` (0x0104 + 0x10 c)
      - [16] reported done in the last march, [19:17] or [20:17] lane ``l``
-       miscompared.
+       miscompared; cleared when a march starts.
 
 Both outputs stay until the next march or core reset. The march takes
 10,273 ``clk`` cycles (89.3 us) in the testbench, as recorded with the

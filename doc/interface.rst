@@ -250,7 +250,7 @@ nor in the table window is answered DECERR, for reads and writes.
      - RO
      - 0
      - [0] march running, [1] march done, [2] march failed, [7:4] channel
-       ``c`` passed the last march.
+       ``c`` passed the last march; [7:4] are cleared when a march starts.
    * - 0x000C
      - ``MBIST``
      - WO
@@ -266,15 +266,17 @@ nor in the table window is answered DECERR, for reads and writes.
      - RW
      - 0
      - [0] enable, [1] freeze, [7:4] step shift ``mu``, [11:8] dropped-writer
-       count ``a`` (only with ``LANES`` = 3).
+       count ``a``, stored with either ``LANES``, used only with ``LANES`` =
+       3.
    * - 0x0104 + 0x10 c
      - ``STATE`` of channel ``c``
      - RO
      - 0xC
-     - [0] enable in effect, [1] freeze in effect, [2] drained, [3] table
-       open, [7:4] ``mu`` in effect, [11:8] ``a`` in effect, [16] reported
-       done in the last march, [19:17] or [20:17] lane ``l`` miscompared in
-       the last march.
+     - [0] enable in effect, [1] ``CFG[1]`` in effect, also while the
+       channel is disabled, [2] drained, [3] table open, [7:4] ``mu`` in
+       effect, [11:8] ``a`` in effect, [16] reported done in the last march,
+       [19:17] or [20:17] lane ``l`` miscompared in the last march; [16] and
+       the lane bits are cleared when a march starts.
    * - 0x8000 to 0xFFFC
      - table window
      - RW
@@ -306,7 +308,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - AXI read and write presented in the same ``aclk`` cycle
-     - The read is taken first. Only one transfer is in progress at a time.
+     - The read is taken first. The slave can hold an accepted read and an
+       accepted write at once and carries them out one at a time, the read
+       first.
    * - Table write and a replica read of the same word on one edge (frozen
        channel)
      - The read returns the new word.
@@ -327,6 +331,9 @@ Where requests meet
    * - ``MBIST`` start while any channel is enabled in effect, not drained,
        or in a table access, or while a march runs
      - SLVERR, and no march starts.
+   * - ``adc_strobe`` in the cycle in which ``mbist_done`` rises
+     - That sample runs disabled or with the stored configuration; the order
+       is free.
    * - ``adc_strobe`` less than 8 cycles after the last accepted strobe
      - Ignored. ``ERROR[0]`` is set.
    * - Event in the cycle of ``adc_strobe``
@@ -337,6 +344,9 @@ Where requests meet
    * - AXI transfer accepted, then ``rst_n`` asserted before it completes
      - Completes with SLVERR. A register write may or may not have taken
        effect; the reset clears the registers in any case.
+   * - Write whose address and data are taken on either side of the core
+       reset taking effect
+     - Counts as accepted before the reset (SLVERR, no effect).
    * - AXI transfer accepted, then ``aresetn`` asserted before its answer is
        taken
      - No answer. A write may or may not take effect, a table access that
@@ -455,11 +465,12 @@ clock-to-output and the wire to the partition edge.
    * - ``bist_done``
      - out
      - 1
-     - The channel has seen ``bist_end`` since ``bist_clear``.
+     - The channel has seen ``bist_end`` since ``bist_clear`` or the core
+       reset.
    * - ``bist_fail``
      - out
      - ``LANES``
-     - Lane ``l`` miscompared since ``bist_clear``.
+     - Lane ``l`` miscompared since ``bist_clear`` or the core reset.
 
 Every input of ``sfc_channel`` is registered before use, except ``clk``,
 ``rst_n``, ``test_mode`` and ``scan_en``, and every output comes from a

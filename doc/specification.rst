@@ -175,7 +175,10 @@ A ``CFG`` write takes effect at the next accepted strobe, whose sample is the
 first to use it, or as soon as the channel is drained, whichever comes
 first. While the channel is drained it takes effect at once. While a table
 access of the channel is in progress, or a march is pending or running, it
-waits. During a march every channel is disabled in effect.
+waits. During a march every channel is disabled in effect. Enable, freeze
+and ``mu`` apply per sample: a sample's updates are written under its own
+configuration, also after a later strobe has disabled or frozen the channel
+or changed ``mu``.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -379,12 +382,14 @@ synchronizers and the AXI side are not gated.
 
 - The top's own gate opens in any cycle in which an input register holds an
   event or a strobe, a broadcast or register access is in progress, a table
-  access is open (also once the AXI reset has withdrawn its request), or a
-  march is pending or running. Its enable is formed from the input registers
+  access is open (also once the AXI reset has withdrawn its request), a
+  channel is not drained, a ``CFG`` write waits to take effect, or a march
+  is pending or running. Its enable is formed from the input registers
   in the same cycle, so the first event or strobe after an idle spell is
   captured at the edge that ends cycle 1.
-- A channel's gate is open while the channel is enabled in effect and not
-  drained, and during a table access of the channel or a march. It has its
+- A channel's gate is open from each accepted strobe whose sample, or the
+  sample before it, is enabled until the channel is drained, and during a
+  table access of the channel or a march. It has its
   enable register beside it, which holds the gate open while the core reset
   is held, so that the channel sees clock edges through the reset.
 - Inside a channel each lane and the update logic have their own gates. A

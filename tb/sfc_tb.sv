@@ -790,8 +790,9 @@ module sfc_tb;
     expect_read(state_addr(0), 32'h0000_0004, 32'h0000_0007, OKAY, "STATE0 disabled and drained");
 
     // accepted start and accesses during the march
+    // timed from the clk edge that accepts the MBIST write to the first cycle with mbist_done high
     expect_write(MBIST_ADDR, 32'h0000_0001, 4'hF, OKAY, "MBIST start");
-    start = cycle;
+    start = m_accept_cycle;
     expect_read(STATUS_ADDR, 32'h0000_0001, 32'h0000_0003, OKAY, "STATUS during the march");
     expect_read(MBIST_ADDR, 32'h0000_0000, '1, OKAY, "MBIST reads 0");
     expect_write(MBIST_ADDR, 32'h0000_0001, 4'hF, SLVERR, "second MBIST start during the march");
