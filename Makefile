@@ -125,7 +125,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 
 # global route with electrical and setup repair and antennas, hold one corner a session, then the
 # last electrical repair
-build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/lib/block_diodes.tcl flow/lib/hold.tcl \
+build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/lib/hold.tcl \
     flow/lib/electrical.tcl flow/lib/route_final.tcl flow/lib/route_tail.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(digest)

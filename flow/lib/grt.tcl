@@ -6,13 +6,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 route_setup
 
-if {[info exists block_diode_cell]} {
-  source flow/lib/block_diodes.tcl
-  put_block_diodes $block_diode_cell
-  detailed_placement -max_displacement $legalize_displacement
-  check_placement
-}
-
 # Repair with margin for the extracted wires. On global-route parasitics every change routes its
 # nets again by maze routing: while the top's routes overflowed (up to the twelfth closure run) its
 # electrical repair ran past 40 minutes for under 300 nets, an incremental route after a repair on

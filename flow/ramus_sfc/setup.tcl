@@ -165,8 +165,6 @@ set layer_rc {
 # +0.029 ns; Metal3 0.25 and Metal5 0.05, 4 iterations in 11 s, 2.616 m, 23 misses (worst
 # 1.154 ns), setup +0.237 ns and no partition's input over 1.13 ns.
 set layer_adjustments {Metal3 0.25 Metal4 0.0 Metal5 0.05 TopMetal1 0.0}
-# a diode beside each partition input and each gate that a partition drives (block_diodes.tcl)
-set block_diode_cell sg13g2_antennanp
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
