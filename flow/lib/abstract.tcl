@@ -72,6 +72,100 @@ if {![info exists ::env(WRITE_LEF)]} {
 set lef_file $view_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
+# The gate area behind each signal pin, which the abstract writer leaves out: the gate areas of the
+# cell pins that the pin's net reaches inside the block, summed from the cells' LEF. Without it the
+# top's router and its antenna repair saw no gate behind an input pin, and the top's long wires to
+# the pins got no diode: read with each diode counted only in the part of a net built up to each
+# layer, the release run's top GDS of commit 402261d broke the kit's ratio at 68 gate shapes over
+# 220, up to 607.4, all at the partitions' edges (runs/antenna_strict.rst). No diffusion area is
+# written: the router's check clears a gate whose net holds a diffusion anywhere, and a diode or
+# driver inside the block is joined to the pin through layers that the abstract does not show, so
+# the top's nets to a pin, and from an output pin to the top's gates, are judged as if undriven.
+proc area_of {areas macro pin kind} {
+  if {[dict exists $areas $macro $pin $kind]} {
+    return [dict get $areas $macro $pin $kind]
+  }
+  return 0.0
+}
+
+proc lef_antenna_areas {paths} {
+  set areas [dict create]
+  foreach path $paths {
+    set channel [open $path]
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line whole name]} {
+        set macro $name
+        set pin ""
+      } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line whole name]} {
+        set pin $name
+      } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line whole name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE)AREA\s+([0-9.eE+-]+)} $line whole kind value]} {
+        dict set areas $macro $pin $kind [expr {[area_of $areas $macro $pin $kind] + $value}]
+      }
+    }
+    close $channel
+  }
+  return $areas
+}
+
+proc add_pin_antennas {lef_file cell_lefs} {
+  set areas [lef_antenna_areas $cell_lefs]
+  set block [ord::get_db_block]
+  set lines {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set gate 0.0
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [[$iterm getMTerm] getName]
+      set gate [expr {$gate + [area_of $areas [$master getName] $name GATE]}]
+    }
+    set pin_lines {}
+    if {$gate > 0} {
+      lappend pin_lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    if {[llength $pin_lines]} {
+      dict set lines [$bterm getName] $pin_lines
+    }
+  }
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set out {}
+  set pin ""
+  set added 0
+  foreach line [split $text \n] {
+    lappend out $line
+    if {[regexp {^  PIN (\S+)$} $line whole name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^    USE SIGNAL ;$} $line]} {
+      if {[dict exists $lines $pin]} {
+        lappend out {*}[dict get $lines $pin]
+        incr added
+      }
+      set pin ""
+    }
+  }
+  if {$added != [dict size $lines]} {
+    utl::error FLW 234 "Antenna values for [dict size $lines] pins, written for $added in $lef_file."
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  utl::info FLW 235 "Antenna values written for $added pins of $lef_file."
+}
+
+add_pin_antennas $lef_file [concat [list $tech_lef $cell_lef $bank_lef] $extra_lefs]
+
 # rectangles of a rectilinear outline less some boxes, in bands from the bottom, all in dbu
 proc outline_rects {points holes} {
   set ys {}
