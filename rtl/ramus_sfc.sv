@@ -88,6 +88,7 @@ module ramus_sfc (
   logic [3:0]            channel_active;
   logic [3:0]            tbl_req;
   logic [3:0]            table_busy;
+  logic                  table_open_access;
   logic [3:0]            tbl_ack;
   logic [3:0][31:0]      tbl_rdata;
 
@@ -142,10 +143,9 @@ module ramus_sfc (
   logic [3:0]            ch_bist_done;
   logic [3:0][LANES-1:0] ch_bist_fail;
 
-  // root clock gates and resets; an open table access keeps the top clocked until its channel
-  // answers, also once the AXI reset has withdrawn its request
-  assign top_enable = event_seen || strobe || early_strobe || bc_valid || req != ack || (|table_busy)
-                      || !drained || march_busy || boot_pending || cfg_pending;
+  // root clock gates and resets
+  assign top_enable = event_seen || strobe || early_strobe || bc_valid || req != ack || !drained
+                      || march_busy || boot_pending || cfg_pending;
   assign channel_enable = channel_active | table_busy | {4{march_busy}};
 
   sfc_clock_reset u_clock_reset (
@@ -155,6 +155,7 @@ module ramus_sfc (
     .aresetn        (aresetn),
     .test_mode      (test_mode),
     .top_enable     (top_enable),
+    .table_access   (table_open_access),
     .channel_enable (channel_enable),
     .top_clk        (top_clk),
     .channel_clk    (channel_clk),
@@ -249,6 +250,7 @@ module ramus_sfc (
     .channel_active     (channel_active),
     .tbl_req            (tbl_req),
     .table_busy         (table_busy),
+    .table_open_access  (table_open_access),
     .tbl_ack            (tbl_ack),
     .tbl_rdata          (tbl_rdata),
     .march_busy         (march_busy),

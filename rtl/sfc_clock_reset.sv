@@ -5,6 +5,7 @@ module sfc_clock_reset (
   input  logic       aresetn,
   input  logic       test_mode,
   input  logic       top_enable,
+  input  logic       table_access,
   input  logic [3:0] channel_enable,
   output logic       top_clk,
   output logic [3:0] channel_clk,
@@ -57,9 +58,20 @@ module sfc_clock_reset (
     end
   end
 
+  // The top gate also opens while a table access is open, which req != ack in top_enable no longer
+  // shows once the AXI reset has withdrawn the access's request. The OR is a kit cell beside the
+  // gate, as the gate is.
+  logic top_gate_enable;
+
+  sg13g2_or2_1 u_table_access_or (
+    .A (top_enable),
+    .B (table_access),
+    .X (top_gate_enable)
+  );
+
   sfc_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      (top_enable),
+    .enable      (top_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (top_clk)
   );

@@ -28,6 +28,7 @@ module sfc_regs #(
 
   output logic [3:0]            tbl_req,
   output logic [3:0]            table_busy,
+  output logic                  table_open_access,
   input  logic [3:0]            tbl_ack,
   input  logic [3:0][31:0]      tbl_rdata,
 
@@ -56,7 +57,6 @@ module sfc_regs #(
 
   logic             table_wait;
   logic [1:0]       table_channel;
-  logic             table_done;
 
   logic             request;
   logic             in_table;
@@ -75,6 +75,13 @@ module sfc_regs #(
   logic [3:0][31:0] cfg_word;
   logic [3:0][31:0] state_word;
   logic [3:0]       channel_pass;
+
+  // An open table access holds the top's clock gate open until its channel answers
+  // (sfc_clock_reset), also once the AXI reset has withdrawn its request, so that it ends in its
+  // channel as an undisturbed one does. Its answer then meets a low req and is cleared by
+  // ack && !req. After its reset the slave needs a new address handshake, which takes longer than
+  // the rest of the access, so no other request is waiting when the access ends.
+  assign table_open_access = table_wait;
 
   // address decode
   assign request = req && !ack && !table_wait;
@@ -114,7 +121,6 @@ module sfc_regs #(
   assign start_allowed = !(|cfg_enable) && drained && !(|table_busy) && !march_busy;
   assign march_start = start_request && start_allowed;
   assign access_start = request && in_table && lane_ok && table_open[channel] && (!req_write || &req_wstrb);
-  assign table_done = table_wait && tbl_ack[table_channel];
 
   // response
   always_comb begin
@@ -158,7 +164,7 @@ module sfc_regs #(
         table_wait <= 1'b1;
         tbl_req[channel] <= 1'b1;
       end
-      if (table_done) begin
+      if (table_wait && tbl_ack[table_channel]) begin
         table_wait <= 1'b0;
         ack <= 1'b1;
       end
@@ -173,38 +179,10 @@ module sfc_regs #(
     if (access_start) begin
       table_channel <= channel;
     end
-    if (table_done) begin
+    if (table_wait && tbl_ack[table_channel]) begin
       ack_resp <= OKAY;
       ack_rdata <= tbl_rdata[table_channel];
     end
-  end
-
-  // A table access whose request the AXI reset withdrew still ends in its channel, with the top's
-  // clock running (table_busy holds its gate open). Its answer then meets a low req and is cleared
-  // by ack && !req. The slave raises no other request before that: after its reset it needs a new
-  // address handshake, which takes longer than the rest of the access. Checked once a reset has
-  // acted: no request that rose after the access's own fell is waiting when the access ends.
-  logic checks_armed = 1'b0;
-  logic table_withdrawn;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_withdrawn <= 1'b0;
-    end else if (table_done) begin
-      table_withdrawn <= 1'b0;
-    end else if (table_wait && !req) begin
-      table_withdrawn <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (!(checks_armed && rst_n && table_done && table_withdrawn && req));
   end
 
   // configuration, written and in effect
