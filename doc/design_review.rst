@@ -647,17 +647,27 @@ the status chapter of the README lists it as open.
    * - L38
      - The channel's abstract LEF carries no antenna values, so the top's
        router and its antenna check see no gate behind a channel's input
-       pin and no diffusion behind an output pin. Sign-off's antenna check,
-       like the kit's deck, clears a gate whose net holds a diode anywhere,
-       also one that only a higher metal joins. With each diode counted only
-       in the part of the net built up to each layer, the release run's top
-       GDS has 90 gate shapes over the ratio of 200 and 68 over 220, up to
-       607.4, at the channels' input buffers and port hold cells and at the
-       top's cells that the channels' outputs drive.
+       pin and no diffusion behind an output pin. Sign-off's antenna check
+       notes that it did not check the channel's inputs, for want of
+       ANTENNAGATEAREA, and the kit's own deck clears a gate whose net holds
+       a diode anywhere. With each diode counted only in the part of the net
+       built up to each layer, the release run's top GDS has 90 gate shapes
+       over the ratio of 200 and 68 over 220, up to 607.4, at the channels'
+       input buffers and port hold cells and at the top's cells that the
+       channels' outputs drive. The top laid out again for the table-access
+       mend has 80 and 57, up to 553.8.
      - high
-     - None yet. A diode beside each channel input and beside each gate that
-       a channel drives, placed before the top's global route, or antenna
-       values in the channel's abstract so that the top's repair sees them.
+     - None yet. Two fixes were tried on the top's twelfth-step layouts
+       (``runs/closure_twelfth_steps.rst``). The first put a diode beside
+       each channel input and each gate that a channel drives, before the
+       first global route. Legalizing the last route's own diodes then
+       failed in the full NC column. The second wrote the gate area behind
+       each pin into the channel's abstract. The router's check then saw
+       the pins, but the routed ECO's diodes, legalized into the band away
+       from the rows kept free round the partitions, did not mend
+       ``u_channel2``'s inputs at Metal2 (ratio up to 298), and the round
+       rerouted 5.7% of the other nets. A diode needs a site at the pin.
        ``make antenna-strict`` stands in for sign-off here and fails.
      - ``make antenna-strict`` on the release run's GDS
-       (``runs/antenna_strict.rst``); open
+       (``runs/antenna_strict.rst``) and on the top laid out again for the
+       table-access mend; open

@@ -478,9 +478,9 @@ During shift ``clk`` and ``aclk`` are driven together at 25 MHz, with
 A pattern may assert a reset between load and unload, and the tester must
 release it before the unload (the test chapter, section Capture model).
 
-The stuck-at coverage of the capture model is 98.25% for the top and 97.36%
-for the channel on the second-pass netlists (the test chapter, section
-Results). The top's 572 patterns treat the channels as black boxes and the
+The stuck-at coverage of the capture model is 98.26% for the top and 97.36%
+for the channel on the final netlists (the test chapter, section
+Results). The top's 577 patterns treat the channels as black boxes and the
 channel's 2,020 patterns are for its own ports, so there is no pattern set
 for the whole block yet. The banks are tested by the memory BIST, not by
 scan.
@@ -569,23 +569,23 @@ grid up to the taps, and the project has no figure for that share.
      - Value
      - Source
    * - Drop in the top, ``VDD``
-     - 1.055% (12.66 mV), limit 1.1%
-     - the README's targets table, fortieth closure run with the ECO in five rounds
+     - 1.054% (12.65 mV), limit 1.1%
+     - the README's targets table, the top's sign-off on the layout of commit b8f1ece
    * - Drop in the top, ``VSS``
-     - 1.008% (12.10 mV), limit 1.1%
-     - the README's targets table, fortieth closure run with the ECO in five rounds
+     - 1.010% (12.13 mV), limit 1.1%
+     - the README's targets table, the top's sign-off on the layout of commit b8f1ece
    * - Drop inside a channel, ``VDD`` and ``VSS``
      - 0.065% (0.78 mV) and 0.061% (0.73 mV), limit 0.5%
-     - channel sign-off, as rebuilt by the release run
+     - channel sign-off in the run of commit b8f1ece
    * - Full-load power
-     - 389.96 mW by sign-off's count
-     - the README's targets table, fortieth closure run with the ECO in five rounds
+     - 391.68 mW by sign-off's count
+     - the README's targets table, the top's sign-off on the layout of commit b8f1ece
 
 The drop from a tap to the worst cell inside a channel is the top's drop at
 that channel's supply pins plus the channel's own drop. ``make ir-budget``
 adds the two from the sign-off runs' voltage files, rail by rail, and scales
 the sum by 1.25, since a static drop is proportional to the current at a
-fixed supply. The release run gave:
+fixed supply. The run of commit b8f1ece gave:
 
 .. list-table::
    :header-rows: 1
@@ -597,16 +597,16 @@ fixed supply. The release run gave:
      - At 1.25 times full load
      - Limit
    * - ``VDD``
-     - 1.055% (``u_channel1``)
+     - 1.054% (``u_channel1``)
      - 0.065%
      - 1.119%
-     - 1.399%
+     - 1.398%
      - 2%
    * - ``VSS``
-     - 1.008% (``u_channel2``)
+     - 1.010% (``u_channel2``)
      - 0.061%
-     - 1.069%
-     - 1.337%
+     - 1.072%
+     - 1.339%
      - 2%
 
 The channel's worst cell and the channel whose pins see the top's worst drop
@@ -685,30 +685,28 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top's GDS breaks the kit's antenna ratio of 200 at 90 gate shapes (68
-  over 220), up to 607.4, when each diode is counted only in the part of a
-  net built up to each layer (``make antenna-strict``). The gates are the
-  first cells behind the channels' input pins and the top's cells that the
-  channels' outputs drive. The kit's own antenna deck and sign-off's antenna
-  check pass them, since they clear a gate whose net holds a diode anywhere.
-  The channel's LEF carries no antenna values, so a chip flow that places
-  the channel from it will not see these gates either.
+- The top's GDS breaks the kit's antenna ratio of 200 at 80 gate shapes (57
+  over 220), up to 553.8, when each diode is counted only in the part of a
+  net built up to each layer (``make antenna-strict``). The gates lie inside
+  the channels near their pin edges and in the band in front of them.
+  Sign-off's antenna check notes that it did not check the channel's
+  inputs, since the channel's abstract LEF carries no antenna values. A chip
+  flow that places the channel from that LEF will not see these gates
+  either.
 - The top's signed-off layout rests on its routed ECO: five rounds, the
-  first with 395 cells and 2.6% of the other nets rerouted (the check's
-  limit is 3%), and the fourth round's routing left pins over the slew
-  limit that only the fifth mended. The top clock gate's net stayed within
-  the ECO's margins on this layout, so no chain was put beside it.
+  first with 249 cells and 1.6% of the other nets rerouted (the check's
+  limit is 3%). The top clock gate's net stayed within the ECO's margins
+  on this layout, so no chain was put beside it.
 - The tracker's event registers are clocked about 0.67 ns after the
   registers' mean at the slow corner; the event inputs' hold at the fast
   corner is met by delay cells that the routed ECO puts at the registers.
 - Flat timing of the whole block reads each mode's port budgets from the
   hand-off SDC, as the top's sign-off counts them: on the signed-off layout
-  (release run of commit 402261d) it meets setup and hold in every mode at
-  the slow, typical and fast corners (hold +0.014 ns at worst, +0.029 ns on
-  the paths across a partition's boundary).
-- The top's hold rests on delay cells: 941 after the tree and 209 put by
-  the routed ECO's five rounds at the inputs and register paths whose capture
-  registers the tree clocks late (its registers spread over about 0.6 ns at
-  the slow corner).
+  (run of commit b8f1ece) it meets setup and hold in every mode at the
+  slow, typical and fast corners (hold +0.014 ns at worst, +0.020 ns on the
+  paths across a partition's boundary).
+- The top's hold rests on delay cells: 1,148 from the flow's hold repairs
+  and 186 put by the routed ECO's five rounds at the inputs and register
+  paths whose capture registers the tree clocks late.
 - The stuck-at coverage counts the chain test as detecting the shift path,
   and its patterns have not been simulated on the gate-level netlists.

@@ -239,11 +239,9 @@ fault are kept.
 Results
 -------
 
-The figures are from ``make scan-table atpg`` on the final layouts (the
-signed-off channel, and the fortieth closure run's top with the routed ECO
-in five rounds and its four lockup latches), one level after the other on
-one core each. The release run of commit 402261d gave the same figures
-within ``make analyses``.
+The figures are from ``make analyses`` in the run of commit b8f1ece, on
+the final layouts of both levels (the top with its four lockup latches),
+one level after the other on one core each.
 
 .. list-table::
    :header-rows: 1
@@ -253,19 +251,19 @@ within ``make analyses``.
      - ``ramus_sfc``
    * - Faults (collapsed, of all)
      - 107,836 of 164,228
-     - 44,264 of 74,208
+     - 44,319 of 75,458
    * - Detected by random patterns
      - 77,896
-     - 26,548
+     - 26,447
    * - Detected by SAT patterns
      - 91
-     - 983
+     - 1,116
    * - Detected by the chain test
      - 16,806
-     - 10,376
+     - 10,408
    * - Redundant (at a held value)
      - 10,475 (9,332)
-     - 5,683 (5,080)
+     - 5,674 (5,068)
    * - Blocked
      - 2,568
      - 670
@@ -277,16 +275,16 @@ within ``make analyses``.
      - 4
    * - Patterns kept
      - 2,020
-     - 573
+     - 577
    * - Coverage
      - 97.36%
-     - 98.25%
+     - 98.26%
    * - Fault coverage
      - 87.90%
-     - 85.64%
+     - 85.68%
    * - Run time
-     - 21 s
-     - 10 s
+     - 22 s
+     - 12 s
 
 Without the chain test's share the coverage of the capture cycle alone was
 96.81% for the channel and 97.61% for the top on the second-pass layouts;

@@ -70,3 +70,21 @@ the top's layout, which then needs its sign-off and a release run again.
 top. ``signoff/pending`` lists it under ``antenna_strict``. The check's
 limit is 220, the ratio that the sign-off command's notes on this reading
 let stand, against the rule's 200.
+
+The top laid out again for the table-access mend
+------------------------------------------------
+
+On the layout that ``make signoff`` builds at commit b8f1ece, the same
+check read:
+
+.. code-block:: text
+
+   ramus_sfc:    80 gate shapes reported, 80 over 200, 57 over 220, up to 553.8
+   sfc_channel:   2 gate shapes reported, 2 over 200,  0 over 220
+
+Sign-off's antenna check passed the top with the note ``not checked, for
+want of ANTENNAGATEAREA in the LEF: the inputs of sfc_channel``. So it left
+the channels' inputs out, rather than reading them as the kit's unedited deck
+does, as the first section above supposed. The two
+fixes tried on the new layouts, and why each was taken out again, are in
+``runs/closure_twelfth_steps.rst``.

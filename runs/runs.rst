@@ -592,6 +592,42 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 0
      - 286,249 um2 (top)
+   * - twelfth steps A, the mend as an added enable term (commit d44ebd0)
+     - ``ramus_sfc``
+     - routed ECO, first round: wire check FAIL (6.6% of other nets rerouted)
+     - -0.939 (last global route)
+     - -25.090
+     - not read
+     - not read
+     - not run
+     - not read
+   * - twelfth steps B, a diode at every partition pin (commit f5dc332)
+     - ``ramus_sfc``
+     - last global route: DPL-0036 legalizing the router's diodes
+     - -0.469 (last global route)
+     - -11.076
+     - not read
+     - not read
+     - not run
+     - not read
+   * - twelfth steps, the OR form with gate areas in the abstract (b78b87c with e2d3d4a)
+     - ``ramus_sfc``
+     - routed ECO, first round: wire check FAIL (5.7% of other nets rerouted)
+     - -0.015 (last global route)
+     - -0.015
+     - +0.132 (last global route)
+     - not read
+     - not run
+     - not read
+   * - make signoff from a clean clone of commit b8f1ece
+     - both
+     - channel SIGNOFF PASS with the record compared; top every check but the record (renewed at 53bbb07, then SIGNOFF PASS); strict antenna reading FAIL at the top
+     - +0.078 (top, sign-off)
+     - 0
+     - +0.052 (top, fast)
+     - 0
+     - 0
+     - 293,281 um2 (top)
 
 Records
 -------
@@ -619,6 +655,7 @@ Records
    closure_eleventh_steps
    release_candidate_second
    release_1_0
+   closure_twelfth_steps
    power_breakdown
    corners
    antenna_strict

@@ -120,57 +120,57 @@ Verdict: PASS.
      - Hold TNS (ns)
    * - func
      - slow_1p08V_125C
-     - +0.360
+     - +0.078
      - 0.000
-     - +0.057
+     - +0.066
      - 0.000
    * - func
      - typ_1p20V_25C
-     - +1.750
+     - +1.813
      - 0.000
-     - +0.055
+     - +0.063
      - 0.000
    * - func
      - fast_1p32V_m40C
-     - +2.553
+     - +2.616
      - 0.000
-     - +0.051
+     - +0.052
      - 0.000
    * - shift
      - slow_1p08V_125C
-     - +14.061
+     - +14.027
      - 0.000
-     - +0.058
+     - +0.052
      - 0.000
    * - shift
      - typ_1p20V_25C
-     - +16.519
+     - +16.477
      - 0.000
-     - +0.055
+     - +0.063
      - 0.000
    * - shift
      - fast_1p32V_m40C
-     - +17.857
+     - +17.824
      - 0.000
-     - +0.051
+     - +0.052
      - 0.000
    * - mbist
      - slow_1p08V_125C
-     - +0.360
+     - +0.078
      - 0.000
-     - +0.057
+     - +0.066
      - 0.000
    * - mbist
      - typ_1p20V_25C
-     - +1.750
+     - +1.813
      - 0.000
-     - +0.055
+     - +0.063
      - 0.000
    * - mbist
      - fast_1p32V_m40C
-     - +2.553
+     - +2.616
      - 0.000
-     - +0.051
+     - +0.052
      - 0.000
 
 .. list-table::
@@ -181,22 +181,22 @@ Verdict: PASS.
    * - die area (um2)
      - 10,438,429
    * - cell area (um2)
-     - 286,249
+     - 293,281
    * - utilization (%)
-     - 58.922
+     - 58.993
    * - cells at synthesis
-     - 5189
+     - 5179
    * - placed cells
-     - 13185
+     - 13498
    * - full-load power (mW)
-     - 389.963
+     - 391.676
    * - worst static drop (%)
-     - 1.055
+     - 1.054
    * - DRC violations
      - 0
    * - router markers
      - 0
    * - wire length (um)
-     - 2,077,651
+     - 2,254,816
 
-Drop per rail: ``drop/VDD``: 1.0547 % (at most 1.1), 12.7 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0083 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
+Drop per rail: ``drop/VDD``: 1.0538 % (at most 1.1), 12.6 mV at u_channel1 (761.76, 509.04); ``drop/VSS``: 1.0105 % (at most 1.1), 12.1 mV at u_channel2 (2284.8, 529.2).
