@@ -168,6 +168,8 @@ earlier record, then with ``--record``:
    SIGNOFF FAIL ramus_sfc (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ramus_sfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ramus_sfc: 31 passed; not applicable: frozen, rebuilt, faults
 
 The top's worst setup path is the top gate's enable, from
 ``u_tracker.evt_valid_q[8]`` through the OR beside the gate, +0.078 ns at

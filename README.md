@@ -46,7 +46,8 @@ other sign-off check, own check and analysis passed.
   against +0.360 ns.
 - `signoff run signoff/ramus_sfc.toml --record` on that layout printed
   SIGNOFF PASS (30 checks). It renewed the top's rows of `runs/signoff.csv`
-  at commit 53bbb07.
+  at commit 53bbb07. A later `signoff run` on the same layout compared the
+  record and printed SIGNOFF PASS (31 checks).
 
 Top figures on the new layout:
 - setup +0.078 ns at the slow corner;
