@@ -267,7 +267,7 @@ Known weaknesses, found by the runs and reviews:
 ## Targets and results
 
 Channel figures from the sign-off run recorded at commit 16797e2 (flow
-f84cd49, RTL 3aba4e6), which this session's runs reproduced. Top figures
+f84cd49, RTL 3aba4e6), which the run of commit b8f1ece reproduced. Top figures
 from the sign-off run on the layout that `make signoff` built at commit
 b8f1ece, recorded in `runs/signoff.csv` at commit 53bbb07. The same
 run gives the flat timing, power, IR budget, utilization and strict
