@@ -924,6 +924,13 @@ def lanes3_case(lanes):
     traffic.stretch(16)
     traffic.play_periods(20)
 
+    # The count that a strobe applies already moves the writers of that sample's slot 0. Only a
+    # change across 0 and 1 shows it, as slot 0 drops position 0 for every other count.
+    traffic.after_strobe(2)
+    s.configure(0, cfg_value(enable=1, mu=5, drop=4))
+    traffic.stretch(16)
+    traffic.play_periods(20)
+
     s.quiet()
     for channel, drop in enumerate([5, 8, 1, 2]):
         s.configure(channel, cfg_value(enable=1, mu=5 + channel % 2, drop=drop))
