@@ -283,14 +283,36 @@ test-check-floorplan: build/sfc_channel/4_place.odb
 	  echo "check_floorplan passed a turned bank"; exit 1; fi
 	grep -q "^FAIL bank_orientation" build/sfc_channel/tests/rotated_bank.rpt
 
-# the test command: function checks of both levels, the channel through global placement,
-# and the early constraint checks of both levels
+# the test command: the bench's lanes3 run on a three-lane copy of the RTL with its mutant check,
+# function checks of both levels, the channel through global placement, and the early constraint
+# checks of both levels
 SIGNOFF := signoff run -j 8
-check: ci early-views ramus_sfc-synth
+check: lanes3 test-lanes3 ci early-views ramus_sfc-synth
 	$(SIGNOFF) signoff/sfc_channel.toml --only lock,design,bench,coverage,mutants --out build/signoff/sfc_channel.function
 	$(SIGNOFF) signoff/ramus_sfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ramus_sfc.function
 	$(SIGNOFF) signoff/sfc_channel.toml --early build/sfc_channel/4_place.odb
 	$(SIGNOFF) signoff/ramus_sfc.toml -D views=build/sfc_channel/4_place --early build/ramus_sfc/1_synth.v
+
+# The bench's lanes3 run on a copy of the RTL built with three lanes. Sign-off's bench builds the
+# design once, at four lanes, where the run cannot play.
+LANES3_JOBS ?= 4
+LANES3 := python3 scripts/lanes3_bench.py --jobs $(LANES3_JOBS)
+LANES3_TESTS := build/lanes3/tests
+.PHONY: lanes3 test-lanes3
+
+lanes3:
+	@mkdir -p build/lanes3
+	$(LANES3) --out build/lanes3/design | tee build/lanes3/lanes3.rpt
+
+# The run must fail on a channel that loads sample_mu, sample_drop and sample_x in every slot but the
+# first. Its slot 0 then drops a writer by the count in effect before the strobe.
+test-lanes3:
+	@mkdir -p $(LANES3_TESTS)
+	@if $(LANES3) --out $(LANES3_TESTS)/capture_inverted --patch tests/cases/sample_capture_inverted.patch \
+	    | tee $(LANES3_TESTS)/capture_inverted.rpt; then \
+	  echo "the lanes3 run passed a channel that loads its sample fields outside slot 0"; exit 1; fi
+	grep -q "^FAIL lanes3: ERROR at .* channel 1 sent fec, expected fe0 (strobe in cycle 3252, vector line 217)$$" \
+	  $(LANES3_TESTS)/capture_inverted.rpt
 
 # hand-off views of each level: GDS, LEF, netlist, Liberty and SPEF at each corner, and each mode's
 # SDC as read on the final layout
