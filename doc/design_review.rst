@@ -69,8 +69,8 @@ the status chapter of the README lists it as open.
      - medium
      - Field ``a`` per channel: slot ``k`` drops writer ``k`` when
        ``k < a``, otherwise writer ``24 + k``.
-     - bench run ``lanes3``, needed only if the channel is built with three
-       lanes
+     - bench run ``lanes3`` on a copy of the RTL built with three lanes
+       (``make lanes3``, part of ``make check``)
    * - R6
      - Counting edges, ``corr_valid`` is high in cycle 17, not 16 as the
        plan's table said.

@@ -72,6 +72,14 @@ Testbench runs
        none. ``mbist_fail``, ``STATUS`` and the lane bits of every ``STATE``
        are checked after each march.
      - R3
+   * - ``lanes3``
+     - Three lanes, with dropped-writer counts ``a`` of 0, 3, 8 and 12 and
+       most writers unexpired. A change of ``a`` is written in the middle of
+       a sample, in channel 1 from 3 to 6 and in channel 0 from 0 to 4, and
+       acts from the next strobe. New counts are written while drained, and
+       the tables are read back, with lane 3 answered DECERR. Built from a
+       copy of the RTL (see below).
+     - R5
 
 The faults of ``mbist_fault`` are made by the bank model that the bench
 and sign-off simulate, ``tb/sfc_bank_fault.sv``. It wraps the kit's
@@ -83,6 +91,31 @@ in RTL and in the flat netlists, so the run works unchanged at gate level.
 The run fails if any bank does not find its place. With ``+no_fault`` no bit
 is held, and the run then fails at the end of the first march. The bench
 itself does not reach inside the design.
+
+Three lanes
+-----------
+
+Sign-off's bench builds the design once, at four lanes, and the ``lanes3``
+run stops at once on a design whose ``PARAM`` reports four.
+``make lanes3`` (``scripts/lanes3_bench.py``) copies the RTL into
+``build/lanes3/``, sets the top's ``LANES`` localparam and the default of
+``sfc_channel`` to 3 in the copy, and builds the bench with Verilator as
+sign-off does, with the same bank model. The run passes as a sign-off run
+does, on ``BENCH PASS`` with no error. ``rtl/`` itself is not changed.
+
+``make test-lanes3`` applies ``tests/cases/sample_capture_inverted.patch``
+to the copy. With it, ``sfc_channel`` loads ``sample_mu``, ``sample_drop``
+and ``sample_x`` in every slot but slot 0, so slot 0 drops a writer by the
+count in effect before the strobe. The run must then fail, on the first
+sample after the counts are set. Both targets are part of ``make check``
+and take about 75 seconds together on an empty build.
+
+At four lanes the same patch shows at no output. The top changes the
+configuration and the ADC sample only at a strobe or while drained, and the
+replica copies ``sample_mu`` and ``sample_x`` four edges after the one that
+takes slot 0, when the patched registers hold the same values as the true
+ones. A bench of the channel alone could show it by changing ``cfg_mu`` in
+the first slots of a sample, which the top never does.
 
 Vector files
 ------------

@@ -353,13 +353,13 @@ port budgets from the hand-off SDCs).
 
 The tools needed are the sign-off command `signoff`, OpenROAD and OpenSTA
 (`sta`), Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout and
-Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT` and the
+Python 3 with NumPy, and `patch`, with the IHP SG13G2 kit in `$PDK_ROOT` and the
 OpenROAD flow's IHP platform in `$FLOW_HOME`. `build/` holds every generated
 file.
 
 | Command | Does |
 |---|---|
-| `make check` | The test command, run by CI (`.ci/run`): sign-off's lock, design, bench, coverage and mutant checks at both levels, the channel through global placement with its gate checks and the floorplan check, and sign-off's early run on both levels. |
+| `make check` | The test command, run by CI (`.ci/run`): the bench's `lanes3` run on a copy of the RTL built with three lanes, and the same run required to fail on a patched channel (`make lanes3 test-lanes3`), sign-off's lock, design, bench, coverage and mutant checks at both levels, the channel through global placement with its gate checks and the floorplan check, and sign-off's early run on both levels. |
 | `make signoff` | Every level from RTL to GDS, the hand-off views, `signoff run` on both levels, the project's own checks and `make analyses` (memory BIST on the final netlists, scan table, stuck-at coverage, power by class, corners table). It takes hours. |
 | `make BLOCK=sfc_channel place` | Synthesis, scan swap, floorplan, power grid and placement of one level (`BLOCK=ramus_sfc` for the top). |
 | `make sfc_channel-gds` | The channel through clock tree, routing, fill and GDS (`ramus_sfc-gds` for the top). |
