@@ -126,7 +126,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 # global route with electrical and setup repair and antennas, hold one corner a session, then the
 # last electrical repair
 build/$(1)/6_1_grt.sha: build/$(1)/5_cts.odb $(LIB_TCL) flow/lib/grt.tcl flow/lib/hold.tcl \
-    flow/lib/electrical.tcl flow/lib/route_final.tcl flow/lib/route_tail.tcl \
+    flow/lib/electrical.tcl flow/lib/route_final.tcl flow/lib/route_tail.tcl flow/lib/diodes.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(digest)
 
@@ -147,7 +147,7 @@ build/$(1)/6_2_route.odb: build/$(1)/6_2_route.sha
 
 build/$(1)/6_final.sha: build/$(1)/6_2_route.odb $(LIB_TCL) flow/lib/finish.tcl flow/lib/eco_extract.tcl \
     flow/lib/eco_hold_list.tcl flow/lib/eco_round.tcl scripts/eco_wire_check.py \
-    flow/lib/eco_repair.tcl flow/$(1)/clock.tcl \
+    flow/lib/eco_repair.tcl flow/lib/diodes.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
     flow/$(1)/eco.tcl $$(wildcard constraints/$(1)_*.sdc) \
     $$(wildcard flow/$(1)/eco/*.tcl) FORCE
 	$$(digest)

@@ -127,7 +127,7 @@ def simulate(binary, work, period_ns):
     return log, code, time.time() - started
 
 
-# passed as sign-off passes a bench run: BENCH PASS with no BENCH FAIL, error or crash
+# a pass needs BENCH PASS, and no BENCH FAIL, error or crash
 def judge(log, code):
     lines = log.read_text().splitlines()
     problems = []

@@ -593,7 +593,6 @@ set changed_nets [lsort -unique $changed_nets]
 # and 377 other nets (2.83%) were rerouted.
 set diode_spots [dict create]
 if {[info exists eco_diode_reach] && [llength $changed_insts]} {
-  set diode_master [[ord::get_db] findMaster $eco_diode_cell]
   set reach [dbu $eco_diode_reach]
   set added 0
   foreach name $changed_nets {
@@ -639,21 +638,27 @@ if {[info exists eco_diode_reach] && [llength $changed_insts]} {
       if {$near} {
         continue
       }
-      # the round's tag in the name: a name taken by an earlier round makes no instance
-      set diode [odb::dbInst_create $block $diode_master eco_diode_${eco_tag}_[incr added]]
-      if {$diode eq "NULL"} {
-        utl::error FLW 199 "No diode instance eco_diode_${eco_tag}_$added."
-      }
-      [$diode findITerm A] connect $net
-      $diode setLocation $lx $ly
+      set diode [put_diode $eco_diode_cell eco_diode_${eco_tag}_[incr added] $net $lx $ly]
       dict set diode_spots [$diode getName] [list $lx $ly]
-      $diode setPlacementStatus PLACED
       lappend guarded [list $lx $ly]
       lappend changed_insts [$diode getName]
     }
   }
   global_connect
   utl::info FLW 198 "$added antenna diodes put beside the changed nets' far gate pins."
+}
+
+# Edge diodes (diodes.tcl) on the changed nets only. Put also where legalizing had taken an earlier
+# diode away, 47 of them on the channel's routed layout, they rerouted the port nets beside them,
+# and the router left tbl_we and test_mode open at their pins.
+if {[llength $changed_insts]} {
+  foreach name [place_edge_diodes $eco_tag $changed_nets] {
+    set diode [$block findInst $name]
+    lappend changed_insts $name
+    lappend changed_nets [[[$diode findITerm A] getNet] getName]
+    dict set diode_spots $name [lrange [$diode getLocation] 0 1]
+  }
+  set changed_nets [lsort -unique $changed_nets]
 }
 set unreadable {}
 

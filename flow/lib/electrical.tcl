@@ -5,11 +5,18 @@
 # Edges that still overflow are left to detailed routing; their count is in the congestion reports.
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
+source flow/lib/diodes.tcl
 
 load_stage 6_1_3_hold
 set ::clock_tree_built 1
 read_constraints $sdc_flow
 route_setup
+
+# edge diodes, legalized before any route reads their pins; the last route puts more beside the
+# gates that the repairs add
+if {[llength [place_edge_diodes electrical]]} {
+  detailed_placement -max_displacement $legalize_displacement
+}
 
 # Partition outputs are buffered at placement (place.tcl). A second buffer at the pin, added here
 # wherever the slew stood within the margin, found no row near the pins: in the twenty-second
@@ -53,5 +60,9 @@ foreach round {1 2} {
 }
 check_placement -verbose
 
+if {[llength [place_edge_diodes final]]} {
+  detailed_placement -max_displacement $legalize_displacement
+  check_placement -verbose
+}
 run_global_route 6_1_congestion_final.rpt -allow_congestion
 source flow/lib/route_tail.tcl

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/$block/clock.tcl
 source flow/$block/eco.tcl
 source flow/lib/eco_round.tcl
+source flow/lib/diodes.tcl
 
 load_stage $eco_in
 set ::clock_tree_built 1

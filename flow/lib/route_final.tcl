@@ -5,6 +5,7 @@
 # nothing for it.
 source flow/lib/common.tcl
 source flow/$block/clock.tcl
+source flow/lib/diodes.tcl
 
 if {![on_route]} {
   exit
@@ -14,5 +15,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 route_setup
 
+if {[llength [place_edge_diodes final]]} {
+  detailed_placement -max_displacement $legalize_displacement
+  check_placement -verbose
+}
 update_parasitics 6_1_congestion_final.rpt
 source flow/lib/route_tail.tcl

@@ -168,6 +168,10 @@ set layer_adjustments {Metal3 0.25 Metal4 0.0 Metal5 0.05 TopMetal1 0.0}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
+# Edge diodes beside the gates that the partitions drive (diodes.tcl). A partition's input gates
+# have theirs inside it; at the top they would stand in the full NC column.
+set diode_block_outputs {sfc_channel}
+
 # grid
 set rail_width 0.44
 set strap_layer TopMetal1

@@ -6,3 +6,9 @@ set eco_scripts {flow/lib/eco_repair.tcl}
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_buffer_cell sg13g2_buf_4
+
+# Setup by sizing alone on the routed extraction (eco_repair.tcl). With the edge diodes, sign-off
+# read -0.0009 ns at the slow corner from lane 1's bank output A_DOUT[23] to tbl_rdata[23]; the
+# margin covers the slow corner's 1.12 times the nominal capacitance that the ECO times with.
+set eco_setup_sizing 1
+set eco_setup_margin 0.1

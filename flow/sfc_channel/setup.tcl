@@ -31,6 +31,12 @@ set max_signal_layer Metal5
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 
+# Edge diodes (diodes.tcl): the top's wires reach the gates behind the input ports, and a bank's own
+# wire takes up to 41% of the antenna ratio at its inputs. Tied bank inputs keep their tie cell's
+# short net.
+set diode_input_ports 1
+set diode_block_inputs [list $bank_master]
+
 # grid
 set rail_width 0.44
 set logic_strap_layer Metal4

@@ -1,0 +1,110 @@
+# Diodes at the edges of hardened blocks. The router's antenna repair reads neither the metal nor
+# the gates inside a block, and it counts a driver or diode that only a higher metal joins, so a
+# gate behind a block's edge can break the kit's ratio in the GDS while check_antennas passes. An
+# sg13g2_antennanp beside each such gate joins it on the lowest metals. The level's setup names the
+# gates: those behind its own input ports (diode_input_ports), the inputs of the macros it lists
+# (diode_block_inputs), and the gates that the macros it lists drive (diode_block_outputs).
+set diode_master_name sg13g2_antennanp
+# Legalizing took a bank input's diode up to 19.4 um from its pin, past the bank's halo, on the
+# channel's placement; a diode that near already guards the pin.
+set diode_guard 25.0
+
+# a name taken by an earlier round makes no instance
+proc put_diode {master name net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$diode eq "NULL"} {
+    utl::error FLW 210 "No diode instance $name."
+  }
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+proc diode_guarded {net x y} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::diode_master_name} {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= [dbu $::diode_guard]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_cells} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# input pins that want a diode: a core cell's behind an input port or a listed macro's output, and
+# a listed macro's own input
+proc edge_diode_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  set nets {}
+  if {[info exists ::diode_input_ports] && $::diode_input_ports} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  set outputs [expr {[info exists ::diode_block_outputs] ? $::diode_block_outputs : {}}]
+  set inputs [expr {[info exists ::diode_block_inputs] ? $::diode_block_inputs : {}}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $outputs && $master ni $inputs} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {$master in $outputs && [$iterm isOutputSignal]} {
+        lappend nets $net
+      }
+      if {$master in $inputs && [$iterm isInputSignal] && ![tie_driven $net]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne $::diode_master_name} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# a diode at each such pin that has none near it on its net, or on the named nets only; legalizing
+# puts it beside the pin
+proc place_edge_diodes {tag {net_names {}}} {
+  set added 0
+  set names {}
+  foreach iterm [edge_diode_pins] {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok || [diode_guarded $net $x $y]
+        || ([llength $net_names] && [$net getName] ni $net_names)} {
+      continue
+    }
+    set diode [put_diode $::diode_master_name edge_diode_${tag}_[incr added] $net $x $y]
+    lappend names [$diode getName]
+  }
+  global_connect
+  utl::info FLW 211 "$added edge diodes placed ($tag)."
+  return $names
+}
