@@ -49,12 +49,13 @@ proc tie_driven {net} {
 proc edge_diode_pins {} {
   set block [ord::get_db_block]
   set pins {}
-  set nets {}
+  # nets by name, in the block's order: sorted handles would follow memory addresses
+  set nets [dict create]
   if {[info exists ::diode_input_ports] && $::diode_input_ports} {
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend nets $net
+        dict set nets [$net getName] $net
       }
     }
   }
@@ -71,14 +72,14 @@ proc edge_diode_pins {} {
         continue
       }
       if {$master in $outputs && [$iterm isOutputSignal]} {
-        lappend nets $net
+        dict set nets [$net getName] $net
       }
       if {$master in $inputs && [$iterm isInputSignal] && ![tie_driven $net]} {
         lappend pins $iterm
       }
     }
   }
-  foreach net [lsort -unique $nets] {
+  foreach net [dict values $nets] {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne $::diode_master_name} {
