@@ -848,9 +848,11 @@ set code [catch {
   if {![file exists $database]} {
     error "no database $database"
   }
-  set setup [interp create]
-  $setup eval [list source flow/$block/setup.tcl]
   set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+  # the setup names the bank by the variable that the flow's common.tcl sets
+  set setup [interp create]
+  $setup eval [list set bank_master $bank_master]
+  $setup eval [list source flow/$block/setup.tcl]
   read_db $database
   rule database 1 $database
   check_$block
