@@ -114,6 +114,40 @@ foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   dict set before_master [$inst getName] [[$inst getMaster] getName]
 }
+# routed nets whose wire reaches none of a port's shapes
+proc nets_off_their_ports {} {
+  set lost {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set reached 0
+      foreach box [$bpin getBoxes] {
+        set paths [odb::dbWirePathItr]
+        $paths begin [$net getWire]
+        set path [odb::dbWirePath]
+        set part [odb::dbWirePathShape]
+        while {!$reached && [$paths getNextPath $path]} {
+          while {[$paths getNextShape $part]} {
+            set shape [$part cget -shape]
+            if {[$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin]
+                && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+              set reached 1
+              break
+            }
+          }
+        }
+      }
+      if {!$reached} {
+        lappend lost [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $lost]
+}
+
 proc net_names_of {inst} {
   set names {}
   foreach iterm [$inst getITerms] {
@@ -849,6 +883,27 @@ if {[llength $changed_insts] == 0} {
     repair_antennas -ratio_margin 30 {*}$antenna_args
     detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
     incr rounds
+  }
+  # Port nets that the route left without their port are routed again, whole. On a channel layout
+  # the route of two port nets beside tbl_we and test_mode kept only the neighbours' pieces beyond a
+  # diode's pin, with no wire at either port.
+  set lost [nets_off_their_ports]
+  if {[llength $lost]} {
+    utl::info FLW 212 "[llength $lost] port nets lost their port in the route, routed again: $lost"
+    global_route -start_incremental
+    foreach name $lost {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed_nets $name
+    }
+    global_route -end_incremental {*}$eco_route_args
+    detailed_route -output_drc $report_dir/${eco_tag}_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    set lost [nets_off_their_ports]
+    if {[llength $lost]} {
+      utl::error FLW 213 "Port nets still without their port after a second route: $lost"
+    }
   }
   check_antennas -report_file $report_dir/${eco_tag}_eco_antennas.rpt
   set diodes 0
