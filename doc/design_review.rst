@@ -654,20 +654,32 @@ the status chapter of the README lists it as open.
        built up to each layer, the release run's top GDS has 90 gate shapes
        over the ratio of 200 and 68 over 220, up to 607.4, at the channels'
        input buffers and port hold cells and at the top's cells that the
-       channels' outputs drive. The top laid out again for the table-access
-       mend has 80 and 57, up to 553.8.
+       channels' outputs drive.
      - high
-     - None yet. Two fixes were tried on the top's twelfth-step layouts
-       (``runs/closure_twelfth_steps.rst``). The first put a diode beside
-       each channel input and each gate that a channel drives, before the
-       first global route. Legalizing the last route's own diodes then
-       failed in the full NC column. The second wrote the gate area behind
-       each pin into the channel's abstract. The router's check then saw
-       the pins, but the routed ECO's diodes, legalized into the band away
-       from the rows kept free round the partitions, did not mend
-       ``u_channel2``'s inputs at Metal2 (ratio up to 298), and the round
-       rerouted 5.7% of the other nets. A diode needs a site at the pin.
-       ``make antenna-strict`` stands in for sign-off here and fails.
-     - ``make antenna-strict`` on the release run's GDS
-       (``runs/antenna_strict.rst``) and on the top laid out again for the
-       table-access mend; open
+     - An antenna diode beside each gate behind a partition's edge, put by
+       the flow before the route that detailed routing follows
+       (``flow/lib/diodes.tcl``). In the channel it stands beside each gate
+       that an input port drives and beside each bank input that no tie
+       cell drives. At the top it stands beside each gate that a channel
+       output drives. The routed ECO puts one beside each new gate on the
+       nets it changes (``runs/closure_thirteenth_steps.rst``).
+     - the strict antenna reading (``make antenna-strict``): on the
+       channel laid out at commit bd307e5, no gate shape; on the top's routed
+       layout before its ECO (commit 2952081), 14 gate shapes over 200
+       and 6 over 220, up to 427.0, all at the top's own event inputs at
+       the north end of NC;
+       open until the top's final GDS passes
+   * - L39
+     - Sign-off's bench builds the design once, with four lanes, so the
+       ``lanes3`` run had never run. A channel that loads ``sample_mu``,
+       ``sample_drop`` and ``sample_x`` in every slot but slot 0 passed
+       every test of ``make check``. At four lanes no output shows that
+       change, since the top changes the configuration and the sample only
+       at a strobe or while drained.
+     - medium
+     - ``make lanes3`` builds a copy of the RTL with three lanes and plays
+       the ``lanes3`` run, which now also changes the dropped-writer count
+       of channel 0 from 0 to 4 in the middle of a sample.
+       ``make test-lanes3`` requires the run to fail with the change
+       applied to the copy. Both are part of ``make check``.
+     - ``make lanes3 test-lanes3`` in CI; closed

@@ -10,12 +10,13 @@ widths, as derived in the specification, section Floorplan, and is frozen
 with the RTL. The block routes its signals and its own supply grid on Metal1
 to TopMetal1, so the chip has TopMetal2 over it.
 
-Both levels pass sign-off on their recorded layouts: the partition
-(``sfc_channel``), and the top on the fortieth closure run's layout with
-the routed ECO in five rounds (the README, Status), which the flow at the
-README's commit builds. The top's figures below are constraints, positions
-set by the floorplan script, or figures of that layout or of earlier runs,
-and each is named as such. Known limitations lists what is still open.
+Both levels passed sign-off on the layouts that the flow of commit
+b8f1ece builds, the top with the routed ECO in five rounds. The flow at the
+README's commit adds antenna diodes at the partitions' edges, and its
+layouts are not yet signed off (the README, Status). The top's figures
+below are constraints, positions set by the floorplan script, or figures
+of the b8f1ece layout or of earlier runs, and each is named as such. Known
+limitations lists what is still open.
 
 Pins
 ----
@@ -685,14 +686,15 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The top's GDS breaks the kit's antenna ratio of 200 at 80 gate shapes (57
-  over 220), up to 553.8, when each diode is counted only in the part of a
-  net built up to each layer (``make antenna-strict``). The gates lie inside
-  the channels near their pin edges and in the band in front of them.
-  Sign-off's antenna check notes that it did not check the channel's
-  inputs, since the channel's abstract LEF carries no antenna values. A chip
-  flow that places the channel from that LEF will not see these gates
-  either.
+- The block's own input pins have no edge diodes. The chip's wires to
+  them count against the gates behind them, the port buffers in the south
+  strip and below the north edge, when each diode is counted only in the
+  part of a net built up to each layer. Read so on the block's GDS alone,
+  three gates behind the event inputs at the north end of NC already
+  break the ratio (up to 427.0 on the routed layout of commit 2952081).
+  The channels' inputs have their diodes inside the channel, and the top's
+  gates behind the channels' outputs have theirs in the band
+  (``flow/lib/diodes.tcl``).
 - The top's signed-off layout rests on its routed ECO: five rounds, the
   first with 249 cells and 1.6% of the other nets rerouted (the check's
   limit is 3%). The top clock gate's net stayed within the ECO's margins

@@ -88,3 +88,23 @@ the channels' inputs out, rather than reading them as the kit's unedited deck
 does, as the first section above supposed. The two
 fixes tried on the new layouts, and why each was taken out again, are in
 ``runs/closure_twelfth_steps.rst``.
+
+Edge diodes
+-----------
+
+The flow now puts an antenna diode beside each gate behind a partition's
+edge (``runs/closure_thirteenth_steps.rst``). With them the channel's GDS
+reports no gate shape, on the layouts of commits 2952081 and bd307e5.
+On the top laid out on the channel of commit 2952081, a GDS streamed from
+the routed DEF before the routed ECO read:
+
+.. code-block:: text
+
+   ramus_sfc:    14 gate shapes reported, 6 over 220, up to 427.0
+
+The 14 shapes are the inputs of three cells at the north end of NC.
+``hold10627`` and ``hold10842`` sit on the top's input port nets
+``evt_phase[27]`` and ``evt_polarity[11]``, which hold 8 and 6 of the
+router's diodes, legalized away from the gate in the full column.
+``input196`` is the port buffer behind the hold cell ``hold10150``, and its
+net has no diode. None lies at a channel's edge.

@@ -628,6 +628,42 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 0
      - 293,281 um2 (top)
+   * - thirteenth steps, the channel's first build with edge diodes (the working checkout before commit 0bc5cb4)
+     - ``sfc_channel``
+     - sign-off FAIL: two opens after the routed ECO, setup -0.0009 ns; strict antenna reading PASS
+     - -0.001 (sign-off)
+     - -0.001
+     - not read
+     - 0
+     - 0
+     - not read
+   * - thirteenth steps, the top on that channel (working checkout)
+     - ``ramus_sfc``
+     - stopped in detailed routing's first antenna round (26 minutes at one iteration)
+     - +0.101 (last global route)
+     - 0
+     - +0.144 (last global route)
+     - 0
+     - not run
+     - not read
+   * - thirteenth steps, make signoff in a clean clone of commit 2952081
+     - both
+     - channel sign-off FAIL on two opens after the routed ECO (``tbl_we``, ``test_mode``); top through detailed routing and the routed ECO's first round
+     - -0.085 (top, last global route)
+     - -0.129
+     - +0.010 (top, last global route)
+     - 0
+     - 0 (top's router)
+     - not read
+   * - thirteenth steps, the channel's routed ECO again at commit bd307e5, 6 threads
+     - ``sfc_channel``
+     - SIGNOFF PASS with the record compared; strict antenna reading PASS
+     - +0.083 (sign-off)
+     - 0
+     - +0.007 (fast)
+     - 0
+     - 0
+     - 484,976 um2
 
 Records
 -------
@@ -656,6 +692,7 @@ Records
    release_candidate_second
    release_1_0
    closure_twelfth_steps
+   closure_thirteenth_steps
    power_breakdown
    corners
    antenna_strict

@@ -13,22 +13,42 @@ each holding four 512x32 banks.
 
 ## Status
 
-`signoff run` prints **SIGNOFF PASS** on both levels on the layouts that
-the flow at this commit builds. The top was laid out again for the mend of
-the AXI reset during a table access (below). The channel's netlist did not
-change, and its sign-off figures are the recorded ones.
+The flow at this commit puts an antenna diode beside each gate behind a
+partition's edge (below), so both levels are laid out anew, and those
+layouts are not signed off at the top. The runs of this session
+(`runs/closure_thirteenth_steps.rst`):
 
-One fault is open, so the top is not signed off by the project's own
-checks. Read with each diode counted only in the part of a net built up to
-each layer, the top's GDS breaks the kit's antenna ratio at the channels'
-pins (80 gate shapes over 200 and 57 over 220, up to 553.8). Sign-off's
-antenna check does not see these gates: its note says that it did not
-check the channel's inputs, for want of ANTENNAGATEAREA in the channel's
-abstract. `make antenna-strict` stands in for it and
-fails, so `make signoff` ends with status 1 (`signoff/pending`, design
-review L38).
+- The channel, built by `make signoff` in a clean clone of commit 2952081
+  up to detailed routing, with its routed ECO run again at commit bd307e5
+  with 6 threads (the `Makefile` gives 8): `signoff run` printed
+  **SIGNOFF PASS** with the record compared (30 checks). Setup +0.083 ns,
+  hold +0.007 ns, 91.19 mW, drop 0.065%, 484,976 um2 of cells, 1.24 m of
+  wire, DRC 0, LVS clean. The strict antenna reading reports no gate
+  shape, where the b8f1ece layout had 2 over 200.
+- The same channel with its ECO at commit 2952081 failed sign-off on two
+  input nets, `tbl_we` and `test_mode`, which the ECO's route had left open
+  at their pins. Commit bd307e5 has the ECO route such nets again.
+- The top, laid out in that clone on the channel of commit 2952081: a GDS
+  streamed from its routed DEF before the routed ECO reads 14 gate shapes
+  over 200 and 6 over 220 in the strict antenna reading, up to 427.0,
+  against 80 and 57 (up to 553.8) on the b8f1ece layout. None lies at a
+  channel's edge. All are at the top's own event inputs at the north end
+  of NC: two hold cells on the port nets `evt_phase[27]` and
+  `evt_polarity[11]`, whose router's diodes stand away from the gate, and
+  the port buffer `input196`. Its last global route read setup -0.085 ns
+  and hold +0.010 ns. Its routed ECO was in its first round when this
+  commit was made, so it has no final GDS and no sign-off run.
+- Not run on the new layouts: `make signoff` from one clean clone of this
+  commit, the project's own checks other than the strict antenna reading,
+  and the analyses.
 
-**The run.** `make signoff` ran from a clean clone of commit b8f1ece, with
+The last layouts signed off at both levels are those that the flow of
+commit b8f1ece builds. The rest of this chapter describes them, unless a
+figure names another run. The top was laid out then for the mend of the AXI
+reset during a table access (below). The channel's netlist did not change,
+and its sign-off figures were the recorded ones.
+
+**The run of commit b8f1ece.** `make signoff` ran from a clean clone of commit b8f1ece, with
 `build/` empty and the `Makefile`'s 8 threads, from 12:24 to 14:57 UTC
 on 2026-12-27 (`runs/closure_twelfth_steps.rst`). The recipe ended with
 status 1, for two causes: the top's record was compared against the earlier
@@ -103,6 +123,22 @@ Changes since release 1.0:
   the channel gate's sentence is no longer false.
   - The register-started march is timed from the `clk` edge that accepts
     the `MBIST` write: 10,271 cycles in the RTL bench.
+- **Edge diodes** (commits 0bc5cb4 and 2952081,
+  `runs/closure_thirteenth_steps.rst`). The flow puts an
+  `sg13g2_antennanp` beside each gate behind a partition's edge before the
+  route that detailed routing follows (`flow/lib/diodes.tcl`): in the
+  channel beside each gate that an input port drives and each bank input
+  that no tie cell drives, at the top beside each gate that a channel
+  output drives. The routed ECO puts one beside each new gate on the nets
+  it changes, and the channel's ECO also sizes cells for setup.
+- **Port nets after the routed ECO** (commit bd307e5). The ECO routes
+  again, whole, each routed net whose wire its route left without a port,
+  and stops if a second route leaves one.
+- **The `lanes3` run** (commits 19ac79e to a35c38c). `make lanes3` builds a
+  copy of the RTL with three lanes and plays the bench's `lanes3` run,
+  which sign-off's four-lane bench cannot. `make test-lanes3` requires it
+  to fail on a channel that loads its sample fields outside slot 0, which
+  passed every other test. Both are part of `make check`.
 - **Two antenna fixes were tried and taken out again** (commits 686bf35
   and b8f1ece, `runs/closure_twelfth_steps.rst`).
   - A diode at every partition pin made the last global route's diodes
@@ -168,18 +204,44 @@ Closed:
 
 Open:
 
-- antenna ratios at the channels' edges (80 gate shapes over 200 and 57
-  over 220, up to 553.8; design review L38, `make antenna-strict`):
-  - the gates lie inside the channels near their pin edges and in the band
-    in front of them, as on release 1.0's GDS (not mapped to cells on
-    this layout);
-  - a diode needs a site beside the pin, in rows that the floorplan keeps
-    free round the partitions;
+- sign-off of the layouts that the flow at this commit builds. The edge
+  diodes change both levels' cell area and wire, so each level's record is
+  to be renewed (`--record`) once a `make signoff` from one clean clone of
+  this commit passes every other check, and the figures below are to be
+  taken from that run;
+- the top has not been laid out on a channel whose ECO kept its ports
+  (commit bd307e5), and the top's own routed ECO has not run with that
+  check;
+- the strict antenna reading at the top's own event inputs in NC (14 gate
+  shapes over 200 and 6 over 220, up to 427.0, on the routed layout of
+  commit 2952081; design review L38, `signoff/pending`). The router's
+  diodes on those port nets are legalized away from the gate in the full
+  column. An edge diode beside each gate behind the top's input ports
+  (`diode_input_ports` in the top's setup) is the next step. In a scratch
+  session on the working checkout's top after the tree, 389 such diodes
+  legalized within 69 um of their gates, 213 of them below the north
+  edge;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
 Known weaknesses, found by the runs and reviews:
 
+- the routed ECO's test that a rerouted net still reaches its pins looks
+  at ports only; a net between two cells that loses a piece is found only
+  by sign-off's routing and LVS checks;
+- legalizing takes some edge diodes well away from their gates where the
+  rows are full: up to 41 um in the channel's port corridor and up to
+  73 um at the top on this session's layouts. A diode counts as present
+  within 25 um of its gate, and the strict antenna reading is the check
+  that a far one still serves;
+- the channel's detailed routing took 2,061 to 2,353 s with the edge
+  diodes, where the whole channel took 1,238 s in the release run;
+- the `lanes3` run is outside sign-off, so it gets no coverage or mutant
+  count and no gate-level run at three lanes, and the memory BIST runs have
+  never run at three lanes. `make test-lanes3` expects one exact error
+  line, which a change of the vectors or the AXI timing moves.
+  `scripts/lanes3_bench.py` repeats seven lines of `scripts/mbist_gate.py`'s
+  simulation call;
 - the top's layout depends on the exact mapping of its netlist. The mend
   written as an added term of `top_enable` mapped to a netlist whose
   placement gave a tree spreading to 7.8 ns and a routed ECO that failed
@@ -287,7 +349,7 @@ antenna figures.
 | Read-workload power with SRAMs | at most 35% of full load | | 14.5% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.8% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
-| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200) | 57 gate shapes over 220, up to 553.8 (open) | `make antenna-strict` |
+| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200); with edge diodes (commit bd307e5) no gate shape | 57 gate shapes over 220, up to 553.8; with edge diodes not yet read (open) | `make antenna-strict` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
