@@ -189,7 +189,7 @@ hold 6 and 8 of the router's diodes, which legalizing put away from the
 gate in the full column. No gate at a channel's edge is left. The top's
 own input ports get no edge diode yet.
 
-The top's routed ECO was in its first round when the session's work was
+The top's routed ECO was in its first round when these records were
 committed, so the top has no final GDS, strict reading of it, or sign-off
 run on these layouts. Not run either: the project's own checks other than
 the strict reading, and the analyses.

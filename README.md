@@ -15,7 +15,7 @@ each holding four 512x32 banks.
 
 The flow at this commit puts an antenna diode beside each gate behind a
 partition's edge (below), so both levels are laid out anew, and those
-layouts are not signed off at the top. The runs of this session
+layouts are not signed off at the top. The runs on them
 (`runs/closure_thirteenth_steps.rst`):
 
 - The channel, built by `make signoff` in a clean clone of commit 2952081
@@ -231,9 +231,9 @@ Known weaknesses, found by the runs and reviews:
   by sign-off's routing and LVS checks;
 - legalizing takes some edge diodes well away from their gates where the
   rows are full: up to 41 um in the channel's port corridor and up to
-  73 um at the top on this session's layouts. A diode counts as present
-  within 25 um of its gate, and the strict antenna reading is the check
-  that a far one still serves;
+  73 um at the top (`runs/closure_thirteenth_steps.rst`). A diode counts
+  as present within 25 um of its gate, and the strict antenna reading is
+  the check that a far one still serves;
 - the channel's detailed routing took 2,061 to 2,353 s with the edge
   diodes, where the whole channel took 1,238 s in the release run;
 - the `lanes3` run is outside sign-off, so it gets no coverage or mutant
