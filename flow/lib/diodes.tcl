@@ -3,7 +3,10 @@
 # gate behind a block's edge can break the kit's ratio in the GDS while check_antennas passes. An
 # sg13g2_antennanp beside each such gate joins it on the lowest metals. The level's setup names the
 # gates: those behind its own input ports (diode_input_ports), the inputs of the macros it lists
-# (diode_block_inputs), and the gates that the macros it lists drive (diode_block_outputs).
+# (diode_block_inputs), and the gates that the macros it lists drive (diode_block_outputs). With
+# diode_through_cells, a pattern of cell masters, a port's net goes on through such cells: the hold
+# repair's delay cells stand on the port net ahead of the port buffer, and where they are legalized
+# far from it the net between them is long too.
 set diode_master_name sg13g2_antennanp
 # Legalizing took a bank input's diode up to 19.4 um from its pin, past the bank's halo, on the
 # channel's placement; a diode that near already guards the pin.
@@ -56,6 +59,26 @@ proc edge_diode_pins {} {
       set net [$bterm getNet]
       if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
+      }
+    }
+  }
+  # the nets behind the named cells on a port's net, in the block's order of discovery
+  if {[info exists ::diode_through_cells]} {
+    set todo [dict values $nets]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp $::diode_through_cells [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          set next [$out getNet]
+          if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $nets [$next getName]]} {
+            dict set nets [$next getName] $next
+            lappend todo $next
+          }
+        }
       }
     }
   }

@@ -168,9 +168,15 @@ set layer_adjustments {Metal3 0.25 Metal4 0.0 Metal5 0.05 TopMetal1 0.0}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 
-# Edge diodes beside the gates that the partitions drive (diodes.tcl). A partition's input gates
-# have theirs inside it; at the top they would stand in the full NC column.
+# Edge diodes beside the gates that the partitions drive, and beside the gates behind the top's
+# input ports, on through the hold repair's delay cells up to the port buffer (diodes.tcl). A
+# partition's input gates have theirs inside it; at the top they would stand in the full NC column.
+# The delay cells on the event ports sit at the north end of NC, where the rows are full: the
+# router's diodes on those nets are legalized far from the gates, and a port buffer can stand
+# 200 um from the delay cell that drives it (runs/antenna_strict.rst).
 set diode_block_outputs {sfc_channel}
+set diode_input_ports 1
+set diode_through_cells {^sg13g2_dlygate}
 
 # grid
 set rail_width 0.44
