@@ -9,8 +9,11 @@
 # far from it the net between them is long too.
 set diode_master_name sg13g2_antennanp
 # Legalizing took a bank input's diode up to 19.4 um from its pin, past the bank's halo, on the
-# channel's placement; a diode that near already guards the pin.
-set diode_guard 25.0
+# channel's placement; a diode that near already guards the pin. A level whose diodes go to an
+# apron beside full rows (below) sets a wider guard.
+if {![info exists diode_guard]} {
+  set diode_guard 25.0
+}
 
 # a name taken by an earlier round makes no instance
 proc put_diode {master name net x y} {
@@ -131,4 +134,91 @@ proc place_edge_diodes {tag {net_names {}}} {
   global_connect
   utl::info FLW 211 "$added edge diodes placed ($tag)."
   return $names
+}
+
+# An apron for the diodes: where the placement's free rows end in blocked core, a level may open
+# rows beside them for the cells that come after placement, diode_apron {width depth} um: the
+# blocked core within width um beside the free rows that reach the core's top edge, over the top
+# depth um. The floorplan check reads the placement, so the apron is not counted into the rows that
+# hold the placed cells. Legalizing puts diodes and repair cells there once the rows beside their
+# pins are full.
+proc box_minus {box cut} {
+  lassign $box x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  set cx0 [expr {max($x0, $cx0)}]
+  set cy0 [expr {max($y0, $cy0)}]
+  set cx1 [expr {min($x1, $cx1)}]
+  set cy1 [expr {min($y1, $cy1)}]
+  if {$cx0 >= $cx1 || $cy0 >= $cy1} {
+    return [list $box]
+  }
+  set pieces {}
+  foreach piece [list [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1] \
+      [list $x0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $x1 $cy1]] {
+    lassign $piece px0 py0 px1 py1
+    if {$px0 < $px1 && $py0 < $py1} {
+      lappend pieces $piece
+    }
+  }
+  return $pieces
+}
+
+proc open_diode_apron {} {
+  if {![info exists ::diode_apron]} {
+    return
+  }
+  lassign $::diode_apron width depth
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set top [$core yMax]
+  set probe [expr {$top - 1}]
+  # the blockages along the core's top edge, and the free spans between them
+  set edge {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] <= $probe && [$box yMax] > $probe} {
+      lappend edge [list [$box xMin] [$box xMax]]
+    }
+  }
+  set edge [lsort -integer -index 0 $edge]
+  set cuts {}
+  set x [$core xMin]
+  foreach span [concat $edge [list [list [$core xMax] [$core xMax]]]] {
+    lassign $span b0 b1
+    if {$b0 > $x && $x > [$core xMin] && $b0 < [$core xMax]} {
+      # free rows from x to b0 with blocked core on both sides
+      lappend cuts [list [expr {$x - [dbu $width]}] [expr {$top - [dbu $depth]}] $x $top]
+      lappend cuts [list $b0 [expr {$top - [dbu $depth]}] [expr {$b0 + [dbu $width]}] $top]
+    }
+    set x [expr {max($x, $b1)}]
+  }
+  if {![llength $cuts]} {
+    utl::error FLW 214 "No free rows between blockages at the core's top edge for the diode apron."
+  }
+  set opened 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    foreach cut $cuts {
+      set next {}
+      foreach piece $pieces {
+        lappend next {*}[box_minus $piece $cut]
+      }
+      set pieces $next
+    }
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      continue
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+      odb::dbBlockage_create $block {*}$piece
+    }
+    incr opened
+  }
+  foreach cut $cuts {
+    utl::info FLW 215 [format "Diode apron (%.2f, %.2f) (%.2f, %.2f) opened." {*}[lmap value $cut {um $value}]]
+  }
+  if {!$opened} {
+    utl::error FLW 216 "The diode apron opened no blocked core."
+  }
 }

@@ -14,6 +14,7 @@ route_setup
 
 # edge diodes, legalized before any route reads their pins; the last route puts more beside the
 # gates that the repairs add
+open_diode_apron
 if {[llength [place_edge_diodes electrical]]} {
   detailed_placement -max_displacement $legalize_displacement
 }

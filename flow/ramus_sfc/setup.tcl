@@ -171,12 +171,17 @@ set pin_layers_horizontal {Metal3 Metal5}
 # Edge diodes beside the gates that the partitions drive, and beside the gates behind the top's
 # input ports, on through the hold repair's delay cells up to the port buffer (diodes.tcl). A
 # partition's input gates have theirs inside it; at the top they would stand in the full NC column.
-# The delay cells on the event ports sit at the north end of NC, where the rows are full: the
-# router's diodes on those nets are legalized far from the gates, and a port buffer can stand
-# 200 um from the delay cell that drives it (runs/antenna_strict.rst).
+# The delay cells on the event ports sit at the north end of NC, where the rows are full: a port
+# buffer can stand 200 um from the delay cell that drives it, and the column's top 400 um hold
+# cells over 94% of their rows after the hold repairs, so that legalizing took the diodes up to
+# 440 um from their gates and failed on the last route's (runs/closure_fourteenth_steps.rst). The
+# diodes get an apron beside the column's top, opened after placement, and a diode within the
+# column's half width and the apron guards a gate.
 set diode_block_outputs {sfc_channel}
 set diode_input_ports 1
 set diode_through_cells {^sg13g2_dlygate}
+set diode_apron {60.0 420.0}
+set diode_guard 170.0
 
 # grid
 set rail_width 0.44
