@@ -661,13 +661,18 @@ the status chapter of the README lists it as open.
        (``flow/lib/diodes.tcl``). In the channel it stands beside each gate
        that an input port drives and beside each bank input that no tie
        cell drives. At the top it stands beside each gate that a channel
-       output drives. The routed ECO puts one beside each new gate on the
-       nets it changes (``runs/closure_thirteenth_steps.rst``).
+       output drives, and beside each gate behind the top's input ports,
+       on through the hold repair's delay cells up to the port buffer; an
+       apron of free rows beside the NC column, opened after placement,
+       takes those diodes where the column's rows are full. The routed ECO
+       puts one beside each new gate on the nets it changes
+       (``runs/closure_thirteenth_steps.rst``,
+       ``runs/closure_fourteenth_steps.rst``).
      - the strict antenna reading (``make antenna-strict``): on the
-       channel laid out at commit bd307e5, no gate shape; on the top's routed
-       layout before its ECO (commit 2952081), 14 gate shapes over 200
-       and 6 over 220, up to 427.0, all at the top's own event inputs at
-       the north end of NC;
+       channel laid out at commits bd307e5 and 61ba618, no gate shape; on a
+       trial of the top of commit 61ba618, routed, before its ECO, 4 gate
+       shapes over 200 and none over 220 (up to 203.4), where the top of
+       commit 2952081 read 14 and 6 (up to 427.0);
        open until the top's final GDS passes
    * - L39
      - Sign-off's bench builds the design once, with four lanes, so the

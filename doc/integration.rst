@@ -12,8 +12,9 @@ to TopMetal1, so the chip has TopMetal2 over it.
 
 Both levels passed sign-off on the layouts that the flow of commit
 b8f1ece builds, the top with the routed ECO in five rounds. The flow at the
-README's commit adds antenna diodes at the partitions' edges, and its
-layouts are not yet signed off (the README, Status). The top's figures
+README's commit adds antenna diodes at the partitions' edges and behind
+the top's input ports, and its top layout is not yet signed off (the
+README, Status). The top's figures
 below are constraints, positions set by the floorplan script, or figures
 of the b8f1ece layout or of earlier runs, and each is named as such. Known
 limitations lists what is still open.
@@ -686,15 +687,20 @@ Known limitations
 These are the items of the README's Open and Known weaknesses lists that
 concern a chip team.
 
-- The block's own input pins have no edge diodes. The chip's wires to
-  them count against the gates behind them, the port buffers in the south
-  strip and below the north edge, when each diode is counted only in the
-  part of a net built up to each layer. Read so on the block's GDS alone,
-  three gates behind the event inputs at the north end of NC already
-  break the ratio (up to 427.0 on the routed layout of commit 2952081).
-  The channels' inputs have their diodes inside the channel, and the top's
-  gates behind the channels' outputs have theirs in the band
-  (``flow/lib/diodes.tcl``).
+- The block's own input pins have an edge diode beside each gate behind
+  them, on through the hold repair's delay cells up to the port buffer
+  (``flow/lib/diodes.tcl``). At the north end of NC the column's rows are
+  full, and those diodes stand in an apron of free rows beside the column:
+  on the last global route of the clean clone of commit 61ba618, 1,061
+  edge diodes at a median of 26 um from their nearest gate, all but four
+  within 136 um and those four 223 to 348 um away. The chip's wires to the event pins
+  count against those gates with the diode counted only in the part of a
+  net built up to each layer. Read so on a trial of the block's routed
+  layout before its ECO, two gates at the column's north-west corner reach
+  203.4 (the rule is 200; ``runs/closure_fourteenth_steps.rst``); the
+  final layout with these diodes has not been read. The channels' inputs
+  have their diodes inside the channel, and the top's gates behind the
+  channels' outputs have theirs in the band.
 - The top's signed-off layout rests on its routed ECO: five rounds, the
   first with 249 cells and 1.6% of the other nets rerouted (the check's
   limit is 3%). The top clock gate's net stayed within the ECO's margins

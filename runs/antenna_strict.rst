@@ -108,3 +108,19 @@ The 14 shapes are the inputs of three cells at the north end of NC.
 router's diodes, legalized away from the gate in the full column.
 ``input196`` is the port buffer behind the hold cell ``hold10150``, and its
 net has no diode. None lies at a channel's edge.
+
+Diodes behind the top's input ports
+-----------------------------------
+
+The flow now also puts an edge diode beside each gate behind the top's
+input ports, on through the hold repair's delay cells up to the port
+buffer, with an apron of free rows for them beside the NC column
+(``runs/closure_fourteenth_steps.rst``). A trial of the top of commit
+61ba618 on the channel of commit 2952081, routed, before its ECO, read:
+
+.. code-block:: text
+
+   ramus_sfc:     4 gate shapes reported, 0 over 220, up to 203.4
+
+The four shapes are the inputs of two gates at the column's north-west
+corner, at 203.3 and 203.4 from Metal1 and Metal2 alone.

@@ -665,6 +665,34 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 484,976 um2
 
+   * - fourteenth steps, the top of commit 4ef7f85 on the channel of commit 2952081 from its tree on, 6 threads
+     - ``ramus_sfc``
+     - stopped: the last route's legalizing failed (DPL-0036) after 956 and 503 edge diodes
+     - +0.119 (electrical repair)
+     - not read
+     - +0.114 (electrical repair)
+     - not read
+     - not run
+     - not read
+   * - fourteenth steps, the top of commit 61ba618 on the channel of commit 2952081 from its last hold stage on, 6 threads
+     - ``ramus_sfc``
+     - routed; strict antenna reading of the routed DEF before the ECO PASS (4 gate shapes over 200, 0 over 220)
+     - +0.034 (last global route)
+     - not read
+     - +0.106 (last global route)
+     - 0
+     - 0 (top's router)
+     - not read
+   * - fourteenth steps, make signoff in a clean clone of commit 61ba618
+     - both
+     - channel SIGNOFF PASS with the record compared; top in its routed ECO when this record was written
+     - +0.083 (channel, sign-off); -0.152 (top, last global route)
+     - 0
+     - +0.007 (channel, fast); +0.100 (top, last global route)
+     - 0
+     - 0 (channel)
+     - 484,976 um2 (channel)
+
 Records
 -------
 
@@ -693,6 +721,7 @@ Records
    release_1_0
    closure_twelfth_steps
    closure_thirteenth_steps
+   closure_fourteenth_steps
    power_breakdown
    corners
    antenna_strict

@@ -1,0 +1,105 @@
+Closure, fourteenth steps: diodes behind the top's input ports
+==============================================================
+
+On the top routed at commit 2952081, the strict antenna reading found 14
+gate shapes over the ratio of 200, all at the top's own event inputs at
+the north end of NC (``runs/closure_thirteenth_steps.rst``): the inputs of
+the delay cells ``hold10627`` and ``hold10842`` on the port nets
+``evt_phase[27]`` and ``evt_polarity[11]``, and the port buffer
+``input196``. A scratch session on that routed database placed them:
+
+.. code-block:: text
+
+   hold10150 sg13g2_dlygate4sd3_1 at 2217.60, 2101.68 um   A on port net evt_phase[65]
+   input196  sg13g2_buf_1         at 2256.48, 1890.00 um   A on net10149, driven by hold10150
+   hold10627 sg13g2_dlygate4sd3_1 at 2209.44, 2184.84 um   A on evt_phase[27], 8 router diodes
+                                                           at y = 1,859.76 to 2,086.56 um
+   hold10842 sg13g2_dlygate4sd3_1 at 2219.52, 2188.62 um   A on evt_polarity[11], 6 router diodes
+                                                           at y = 1,855.98 to 2,056.32 um
+
+The hold repair puts its delay cells on the port net, ahead of the port
+buffer, and where they are legalized far from it the net between them is
+long as well.
+
+Diodes behind the input ports
+-----------------------------
+
+Commit 4ef7f85 sets ``diode_input_ports`` at the top and adds
+``diode_through_cells``: a port's net goes on through the cells that the
+pattern names, here the kit's delay cells ``sg13g2_dlygate*``, up to the
+port buffer. On that layout's last hold stage (``6_1_3_hold.odb``) the
+top's edge diode pins went from 220 (the channels' outputs) to 609 with the
+ports and 956 with the delay cells.
+
+The first try, on the clean clone's top of commit 2952081 from its tree
+onwards (the channel kept, 6 threads), failed:
+
+.. code-block:: text
+
+   electrical repair   956 edge diodes; legalizing: average 10.2 um, max 438.2 um
+   last route          503 edge diodes; legalizing: average 12.2 um, max 552.3 um
+   [ERROR DPL-0036] Detailed placement failed.   (8 cells: event registers and two leaf buffers)
+
+After the electrical repair, a scratch script measured each diode's distance
+to the nearest gate on its net: median 48.8 um, 578 over 25 um, up to
+442.6 um. The column's top 400 um (y = 1,790 to 2,192 um) held cells over
+94 to 104% of the column's width in each 50 um band. Of the pins that want a
+diode, 503 had none within 25 um, 314 none within 200 um.
+
+The diode apron
+---------------
+
+The core beside the column is blocked, so that placement keeps the top's
+cells in the fences. Commit 61ba618 opens part of it after placement for the
+cells that come later (``open_diode_apron`` in ``flow/lib/diodes.tcl``,
+``diode_apron {60.0 420.0}`` in the top's setup): 60 um on each side of the
+column over its top 420 um, at the start of the electrical repair, before
+its diodes. The floorplan check reads the placement, so the apron is not
+counted into the fences that hold the placed cells. The top's diode guard
+is 170 um, half the column's width and the apron, so that a gate whose diode
+stands in the apron gets no second one.
+
+On the same hold stage, with 6 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0215] Diode apron (2119.20, 1772.40) (2179.20, 2192.40) opened.
+   [INFO FLW-0215] Diode apron (2390.40, 1772.40) (2450.40, 2192.40) opened.
+   electrical repair   956 edge diodes; legalizing: average 2.8 um, max 108.4 um
+                       diode to nearest gate: median 30.8 um, max 113.1 um
+                       pins with no diode within 25 / 50 / 100 / 170 um: 535 / 350 / 37 / 9
+   last route          9 edge diodes; legalizing: max 29.9 um
+   last global route   2.46 m, no overflow, setup +0.034 ns, hold +0.106 ns
+   detailed routing    0 faults after 44.5 minutes (one iteration 27.4 minutes);
+                       31 nets in the first antenna round
+   antenna rounds      31, 4, 3 nets, then 0; detailed routing 4,396 s in all
+
+A GDS streamed from that routed DEF before the routed ECO (the flow's
+``def2stream.py`` command, with the channel's GDS of commit 2952081) gave
+the strict reading:
+
+.. code-block:: text
+
+   4 gate shapes reported, 0 over 220
+   ANTENNA STRICT PASS
+
+The four shapes are the inputs of two gates at the column's north-west
+corner (x = 2,171 to 2,184 um, y = 2,174 to 2,184 um), each at a ratio of
+203.3 to 203.4 from Metal1 and Metal2 alone, under the 220 that the check
+allows and over the rule's 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Over 200
+     - Over 220
+     - Worst
+   * - 2952081, routed, before the ECO
+     - 14
+     - 6
+     - 427.0
+   * - 61ba618 top on the 2952081 channel, routed, before the ECO
+     - 4
+     - 0
+     - 203.4

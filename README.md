@@ -14,33 +14,30 @@ each holding four 512x32 banks.
 ## Status
 
 The flow at this commit puts an antenna diode beside each gate behind a
-partition's edge (below), so both levels are laid out anew, and those
-layouts are not signed off at the top. The runs on them
-(`runs/closure_thirteenth_steps.rst`):
+partition's edge and, at the top, beside each gate behind the top's own
+input ports, with an apron of free rows for them beside the NC column
+(below). Both levels are laid out anew, and the top's new layout is not yet
+signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
 
-- The channel, built by `make signoff` in a clean clone of commit 2952081
-  up to detailed routing, with its routed ECO run again at commit bd307e5
-  with 6 threads (the `Makefile` gives 8): `signoff run` printed
-  **SIGNOFF PASS** with the record compared (30 checks). Setup +0.083 ns,
-  hold +0.007 ns, 91.19 mW, drop 0.065%, 484,976 um2 of cells, 1.24 m of
-  wire, DRC 0, LVS clean. The strict antenna reading reports no gate
-  shape, where the b8f1ece layout had 2 over 200.
-- The same channel with its ECO at commit 2952081 failed sign-off on two
-  input nets, `tbl_we` and `test_mode`, which the ECO's route had left open
-  at their pins. Commit bd307e5 has the ECO route such nets again.
-- The top, laid out in that clone on the channel of commit 2952081: a GDS
-  streamed from its routed DEF before the routed ECO reads 14 gate shapes
-  over 200 and 6 over 220 in the strict antenna reading, up to 427.0,
-  against 80 and 57 (up to 553.8) on the b8f1ece layout. None lies at a
-  channel's edge. All are at the top's own event inputs at the north end
-  of NC: two hold cells on the port nets `evt_phase[27]` and
-  `evt_polarity[11]`, whose router's diodes stand away from the gate, and
-  the port buffer `input196`. Its last global route read setup -0.085 ns
-  and hold +0.010 ns. Its routed ECO was in its first round when this
-  commit was made, so it has no final GDS and no sign-off run.
-- Not run on the new layouts: `make signoff` from one clean clone of this
-  commit, the project's own checks other than the strict antenna reading,
-  and the analyses.
+- The channel, built by `make signoff` in a clean clone of commit 61ba618
+  with the `Makefile`'s 8 threads, its `signoff run` started by hand once
+  the channel's views were written: **SIGNOFF PASS** with the record
+  compared (30 checks). Setup +0.083 ns, hold +0.007 ns, 91.19 mW, drop
+  0.065%, 484,976 um2 of cells, 1.24 m of wire, DRC 0, LVS clean. Its
+  routed ECO routed the port nets `tbl_we` and `test_mode` again
+  (FLW-0212), and its sign-off figures equal those of the channel's ECO
+  run at commit bd307e5.
+- The top of that clone: its routed ECO had not ended when this commit was
+  made, so it has no final GDS, strict antenna reading or sign-off run.
+  Its last global route read setup -0.152 ns and hold +0.100 ns, with no
+  overflow.
+- A trial of the top of commit 61ba618 on the channel of commit 2952081
+  (6 threads): a GDS streamed from its routed DEF before the routed ECO
+  reads 4 gate shapes over 200 and none over 220 (up to 203.4) in the
+  strict antenna reading, where the top of commit 2952081 read 14 and 6
+  (up to 427.0). Its routed ECO had not ended either.
+- Not run on the new layouts: the top's sign-off, the project's own checks
+  other than the channel's strict antenna reading, and the analyses.
 
 The last layouts signed off at both levels are those that the flow of
 commit b8f1ece builds. The rest of this chapter describes them, unless a
@@ -131,6 +128,13 @@ Changes since release 1.0:
   that no tie cell drives, at the top beside each gate that a channel
   output drives. The routed ECO puts one beside each new gate on the nets
   it changes, and the channel's ECO also sizes cells for setup.
+- **Diodes behind the top's input ports** (commits 4ef7f85 and 61ba618,
+  `runs/closure_fourteenth_steps.rst`). The top also puts an edge diode
+  beside each gate behind its input ports, on through the hold repair's
+  delay cells (`diode_through_cells`) up to the port buffer. An apron of
+  60 um on each side of the NC column's top 420 um, blocked at placement,
+  is opened at the electrical repair for those diodes (`diode_apron`),
+  and a diode within 170 um guards a gate at the top.
 - **Port nets after the routed ECO** (commit bd307e5). The ECO routes
   again, whole, each routed net whose wire its route left without a port,
   and stops if a second route leaves one.
@@ -204,23 +208,16 @@ Closed:
 
 Open:
 
-- sign-off of the layouts that the flow at this commit builds. The edge
-  diodes change both levels' cell area and wire, so each level's record is
-  to be renewed (`--record`) once a `make signoff` from one clean clone of
-  this commit passes every other check, and the figures below are to be
-  taken from that run;
-- the top has not been laid out on a channel whose ECO kept its ports
-  (commit bd307e5), and the top's own routed ECO has not run with that
-  check;
-- the strict antenna reading at the top's own event inputs in NC (14 gate
-  shapes over 200 and 6 over 220, up to 427.0, on the routed layout of
-  commit 2952081; design review L38, `signoff/pending`). The router's
-  diodes on those port nets are legalized away from the gate in the full
-  column. An edge diode beside each gate behind the top's input ports
-  (`diode_input_ports` in the top's setup) is the next step. In a scratch
-  session on the working checkout's top after the tree, 389 such diodes
-  legalized within 69 um of their gates, 213 of them below the north
-  edge;
+- sign-off of the top's layout that the flow at this commit builds. The
+  edge diodes change its cell area and wire, so its record is to be
+  renewed (`--record`) once its sign-off passes every other check, and the
+  top's figures below are to be taken from that run. The channel's new
+  layout passed with its record compared;
+- the strict antenna reading of the top's final GDS with the diodes behind
+  its input ports (design review L38, `signoff/pending`). The routed
+  layout of a trial before its ECO reads 4 gate shapes over 200 and none
+  over 220;
+- the project's own checks and the analyses on the new layouts;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
@@ -230,10 +227,18 @@ Known weaknesses, found by the runs and reviews:
   at ports only; a net between two cells that loses a piece is found only
   by sign-off's routing and LVS checks;
 - legalizing takes some edge diodes well away from their gates where the
-  rows are full: up to 41 um in the channel's port corridor and up to
-  73 um at the top (`runs/closure_thirteenth_steps.rst`). A diode counts
-  as present within 25 um of its gate, and the strict antenna reading is
-  the check that a far one still serves;
+  rows are full: up to 41 um in the channel's port corridor
+  (`runs/closure_thirteenth_steps.rst`). At the top the diodes behind the
+  input ports stand in the apron beside the NC column: on the clean clone's
+  last global route of commit 61ba618, 1,061 edge diodes at a median of
+  26 um from their nearest gate, all but four within 136 um and those four
+  223 to 348 um away, for a cause not read
+  (`runs/closure_fourteenth_steps.rst`). A diode counts as present within
+  25 um of its gate in the channel and 170 um at the top, and the strict
+  antenna reading is the check that a far one still serves;
+- the apron beside the NC column is opened after placement, so the
+  floorplan check, which reads the placement, does not count it into the
+  fences; the repairs' cells may be legalized into it too;
 - the channel's detailed routing took 2,061 to 2,353 s with the edge
   diodes, where the whole channel took 1,238 s in the release run;
 - the `lanes3` run is outside sign-off, so it gets no coverage or mutant
@@ -349,7 +354,7 @@ antenna figures.
 | Read-workload power with SRAMs | at most 35% of full load | | 14.5% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.8% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
-| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200); with edge diodes (commit bd307e5) no gate shape | 57 gate shapes over 220, up to 553.8; with edge diodes not yet read (open) | `make antenna-strict` |
+| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200); with edge diodes (commit bd307e5) no gate shape | 57 gate shapes over 220, up to 553.8; with the diodes of commit 61ba618, a trial's routed layout before its ECO: 4 over 200, 0 over 220, up to 203.4; final GDS not yet read (open) | `make antenna-strict` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
