@@ -103,3 +103,35 @@ allows and over the rule's 200.
      - 4
      - 0
      - 203.4
+
+make signoff in a clean clone of commit 61ba618
+-----------------------------------------------
+
+``make signoff`` ran in a clean clone of commit 61ba618 with ``build/``
+empty and the ``Makefile``'s 8 threads, from 04:29 UTC on 2026-12-28. Once
+the channel's views were written, the recipe was stopped in the top's
+placement and started again as ``make ramus_sfc-gds handoff``; the content
+digests kept every stage that had ended. The channel's ``signoff run`` was
+started by hand beside it, with 4 cores, into ``build/signoff``, as the
+recipe runs it.
+
+The channel:
+
+.. code-block:: text
+
+   detailed routing                    2,403 s
+   routed ECO                          10 cells and 20 nets changed; 2 port nets
+                                       routed again (tbl_we, test_mode, FLW-0212)
+   sign-off                            SIGNOFF PASS sfc_channel: 30 passed (record compared)
+                                       setup +0.0826 ns, hold +0.0068 ns, 91.19 mW,
+                                       484,976 um2 of cells, 1.240 m of wire
+
+The figures equal those of the channel's routed ECO run at commit bd307e5
+(``runs/closure_thirteenth_steps.rst``).
+
+The top:
+
+.. code-block:: text
+
+   edge diodes                         1,045 before the repairs, 16 before the last route
+   last global route                   2.51 m, no overflow, setup -0.152 ns, hold +0.100 ns

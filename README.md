@@ -20,8 +20,10 @@ input ports, with an apron of free rows for them beside the NC column
 signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
 
 - The channel, built by `make signoff` in a clean clone of commit 61ba618
-  with the `Makefile`'s 8 threads, its `signoff run` started by hand once
-  the channel's views were written: **SIGNOFF PASS** with the record
+  with the `Makefile`'s 8 threads. Once the channel's views were written,
+  the recipe was stopped in the top's placement and started again as
+  `make ramus_sfc-gds handoff`, and the channel's `signoff run` was started
+  by hand beside it (with 4 cores): **SIGNOFF PASS** with the record
   compared (30 checks). Setup +0.083 ns, hold +0.007 ns, 91.19 mW, drop
   0.065%, 484,976 um2 of cells, 1.24 m of wire, DRC 0, LVS clean. Its
   routed ECO routed the port nets `tbl_we` and `test_mode` again
