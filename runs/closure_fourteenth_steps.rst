@@ -125,6 +125,7 @@ The channel:
    sign-off                            SIGNOFF PASS sfc_channel: 30 passed (record compared)
                                        setup +0.0826 ns, hold +0.0068 ns, 91.19 mW,
                                        484,976 um2 of cells, 1.240 m of wire
+   strict antenna reading              0 gate shapes reported, 0 over 220, PASS
 
 The figures equal those of the channel's routed ECO run at commit bd307e5
 (``runs/closure_thirteenth_steps.rst``).

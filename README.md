@@ -28,7 +28,9 @@ signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
   0.065%, 484,976 um2 of cells, 1.24 m of wire, DRC 0, LVS clean. Its
   routed ECO routed the port nets `tbl_we` and `test_mode` again
   (FLW-0212), and its sign-off figures equal those of the channel's ECO
-  run at commit bd307e5.
+  run at commit bd307e5. The strict antenna reading of its GDS
+  (`scripts/antenna_strict.py`, as `make antenna-strict` runs it) reports
+  no gate shape.
 - The top of that clone: its routed ECO had not ended when this commit was
   made, so it has no final GDS, strict antenna reading or sign-off run.
   Its last global route read setup -0.152 ns and hold +0.100 ns, with no
