@@ -672,7 +672,10 @@ the status chapter of the README lists it as open.
        channel laid out at commits bd307e5 and 61ba618, no gate shape; on a
        trial of the top of commit 61ba618, routed, before its ECO, 4 gate
        shapes over 200 and none over 220 (up to 203.4), where the top of
-       commit 2952081 read 14 and 6 (up to 427.0);
+       commit 2952081 read 14 and 6 (up to 427.0); on the final GDS of the
+       clean clone's top of commit 61ba618, 7 over 200 and 5 over 220 (up
+       to 324.3), at a buffer that the routed ECO's slew round adds with no
+       diode and at a port delay cell inside ``u_channel2``;
        open until the top's final GDS passes
    * - L39
      - Sign-off's bench builds the design once, with four lanes, so the

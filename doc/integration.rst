@@ -695,10 +695,11 @@ concern a chip team.
   edge diodes at a median of 26 um from their nearest gate, all but four
   within 136 um and those four 223 to 348 um away. The chip's wires to the event pins
   count against those gates with the diode counted only in the part of a
-  net built up to each layer. Read so on a trial of the block's routed
-  layout before its ECO, two gates at the column's north-west corner reach
-  203.4 (the rule is 200; ``runs/closure_fourteenth_steps.rst``); the
-  final layout with these diodes has not been read. The channels' inputs
+  net built up to each layer. Read so on the block's final GDS of commit
+  61ba618, two gates at the column's north-west corner reach 200.1 (the
+  rule is 200; ``runs/closure_fourteenth_steps.rst``), and the same GDS
+  has 5 gate shapes over 220 elsewhere (``runs/antenna_strict.rst``). The
+  channels' inputs
   have their diodes inside the channel, and the top's gates behind the
   channels' outputs have theirs in the band.
 - The top's signed-off layout rests on its routed ECO: five rounds, the

@@ -124,3 +124,29 @@ buffer, with an apron of free rows for them beside the NC column
 
 The four shapes are the inputs of two gates at the column's north-west
 corner, at 203.3 and 203.4 from Metal1 and Metal2 alone.
+
+The final GDS of the top that ``make signoff`` built in a clean clone of
+commit 61ba618 read:
+
+.. code-block:: text
+
+   ramus_sfc:     7 gate shapes reported, 5 over 220, up to 324.3
+   sfc_channel:   0 gate shapes reported
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Where
+     - Cell
+   * - 324.3 (3 shapes)
+     - top, band, 2,211, 1,177 um
+     - ``eco_buffer11739`` (``sg13g2_buf_4``) on ``u_channel2/bist_fail[3]``,
+       put by the routed ECO's last slew round; no diode on its net
+   * - 320.7 (2 shapes)
+     - ``u_channel2``, 2,247, 977 um
+     - ``hold13190`` (``sg13g2_dlygate4sd3_1``) on the channel port
+       ``tbl_addr[3]``; its edge diode stands 14 um away
+   * - 200.1 (2 shapes)
+     - top, NC column's north-west corner
+     - not placed

@@ -136,3 +136,74 @@ The top:
 
    edge diodes                         1,045 before the repairs, 16 before the last route
    last global route                   2.51 m, no overflow, setup -0.152 ns, hold +0.100 ns
+   detailed routing                    1,522 s; antenna rounds 30, 1 nets, then 0
+   routed ECO, five rounds             197, 39, 11, 8 and 8 cells changed; 236, 64, 7, 0
+                                       and 0 other nets rerouted (1.7% in the first,
+                                       limit 3%); 1,379, 824, 434, 307 and 308 s
+   own checks                          scan shift 4 and 16 chains PASS; reset X 7 and
+                                       11 PASS; floorplan checks PASS (the top's fences
+                                       59.7%)
+
+``make ramus_sfc-gds handoff`` ended at 08:07. The top's ``signoff run``
+was started with ``--record``, since the diodes change its cell area and
+wire, and the strict antenna reading of the top's final GDS beside it.
+
+Sign-off failed the top's setup at the slow corner:
+
+.. code-block:: text
+
+   FAIL  slack        58 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.073772 ns (at least 0), evt_valid[4] to
+           u_tracker.evt_valid_q[4]$_DFF_PN0_/D; 2 of 5258 endpoints miss, by 0.1192 ns in all
+           (the same in mbist)
+
+The path runs from the port through the delay cells ``hold10927`` and
+``hold9887``, the port buffer ``input293`` (``sg13g2_buf_1``, 108 fF of load,
+0.68 ns of slew, 0.71 ns) and the delay cell ``hold9888`` (0.93 ns) to the
+register. In each of its five rounds the routed ECO sized ``input293`` to
+``sg13g2_buf_2`` for setup and then kept it at its former size, since
+legalizing took the larger cell 109 um away (FLW-0200, over the ECO's
+60 um). The column's rows beside it are full; the apron beside the column
+is what legalizing reached.
+
+The rest of the top's sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ramus_sfc (not signed off): 29 passed; failed: slack;
+     not applicable: frozen, rebuilt, faults, record
+   hold +0.053 ns, DRC 0, LVS clean, IR drop 1.054%, 390.52 mW,
+   297,384 um2 of cells, 2.23 m of wire, mutants 90% (control 85%)
+
+The ``--record`` run wrote the top's figures into the clone's
+``runs/signoff.csv``; they are not committed, since the layout is not
+signed off. Flat timing of both final netlists (``make flat-timing``) failed
+setup at the slow corner by 0.073 ns in func and mbist, and passed hold at
+every corner (worst +0.020 ns, fast). ``make power`` did not run, since ``make`` stopped at the flat
+timing; the IR map and budget, the bench figures and the analyses were not
+run.
+
+The strict antenna reading of the top's final GDS (``runs/antenna_strict.rst``):
+
+.. code-block:: text
+
+   7 gate shapes reported, 5 over 220
+   FAIL gate shape at 2211.17, 1178.40 um: ratio 324.3
+   FAIL gate shape at 2247.09, 978.00 um: ratio 320.7
+   ANTENNA STRICT FAIL
+
+A scratch session placed them. The 324.3 shapes are the input of
+``eco_buffer11739``, which the routed ECO's last round added for slew on
+``u_channel2/bist_fail[3]`` (FLW-0137) after its edge diodes; its net has no
+diode. The 320.7 shapes are the input of ``hold13190`` inside ``u_channel2``
+on the channel port ``tbl_addr[3]``; the channel's edge diode on that net
+stands 14 um away, at 719.52, 15.12 um in the channel, and the channel's
+GDS alone reads no gate shape. The two at 200.1 lie at the NC column's
+north-west corner.
+
+The trial of the top on the channel of commit 2952081 was stopped in its
+routed ECO's fourth round when the clean clone's top was done. Its second
+round took 2,340 s for 23 changed cells: six diode rounds, each a whole
+detailed route of about 2.5 minutes, for one delay cell on
+``ch_tbl_addr[22]`` that the router's check kept reporting at 314 on
+Metal2.

@@ -676,7 +676,7 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not read
    * - fourteenth steps, the top of commit 61ba618 on the channel of commit 2952081 from its last hold stage on, 6 threads
      - ``ramus_sfc``
-     - routed; strict antenna reading of the routed DEF before the ECO PASS (4 gate shapes over 200, 0 over 220)
+     - routed; strict antenna reading of the routed DEF before the ECO PASS (4 gate shapes over 200, 0 over 220); stopped in the routed ECO's fourth round
      - +0.034 (last global route)
      - not read
      - +0.106 (last global route)
@@ -685,13 +685,13 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - not read
    * - fourteenth steps, make signoff in a clean clone of commit 61ba618
      - both
-     - channel SIGNOFF PASS with the record compared; top in its routed ECO when this record was written
-     - +0.083 (channel, sign-off); -0.152 (top, last global route)
+     - channel SIGNOFF PASS with the record compared, strict antenna reading PASS; top SIGNOFF FAIL on setup (29 checks passed), strict antenna reading FAIL (5 gate shapes over 220)
+     - +0.083 (channel, sign-off); -0.074 (top, sign-off)
+     - -0.119 (top, sign-off)
+     - +0.007 (channel, fast); +0.053 (top)
      - 0
-     - +0.007 (channel, fast); +0.100 (top, last global route)
-     - 0
-     - 0 (channel)
-     - 484,976 um2 (channel)
+     - 0 (both)
+     - 484,976 um2 (channel); 297,384 um2 (top)
 
 Records
 -------

@@ -31,17 +31,35 @@ signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
   run at commit bd307e5. The strict antenna reading of its GDS
   (`scripts/antenna_strict.py`, as `make antenna-strict` runs it) reports
   no gate shape.
-- The top of that clone: its routed ECO had not ended when this commit was
-  made, so it has no final GDS, strict antenna reading or sign-off run.
-  Its last global route read setup -0.152 ns and hold +0.100 ns, with no
-  overflow.
+- The top of that clone (`make ramus_sfc-gds handoff` ended at 08:07; its
+  `signoff run` with `--record` and the project's own checks were then
+  started by hand): **SIGNOFF FAIL**, 29 checks passed and `slack` failed.
+  Setup misses at the slow corner in func and mbist by 0.074 ns at
+  2 endpoints, `evt_valid[4]` into `u_tracker.evt_valid_q[4]`, through
+  the port buffer `input293`, which the routed ECO sized up in each round
+  and kept back, since legalizing took the larger cell 109 um away in the
+  full NC column. Hold +0.053 ns, DRC 0, LVS clean, drop 1.054%,
+  390.52 mW, 297,384 um2 of cells, 2.23 m of wire. Flat timing fails
+  setup at the slow corner too, by 0.073 ns in func and mbist. The record that this run wrote was not
+  committed, since the layout is not signed off.
+- The strict antenna reading of that top's final GDS: 7 gate shapes over
+  200 and 5 over 220, up to 324.3 (**FAIL**). Three are the input of
+  `eco_buffer11739`, a buffer that the routed ECO's last slew round put on
+  `u_channel2/bist_fail[3]` with no diode beside it; two are the input of
+  `hold13190` inside `u_channel2` on `tbl_addr[3]`, whose edge diode stands
+  14 um away; the other two read 200.1 at the NC column's north-west
+  corner. The top of commit b8f1ece read 80 and 57, up to 553.8.
 - A trial of the top of commit 61ba618 on the channel of commit 2952081
   (6 threads): a GDS streamed from its routed DEF before the routed ECO
-  reads 4 gate shapes over 200 and none over 220 (up to 203.4) in the
-  strict antenna reading, where the top of commit 2952081 read 14 and 6
-  (up to 427.0). Its routed ECO had not ended either.
-- Not run on the new layouts: the top's sign-off, the project's own checks
-  other than the channel's strict antenna reading, and the analyses.
+  read 4 gate shapes over 200 and none over 220 (up to 203.4), where the
+  top of commit 2952081 read 14 and 6 (up to 427.0). It was stopped in its
+  routed ECO.
+- Own checks on the new layouts: scan shift (4 and 16 chains), reset X (7
+  and 11 checks) and both floorplan checks passed. Not run: power, the IR
+  map and budget, the bench figures and the analyses.
+
+The picture at the top is the top of the clean clone of commit 61ba618,
+which is not signed off.
 
 The last layouts signed off at both levels are those that the flow of
 commit b8f1ece builds. The rest of this chapter describes them, unless a
@@ -82,7 +100,7 @@ Top figures on the new layout:
 - placement at 59.7% of the fences (the floorplan check's target 58%,
   -1/+4).
 
-The picture above is that layout. Its worst paths are in
+The picture of that layout is no longer committed. Its worst paths are in
 `runs/ramus_sfc_worst_paths.txt`, the channel's in
 `runs/sfc_channel_worst_paths.txt`.
 
@@ -212,16 +230,18 @@ Closed:
 
 Open:
 
-- sign-off of the top's layout that the flow at this commit builds. The
-  edge diodes change its cell area and wire, so its record is to be
-  renewed (`--record`) once its sign-off passes every other check, and the
-  top's figures below are to be taken from that run. The channel's new
-  layout passed with its record compared;
-- the strict antenna reading of the top's final GDS with the diodes behind
-  its input ports (design review L38, `signoff/pending`). The routed
-  layout of a trial before its ECO reads 4 gate shapes over 200 and none
-  over 220;
-- the project's own checks and the analyses on the new layouts;
+- the top's setup at the slow corner on the layout that the flow at this
+  commit builds: 0.074 ns short at 2 endpoints behind the event input
+  `evt_valid[4]`, whose port buffer the routed ECO cannot size up in the
+  full NC column (sign-off and flat timing). Its record is to be renewed
+  (`--record`) once its sign-off passes;
+- the strict antenna reading of the top's final GDS (design review L38,
+  `signoff/pending`): 5 gate shapes over 220, up to 324.3, at a buffer that
+  the routed ECO's last slew round adds with no diode, and at a port delay
+  cell inside `u_channel2` on `tbl_addr[3]`, whose edge diode 14 um away
+  does not guard it once the top's wire joins the net;
+- power, the IR map and budget, the bench figures and the analyses on the
+  new layouts;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
@@ -240,6 +260,13 @@ Known weaknesses, found by the runs and reviews:
   (`runs/closure_fourteenth_steps.rst`). A diode counts as present within
   25 um of its gate in the channel and 170 um at the top, and the strict
   antenna reading is the check that a far one still serves;
+- the routed ECO's diode rounds repeat a whole detailed route while the
+  router's check still names one net: on the trial's second round, six
+  routes of about 2.5 minutes each for one delay cell on
+  `ch_tbl_addr[22]`, 39 minutes for 23 changed cells;
+- the routed ECO's slew rounds add buffers after its edge diodes are
+  placed, so a buffer on a partition's output net can stand with no diode
+  (`eco_buffer11739` on the clean clone's top);
 - the apron beside the NC column is opened after placement, so the
   floorplan check, which reads the placement, does not count it into the
   fences; the repairs' cells may be legalized into it too;
@@ -358,7 +385,7 @@ antenna figures.
 | Read-workload power with SRAMs | at most 35% of full load | | 14.5% | `make power` |
 | Idle standard-cell power | at most 15% of full load | | 2.8% | `make power` |
 | DRC, LVS, antenna | none | 0, clean, 0 | 0, clean, 0 | `signoff run` |
-| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200); with edge diodes (commit bd307e5) no gate shape | 57 gate shapes over 220, up to 553.8; with the diodes of commit 61ba618, a trial's routed layout before its ECO: 4 over 200, 0 over 220, up to 203.4; final GDS not yet read (open) | `make antenna-strict` |
+| Antenna, diodes counted per layer | ratio 200 (220 allowed) | 0 over 220 (2 gate shapes over 200); with edge diodes (commits bd307e5, 61ba618) no gate shape | 57 gate shapes over 220, up to 553.8; with the diodes of commit 61ba618: a trial's routed layout before its ECO 4 over 200, 0 over 220, up to 203.4; the clean clone's final GDS 7 over 200, 5 over 220, up to 324.3 (open) | `make antenna-strict` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | 27 of 30, 17 of 20 | `signoff run` (mutants) |
 
 ### Datasheet
