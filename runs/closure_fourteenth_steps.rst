@@ -179,9 +179,15 @@ The ``--record`` run wrote the top's figures into the clone's
 ``runs/signoff.csv``; they are not committed, since the layout is not
 signed off. Flat timing of both final netlists (``make flat-timing``) failed
 setup at the slow corner by 0.073 ns in func and mbist, and passed hold at
-every corner (worst +0.020 ns, fast). ``make power`` did not run, since ``make`` stopped at the flat
-timing; the IR map and budget, the bench figures and the analyses were not
-run.
+every corner (worst +0.020 ns, fast). ``make power ir-map ir-budget bench-figures``
+then passed:
+
+.. code-block:: text
+
+   full_load 387.793 mW (cells 241.181, banks 146.612); read 14.2%, idle 2.5% of it
+   IR drop, top VDD 1.054%, VSS 1.008%; channel 0.065%, 0.061%
+   IR budget at 1.25 times full load: VDD 1.399%, VSS 1.337% (limit 2%)
+   bench figures: 8.00 cycles a sample, latency 17 cycles (147.8 ns)
 
 The strict antenna reading of the top's final GDS (``runs/antenna_strict.rst``):
 

@@ -55,8 +55,11 @@ signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
   top of commit 2952081 read 14 and 6 (up to 427.0). It was stopped in its
   routed ECO.
 - Own checks on the new layouts: scan shift (4 and 16 chains), reset X (7
-  and 11 checks) and both floorplan checks passed. Not run: power, the IR
-  map and budget, the bench figures and the analyses.
+  and 11 checks), both floorplan checks, power (387.79 mW at full load;
+  read 14.2% and idle 2.5% of it), the IR map (top 1.054% and 1.008%,
+  channel 0.065% and 0.061%), the IR budget (1.399% and 1.337% at 1.25
+  times full load) and the bench figures passed; flat timing failed (above)
+  and the strict antenna reading failed at the top (above).
 
 The picture at the top is the top of the clean clone of commit 61ba618,
 which is not signed off.
@@ -240,8 +243,7 @@ Open:
   the routed ECO's last slew round adds with no diode, and at a port delay
   cell inside `u_channel2` on `tbl_addr[3]`, whose edge diode 14 um away
   does not guard it once the top's wire joins the net;
-- power, the IR map and budget, the bench figures and the analyses on the
-  new layouts;
+- the analyses on the new layouts;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
