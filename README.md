@@ -40,8 +40,9 @@ signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
   and kept back, since legalizing took the larger cell 109 um away in the
   full NC column. Hold +0.053 ns, DRC 0, LVS clean, drop 1.054%,
   390.52 mW, 297,384 um2 of cells, 2.23 m of wire. Flat timing fails
-  setup at the slow corner too, by 0.073 ns in func and mbist. The record that this run wrote was not
-  committed, since the layout is not signed off.
+  setup at the slow corner too, by 0.073 ns in func and mbist. The record
+  that this run wrote was not committed, since the layout is not signed
+  off.
 - The strict antenna reading of that top's final GDS: 7 gate shapes over
   200 and 5 over 220, up to 324.3 (**FAIL**). Three are the input of
   `eco_buffer11739`, a buffer that the routed ECO's last slew round put on
@@ -241,8 +242,8 @@ Open:
 - the strict antenna reading of the top's final GDS (design review L38,
   `signoff/pending`): 5 gate shapes over 220, up to 324.3, at a buffer that
   the routed ECO's last slew round adds with no diode, and at a port delay
-  cell inside `u_channel2` on `tbl_addr[3]`, whose edge diode 14 um away
-  does not guard it once the top's wire joins the net;
+  cell inside `u_channel2` on `tbl_addr[3]`, whose edge diode stands
+  14 um away (the channel's GDS alone reads no gate shape);
 - the analyses on the new layouts;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
