@@ -189,6 +189,13 @@ then passed:
    IR budget at 1.25 times full load: VDD 1.399%, VSS 1.337% (limit 2%)
    bench figures: 8.00 cycles a sample, latency 17 cycles (147.8 ns)
 
+``make analyses`` then ran: the memory BIST on the final netlists passed
+(10,273 cycles from the pin, 10,271 from the register, 16 of 16 lanes
+faulted alone), the scan table passed, and the stuck-at coverage of the
+scan capture model read 97.37% at the channel and 98.26% at the top. The
+power breakdown by class and the corners table had not ended when this
+record was written.
+
 The strict antenna reading of the top's final GDS (``runs/antenna_strict.rst``):
 
 .. code-block:: text
