@@ -193,8 +193,8 @@ then passed:
 (10,273 cycles from the pin, 10,271 from the register, 16 of 16 lanes
 faulted alone), the scan table passed, and the stuck-at coverage of the
 scan capture model read 97.37% at the channel and 98.26% at the top. The
-power breakdown by class and the corners table had not ended when this
-record was written.
+power breakdown by class and the corners table passed; their tables were
+not copied into ``runs/``, which keeps those of the b8f1ece layouts.
 
 The strict antenna reading of the top's final GDS (``runs/antenna_strict.rst``):
 
