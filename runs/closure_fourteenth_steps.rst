@@ -31,8 +31,9 @@ port buffer. On that layout's last hold stage (``6_1_3_hold.odb``) the
 top's edge diode pins went from 220 (the channels' outputs) to 609 with the
 ports and 956 with the delay cells.
 
-The first try, on the clean clone's top of commit 2952081 from its tree
-onwards (the channel kept, 6 threads), failed:
+The first try, with commit 4ef7f85's flow on the build of the clean clone
+of commit 2952081 from the top's tree onwards (the channel kept,
+6 threads), failed:
 
 .. code-block:: text
 

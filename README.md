@@ -242,7 +242,8 @@ Open:
 - the top's setup at the slow corner on the layout that the flow at this
   commit builds: 0.074 ns short at 2 endpoints behind the event input
   `evt_valid[4]`, whose port buffer the routed ECO cannot size up in the
-  full NC column (sign-off and flat timing). Its record is to be renewed
+  full NC column (sign-off and flat timing; `signoff/pending`, so that
+  sign-off reads SIGNOFF OPEN there, not PASS). Its record is to be renewed
   (`--record`) once its sign-off passes;
 - the strict antenna reading of the top's final GDS (design review L38,
   `signoff/pending`): 5 gate shapes over 220, up to 324.3, at a buffer that
@@ -380,7 +381,7 @@ antenna figures.
 
 | Target | Limit | `sfc_channel` | `ramus_sfc` | Run |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns | setup +0.078 ns, hold +0.052 ns (flat: +0.062 ns, +0.014 ns) | `signoff run`, `make flat-timing` |
+| Core clock | 115 MHz (8.695 ns) | setup +0.062 ns, hold +0.003 ns; at commit 61ba618 setup +0.083 ns, hold +0.007 ns | setup +0.078 ns, hold +0.052 ns (flat: +0.062 ns, +0.014 ns); at commit 61ba618 setup -0.074 ns, hold +0.053 ns (flat: -0.073 ns), open (`signoff/pending`) | `signoff run`, `make flat-timing` |
 | Sample rate per channel | one every 8 cycles | 8.0 cycles | 8.0 cycles | bench `full_load` |
 | Latency, strobe to corrected sample | at most 20 cycles | 17 cycles | 17 cycles | bench `full_load` |
 | Size | 16,000 and 10,000 cells | 17,780 cells at synthesis | 5,179 of the top's own at synthesis | `signoff run` (size) |
