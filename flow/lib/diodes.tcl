@@ -116,16 +116,50 @@ proc edge_diode_pins {} {
   return $pins
 }
 
+# A partition's own port pins (diode_port_pins). The top's wire into a pin reaches the gates behind
+# it over whatever metal the partition's route took, and a diode beside such a gate that joins the
+# gate's branch only on a higher metal does not count at the layer where the top's wire breaks the
+# ratio. A diode at the pin joins the pin's own shape from below, so that each part of the net that
+# holds the top's wire holds the diode too; at an output pin it stands in for the driver, which the
+# partition may join to the pin only on a higher metal.
+proc port_diode_points {} {
+  set points {}
+  if {![info exists ::diode_port_pins] || !$::diode_port_pins} {
+    return $points
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}
+        || [$bterm getIoType] ni {INPUT OUTPUT} || [tie_driven $net]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend points [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+      }
+      break
+    }
+  }
+  return $points
+}
+
 # a diode at each such pin that has none near it on its net, or on the named nets only; legalizing
 # puts it beside the pin
 proc place_edge_diodes {tag {net_names {}}} {
   set added 0
   set names {}
+  set points {}
   foreach iterm [edge_diode_pins] {
-    set net [$iterm getNet]
     lassign [$iterm getAvgXY] ok x y
-    if {!$ok || [diode_guarded $net $x $y]
-        || ([llength $net_names] && [$net getName] ni $net_names)} {
+    if {$ok} {
+      lappend points [list [$iterm getNet] $x $y]
+    }
+  }
+  foreach point [concat [port_diode_points] $points] {
+    lassign $point net x y
+    if {[diode_guarded $net $x $y] || ([llength $net_names] && [$net getName] ni $net_names)} {
       continue
     }
     set diode [put_diode $::diode_master_name edge_diode_${tag}_[incr added] $net $x $y]

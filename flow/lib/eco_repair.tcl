@@ -450,15 +450,16 @@ dict for {name driver} $to_buffer {
 # then time the endpoint again. On a copy of the thirty-second closure run's routed database it
 # sized 23 cells (seven of them the flow's sg13g2_dlygate4sd3_1 hold cells, taken to sg13g2_buf_1
 # and sg13g2_buf_2) and took setup from -0.689 to -0.111 ns, in one second.
-if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
+proc eco_setup_sizing_pass {} {
+  upvar #0 changed_insts changed_insts changed_nets changed_nets block block
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   report_worst_slack -max -digits 3
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence sizeup -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
-  set sized 0
+  set sized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -468,11 +469,15 @@ if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
       utl::info FLW 196 "Sized $name from [dict get $masters $name] to [[$inst getMaster] getName] for setup."
       lappend changed_insts $name
       lappend changed_nets {*}[net_names_of $inst]
-      incr sized
+      lappend sized $name
     }
   }
-  utl::info FLW 197 "$sized cells sized for setup."
+  utl::info FLW 197 "[llength $sized] cells sized for setup."
   report_worst_slack -max -digits 3
+  return $sized
+}
+if {[info exists eco_setup_sizing] && $eco_setup_sizing} {
+  eco_setup_sizing_pass
 }
 
 # the cells of one delay that bring an endpoint's hold slack to the margin, kept in the caller's
@@ -752,6 +757,7 @@ proc eco_keep_in_reach {} {
   foreach inst $reverted {
     $inst setPlacementStatus PLACED
   }
+  set ::eco_reverted [lmap inst $reverted {$inst getName}]
   set dropped 0
   foreach name $changed_insts {
     set inst [$block findInst $name]
@@ -813,6 +819,60 @@ if {[llength $changed_insts] == 0} {
   detailed_placement -max_displacement $legalize_displacement
   if {[info exists eco_move_limit]} {
     eco_keep_in_reach
+    # A cell that the setup sizing sized and legalizing took too far keeps its former size, and its
+    # path may still miss where the rows beside it are full. The sizing then runs again with the
+    # kept cells held, so that it sizes other cells of the path; only the cells it sizes then move.
+    set held {}
+    for {set pass 1} {[info exists eco_setup_sizing] && $eco_setup_sizing && [llength $eco_reverted]
+        && $pass <= 3} {incr pass} {
+      set held [lsort -unique [concat $held $eco_reverted]]
+      set_dont_touch [get_cells $held]
+      utl::info FLW 217 "Setup sizing again ($pass) with [llength $held] cells held at their size: $held"
+      set sized [eco_setup_sizing_pass]
+      unset_dont_touch [get_cells $held]
+      if {![llength $sized]} {
+        break
+      }
+      foreach name $sized {
+        [$block findInst $name] setPlacementStatus PLACED
+      }
+      set others {}
+      foreach inst [$block getInsts] {
+        if {[$inst getName] ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend others $inst
+        }
+      }
+      detailed_placement -max_displacement $legalize_displacement
+      eco_keep_in_reach
+      foreach inst $others {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  # Edge diodes again, at the places that legalizing gave the changed cells: a diode put ahead that
+  # legalizing took beyond the move limit was taken out, and a cell that legalizing took away from
+  # its diode left that diode behind. These stay where legalizing puts them; only they move.
+  set late [place_edge_diodes ${eco_tag}_late $changed_nets]
+  if {[llength $late]} {
+    set others {}
+    foreach inst [$block getInsts] {
+      if {[$inst getName] ni $late && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend others $inst
+      }
+    }
+    detailed_placement -max_displacement $legalize_displacement
+    foreach inst $others {
+      $inst setPlacementStatus PLACED
+    }
+    lappend changed_insts {*}$late
+    foreach name $late {
+      set diode [$block findInst $name]
+      lassign [$diode getLocation] x y
+      utl::info FLW 218 [format "%s on %s at (%.2f, %.2f)." $name \
+        [[[$diode findITerm A] getNet] getName] [um $x] [um $y]]
+    }
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

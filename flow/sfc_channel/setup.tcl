@@ -34,7 +34,9 @@ set pin_layers_horizontal {Metal3}
 # Edge diodes (diodes.tcl): the top's wires reach the gates behind the input ports, and a bank's own
 # wire takes up to 41% of the antenna ratio at its inputs. Tied bank inputs keep their tie cell's
 # short net.
+# A diode at each port pin as well, for the top's wire into it, inputs and outputs alike.
 set diode_input_ports 1
+set diode_port_pins 1
 set diode_block_inputs [list $bank_master]
 
 # grid
