@@ -272,9 +272,23 @@ if {[info exists eco_antenna_sizing] && $eco_antenna_sizing} {
   }
 }
 
+# the database net that a pin or an input port named in a report stands on
+proc input_port_net {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 1} {
+    return [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+  }
+  set bterm [[ord::get_db_block] findBTerm $pin_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 219 "No pin or port $pin_name."
+  }
+  return [[$bterm getNet] getName]
+}
+
 # Sizing keeps the routed parasitics, so it is timed again after each round. A driver without a
 # larger size, or a bank output, is buffered once sizing is done.
 set to_buffer [dict create]
+set input_port_nets [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set violators [eco_violators]
   utl::info FLW 132 "Round $round: [llength $violators] pins within the margins\
@@ -285,6 +299,10 @@ for {set round 1} {$round <= 4} {incr round} {
     utl::info FLW 133 [format "%s %s %.4f against %.4f" $pin $check $value $limit]
     set driver [driver_of $pin]
     if {$driver eq ""} {
+      if {[info exists eco_buffer_at_input_port] && $eco_buffer_at_input_port} {
+        dict set input_port_nets [input_port_net $pin] 1
+        continue
+      }
       utl::warn FLW 131 "$pin is driven by an input port of the level; left as it is."
       continue
     }
@@ -439,6 +457,50 @@ dict for {name driver} $to_buffer {
   }
   set buffer [insert_one $eco_buffer_cell $moved [um $x] [um $y] eco_buffer eco_net]
   utl::info FLW 137 "Buffered [llength $moved] of [llength $loads] loads of $name with [$buffer getName]."
+  lappend changed_insts [$buffer getName]
+  lappend changed_nets {*}[net_names_of $buffer]
+}
+
+# A level may buffer an input port's net at the port (eco_buffer_at_input_port) where the port's
+# driving cell reaches a load near the slew limit: the buffer goes at the pin and takes every load
+# but the diodes beside the pin, so that the port drives only the stub to it.
+dict for {net_name unused} $input_port_nets {
+  if {[dict exists $clock_nets [string map {\\ {}} $net_name]]} {
+    utl::warn FLW 223 "The port net $net_name is on the clock network; left as it is."
+    continue
+  }
+  set net [$block findNet $net_name]
+  set bterm ""
+  foreach item [$net getBTerms] {
+    if {[$item getIoType] eq "INPUT"} {
+      set bterm $item
+    }
+  }
+  if {$bterm eq ""} {
+    utl::error FLW 220 "The net $net_name has no input port."
+  }
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] ok lx ly
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && $ok
+        && abs($lx - $px) + abs($ly - $py) <= [dbu $diode_guard]} {
+      continue
+    }
+    lappend moved [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  if {![llength $moved]} {
+    utl::warn FLW 221 "The port [$bterm getName] has no load to buffer; left as it is."
+    continue
+  }
+  set buffer [insert_one $eco_buffer_cell $moved [um $px] [um $py] eco_port_buffer eco_port_net]
+  utl::info FLW 222 "Buffered [llength $moved] loads of the port [$bterm getName] with [$buffer getName] at its pin."
   lappend changed_insts [$buffer getName]
   lappend changed_nets {*}[net_names_of $buffer]
 }
