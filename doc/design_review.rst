@@ -665,9 +665,11 @@ the status chapter of the README lists it as open.
        on through the hold repair's delay cells up to the port buffer; an
        apron of free rows beside the NC column, opened after placement,
        takes those diodes where the column's rows are full. The routed ECO
-       puts one beside each new gate on the nets it changes
-       (``runs/closure_thirteenth_steps.rst``,
-       ``runs/closure_fourteenth_steps.rst``).
+       puts one beside each new gate on the nets it changes, and again
+       once legalizing has placed them. The channel also puts a diode at
+       each of its signal port pins, which joins the pin's own shape
+       (``runs/closure_thirteenth_steps.rst`` to
+       ``runs/closure_fifteenth_steps.rst``).
      - the strict antenna reading (``make antenna-strict``): on the
        channel laid out at commits bd307e5 and 61ba618, no gate shape; on a
        trial of the top of commit 61ba618, routed, before its ECO, 4 gate
@@ -675,7 +677,9 @@ the status chapter of the README lists it as open.
        commit 2952081 read 14 and 6 (up to 427.0); on the final GDS of the
        clean clone's top of commit 61ba618, 7 over 200 and 5 over 220 (up
        to 324.3), at a buffer that the routed ECO's slew round adds with no
-       diode and at a port delay cell inside ``u_channel2``;
+       diode and at a port delay cell inside ``u_channel2``; on the
+       channel with the port pins' diodes (commit 8cb7139), no gate shape;
+       the top of that flow has not reached its final GDS;
        open until the top's final GDS passes
    * - L39
      - Sign-off's bench builds the design once, with four lanes, so the

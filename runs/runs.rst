@@ -692,6 +692,33 @@ session. Overflow is from global routing. Area is the standard-cell area.
      - 0
      - 0 (both)
      - 484,976 um2 (channel); 297,384 um2 (top)
+   * - fifteenth steps, the channel of commit 3858ed2 (working checkout, build empty at the start)
+     - ``sfc_channel``
+     - SIGNOFF FAIL on slew (8 pins on two port nets, up to 1.164 ns) and the record (wire); strict antenna reading PASS
+     - +0.008 (sign-off)
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0
+     - 486,800 um2
+   * - fifteenth steps, the channel's routed ECO again at commit 8cb7139 (clone, 8 threads)
+     - ``sfc_channel``
+     - SIGNOFF FAIL on the record alone (wire 1.252 m against 1.227 m), 29 checks passed; strict antenna reading PASS
+     - +0.013 (sign-off)
+     - 0
+     - +0.010 (fast)
+     - 0
+     - 0
+     - 486,840 um2
+   * - fifteenth steps, the top on the channel of commit 3858ed2
+     - ``ramus_sfc``
+     - stopped: the routed ECO's first round failed the wire check (738 of 13,699 other nets rerouted, limit 3%)
+     - -0.017 (last global route)
+     - not read
+     - -0.055 (last global route)
+     - not read
+     - not run
+     - not read
 
 Records
 -------
@@ -722,6 +749,7 @@ Records
    closure_twelfth_steps
    closure_thirteenth_steps
    closure_fourteenth_steps
+   closure_fifteenth_steps
    power_breakdown
    corners
    antenna_strict

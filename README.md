@@ -14,60 +14,34 @@ each holding four 512x32 banks.
 ## Status
 
 The flow at this commit puts an antenna diode beside each gate behind a
-partition's edge and, at the top, beside each gate behind the top's own
-input ports, with an apron of free rows for them beside the NC column
-(below). Both levels are laid out anew, and the top's new layout is not yet
-signed off. The runs on them (`runs/closure_fourteenth_steps.rst`):
+partition's edge, at each of the channel's port pins, and at the top beside
+each gate behind the top's own input ports, with an apron of free rows for
+them beside the NC column (below). Its routed ECO sizes for setup again
+around the cells that it must keep at their size, puts edge diodes again
+where legalizing took the changed cells, and in the channel buffers an
+input port's net at its pin where the port's driving cell nears the slew
+limit. **No layout of this flow is signed off at both levels.** The runs
+(`runs/closure_fifteenth_steps.rst`, built in the working checkout with
+`build/` empty at the start and the `Makefile`'s 8 threads):
 
-- The channel, built by `make signoff` in a clean clone of commit 61ba618
-  with the `Makefile`'s 8 threads. Once the channel's views were written,
-  the recipe was stopped in the top's placement and started again as
-  `make ramus_sfc-gds handoff`, and the channel's `signoff run` was started
-  by hand beside it (with 4 cores): **SIGNOFF PASS** with the record
-  compared (30 checks). Setup +0.083 ns, hold +0.007 ns, 91.19 mW, drop
-  0.065%, 484,976 um2 of cells, 1.24 m of wire, DRC 0, LVS clean. Its
-  routed ECO routed the port nets `tbl_we` and `test_mode` again
-  (FLW-0212), and its sign-off figures equal those of the channel's ECO
-  run at commit bd307e5. The strict antenna reading of its GDS
-  (`scripts/antenna_strict.py`, as `make antenna-strict` runs it) reports
-  no gate shape.
-- The top of that clone (`make ramus_sfc-gds handoff` ended at 08:07; its
-  `signoff run` with `--record` and the project's own checks were then
-  started by hand): **SIGNOFF FAIL**, 29 checks passed and `slack` failed.
-  Setup misses at the slow corner in func and mbist by 0.074 ns at
-  2 endpoints, `evt_valid[4]` into `u_tracker.evt_valid_q[4]`, through
-  the port buffer `input293`, which the routed ECO sized up in each round
-  and kept back, since legalizing took the larger cell 109 um away in the
-  full NC column. Hold +0.053 ns, DRC 0, LVS clean, drop 1.054%,
-  390.52 mW, 297,384 um2 of cells, 2.23 m of wire. Flat timing fails
-  setup at the slow corner too, by 0.073 ns in func and mbist. The record
-  that this run wrote was not committed, since the layout is not signed
-  off.
-- The strict antenna reading of that top's final GDS: 7 gate shapes over
-  200 and 5 over 220, up to 324.3 (**FAIL**). Three are the input of
-  `eco_buffer11739`, a buffer that the routed ECO's last slew round put on
-  `u_channel2/bist_fail[3]` with no diode beside it; two are the input of
-  `hold13190` inside `u_channel2` on `tbl_addr[3]`, whose edge diode stands
-  14 um away; the other two read 200.1 at the NC column's north-west
-  corner. The top of commit b8f1ece read 80 and 57, up to 553.8.
-- A trial of the top of commit 61ba618 on the channel of commit 2952081
-  (6 threads): a GDS streamed from its routed DEF before the routed ECO
-  read 4 gate shapes over 200 and none over 220 (up to 203.4), where the
-  top of commit 2952081 read 14 and 6 (up to 427.0). It was stopped in its
-  routed ECO.
-- Own checks on the new layouts: scan shift (4 and 16 chains), reset X (7
-  and 11 checks), both floorplan checks, power (387.79 mW at full load;
-  read 14.2% and idle 2.5% of it), the IR map (top 1.054% and 1.008%,
-  channel 0.065% and 0.061%), the IR budget (1.399% and 1.337% at 1.25
-  times full load) and the bench figures passed; flat timing failed (above)
-  and the strict antenna reading failed at the top (above). Of the
-  analyses, the memory BIST on the final netlists (10,273 and 10,271
-  cycles, 16 of 16 lanes faulted alone), the scan table and the stuck-at
-  coverage (97.37% channel, 98.26% top), the power breakdown by class and
-  the corners table passed. Their tables in `runs/` are still those of the
-  b8f1ece layouts.
+- The channel of commit 8cb7139: `signoff run` passed every check but the
+  record (29 checks; **SIGNOFF FAIL**). Its wire, 1.252 m, is 2.0% over
+  the recorded 1.227 m, just beyond the record's allowance; the port
+  diodes' connections add it. Setup +0.013 ns, hold +0.010 ns, 91.19 mW,
+  486,840 um2 of cells, DRC 0, LVS clean. The strict antenna reading of
+  its GDS reports no gate shape. The record is not yet renewed.
+- The channel of commit 3858ed2, without the port buffers, failed
+  sign-off on slew: 8 pins at 1.100 to 1.164 ns on the port nets
+  `bc_age[17]` and `rst_n`, whose port buffers stand up to 552 um from
+  their pins.
+- The top, on the channel of commit 3858ed2, stopped in its routed ECO's
+  first round: the ECO wire check read 738 of 13,699 other nets rerouted
+  (5.4%, limit 3%). It has no final GDS, so the strict antenna reading of
+  the top and its sign-off have not run on this flow, and the two faults
+  of the top laid out at commit 61ba618 (below, under Open) are not yet
+  shown mended.
 
-The picture at the top is the top of the clean clone of commit 61ba618,
+The picture at the top is the top that the flow of commit 61ba618 builds,
 which is not signed off.
 
 The last layouts signed off at both levels are those that the flow of
@@ -166,6 +140,17 @@ Changes since release 1.0:
   60 um on each side of the NC column's top 420 um, blocked at placement,
   is opened at the electrical repair for those diodes (`diode_apron`),
   and a diode within 170 um guards a gate at the top.
+- **Diodes at the channel's port pins, and the routed ECO's diodes and
+  sizing** (commits 3858ed2 and 8cb7139,
+  `runs/closure_fifteenth_steps.rst`). The channel puts a diode at each of
+  its signal port pins (`diode_port_pins`), so that each part of a port's
+  net that holds the top's wire holds a diode too. The routed ECO sizes for
+  setup again, up to three passes, with the cells that legalizing would
+  take beyond its move limit held at their size; it puts edge diodes again
+  on the changed nets once legalizing has placed the changed cells; and in
+  the channel it buffers an input port's net at the pin where the port's
+  driving cell reaches a load within its slew margin
+  (`eco_buffer_at_input_port`).
 - **Port nets after the routed ECO** (commit bd307e5). The ECO routes
   again, whole, each routed net whose wire its route left without a port,
   and stops if a second route leaves one.
@@ -239,17 +224,24 @@ Closed:
 
 Open:
 
-- the top's setup at the slow corner on the layout that the flow at this
-  commit builds: 0.074 ns short at 2 endpoints behind the event input
-  `evt_valid[4]`, whose port buffer the routed ECO cannot size up in the
+- a top laid out by this flow on the channel of commit 8cb7139, with a
+  routed ECO that stays within its wire check (its first round here
+  rerouted 5.4% of the other nets), then `make signoff` at both levels on
+  the same layouts, flat timing, the own checks and the analyses; the
+  channel's record is to be renewed (`--record`) on its new layout;
+- the top's setup at the slow corner, on the top that the flow of commit
+  61ba618 builds: 0.074 ns short at 2 endpoints behind the event input
+  `evt_valid[4]`, whose port buffer the routed ECO could not size up in the
   full NC column (sign-off and flat timing; `signoff/pending`, so that
-  sign-off reads SIGNOFF OPEN there, not PASS). Its record is to be renewed
-  (`--record`) once its sign-off passes;
+  sign-off reads SIGNOFF OPEN there, not PASS). The routed ECO's second
+  sizing is the mend; it has not yet run on a finished top;
 - the strict antenna reading of the top's final GDS (design review L38,
-  `signoff/pending`): 5 gate shapes over 220, up to 324.3, at a buffer that
-  the routed ECO's last slew round adds with no diode, and at a port delay
-  cell inside `u_channel2` on `tbl_addr[3]`, whose edge diode stands
-  14 um away (the channel's GDS alone reads no gate shape);
+  `signoff/pending`): on the top of commit 61ba618, 5 gate shapes over 220,
+  up to 324.3, at a buffer that the routed ECO added on
+  `u_channel2/bist_fail[3]` with no diode, and at a port delay cell inside
+  `u_channel2` on `tbl_addr[3]`. The port pins' diodes and the ECO's
+  diodes after legalizing are the mend; the channel's GDS with them reads
+  no gate shape, and the top's has not been built;
 - the event inputs' hold at the top rests on the routed ECO (design review
   L35).
 
@@ -272,9 +264,16 @@ Known weaknesses, found by the runs and reviews:
   router's check still names one net: on the trial's second round, six
   routes of about 2.5 minutes each for one delay cell on
   `ch_tbl_addr[22]`, 39 minutes for 23 changed cells;
-- the routed ECO's slew rounds add buffers after its edge diodes are
-  placed, so a buffer on a partition's output net can stand with no diode
-  (`eco_buffer11739` on the clean clone's top);
+- the channel's port buffers stand up to 552 um from their pins, by the
+  logic they feed, so its input ports' driving cells drive long wires; the
+  routed ECO buffers such a net at the pin only once its slew is within the
+  ECO's margin of the limit;
+- the edge diodes that the routed ECO puts after legalizing stay where
+  legalizing takes them, however far; the strict antenna reading of the
+  final GDS is the check that they serve;
+- the routed ECO's second setup sizing may find no other cell to size: on
+  the top's first ECO round of this flow it held three cells and sized
+  none;
 - the apron beside the NC column is opened after placement, so the
   floorplan check, which reads the placement, does not count it into the
   fences; the repairs' cells may be legalized into it too;
